@@ -1,0 +1,560 @@
+Interface specification
+=======================
+
+The ATS translation cache (``atc_top``) serves eight DMA lookup ports, eight
+retirement ports, one transaction-layer descriptor interface in each direction
+and one AHB-Lite register interface. This document gives everything that can be
+seen at those ports and in the registers. It is written so that a testbench
+and a reference model can be built from it alone.
+
+All ports except the AHB-Lite group, ``hclk`` and ``hresetn`` are synchronous
+to ``clk``. Every input is sampled by a flip-flop next to its pin and every
+output is driven by one.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core and transaction-layer clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous, active low; synchronized inside
+   * - ``hclk``
+     - in
+     - 1
+     - AHB-Lite fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - Fabric reset, asynchronous, active low; synchronized inside
+   * - ``lk_req_valid``
+     - in
+     - 8
+     - Lookup request valid, one bit per port
+   * - ``lk_req_ready``
+     - out
+     - 8
+     - Lookup request ready, one bit per port
+   * - ``lk_req_data``
+     - in
+     - 608
+     - Lookup requests, port *i* in bits [76i+75:76i]
+   * - ``lk_rsp_valid``
+     - out
+     - 8
+     - Lookup response valid, one bit per port
+   * - ``lk_rsp_data``
+     - out
+     - 512
+     - Lookup responses, port *i* in bits [64i+63:64i]
+   * - ``rt_valid``
+     - in
+     - 8
+     - Retirement valid, one bit per port
+   * - ``rt_handle``
+     - in
+     - 64
+     - Retired handle, port *i* in bits [8i+7:8i]
+   * - ``tl_tx_valid``
+     - out
+     - 1
+     - Descriptor to the transaction layer valid
+   * - ``tl_tx_ready``
+     - in
+     - 1
+     - The transaction layer accepts a posted descriptor (invalidation completion)
+   * - ``tl_tx_np_ready``
+     - in
+     - 1
+     - The transaction layer accepts a non-posted descriptor (translation request)
+   * - ``tl_tx_data``
+     - out
+     - 128
+     - Descriptor to the transaction layer
+   * - ``tl_rx_valid``
+     - in
+     - 1
+     - Descriptor from the transaction layer valid
+   * - ``tl_rx_ready``
+     - out
+     - 1
+     - The block accepts a descriptor from the transaction layer
+   * - ``tl_rx_data``
+     - in
+     - 256
+     - Descriptor from the transaction layer
+   * - ``hsel`` ... ``hresp``
+     - 
+     - 
+     - AHB-Lite slave, 32-bit data, ``hclk`` domain
+   * - ``irq``
+     - out
+     - 1
+     - Interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 30, 30
+     - Scan chains; see the plan
+
+Lookup ports
+------------
+
+A request transfers on port *i* at a rising edge of ``clk`` where
+``lk_req_valid[i]`` and ``lk_req_ready[i]`` are both high. The engine holds
+the request and its data until it transfers. ``lk_req_ready`` is low
+throughout a core reset and may fall at any time.
+
+.. list-table:: Lookup request, 76 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 75:56
+     - ``pasid``
+     - Process address space ID
+   * - 55:4
+     - ``page``
+     - Untranslated page number, address bits 63:12
+   * - 3
+     - ``write``
+     - 1 for a write access, 0 for a read
+   * - 2:0
+     - ``tag``
+     - Engine's request tag, returned in the response
+
+Each accepted request gets exactly one response on the same port, unless a
+core reset intervenes. ``lk_rsp_valid[i]`` is high for one cycle per response,
+and there is no back-pressure. Responses on one port may return in any order.
+The tag is returned unchanged, and the engine must not reuse a tag on a port
+until its response has arrived.
+
+.. list-table:: Lookup response, 64 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:61
+     - ``tag``
+     - Tag of the request
+   * - 60
+     - ``fault``
+     - 1: no translation is given, and the access must not use one
+   * - 59:52
+     - ``handle``
+     - Access handle, to be retired once; 0 with a fault
+   * - 51:0
+     - ``ppn``
+     - Translated page number, address bits 63:12; 0 with a fault
+
+A lookup is answered with a fault when any of the following holds:
+
+* ``CTRL.ENABLE`` is 0 when the request reaches the context match.
+* Its PASID matches no valid context.
+* Its context's flush starts before the lookup has entered a slice, or the
+  lookup enters a slice after the flush's broadcast has reached it.
+* The translation obtained for it has R = 0 for a read, W = 0 for a write,
+  or U = 1.
+* The translation request for it completed without success.
+
+A lookup that hits in the cache returns in at most 9 cycles from the edge
+that accepts the request, when no other lookup contends for its slice, its
+response port or its handle lane. In the A stepping a write that finds a
+cached translation without write permission is answered with a fault.
+
+Retirement ports
+----------------
+
+Every response without a fault carries a handle. The engine retires the handle
+exactly once, by a one-cycle ``rt_valid[i]`` with the handle on
+``rt_handle[8i+7:8i]``. Any port may retire any handle. The retirement marks
+the end of the access that used the translation:
+
+* a read is retired when its last completion has been received;
+* a write is retired when the transaction layer has accepted it, and the
+  transaction layer keeps that write ahead of any later invalidation
+  completion on the link.
+
+A handle that is retired without being allocated, or retired twice, is
+ignored and sets ``STATUS.UNKNOWN_RETIREMENT``. Retirements are ignored during
+a core reset.
+
+Transaction layer, block to link
+--------------------------------
+
+The ``tl_tx`` bus carries descriptors, and the transaction layer builds the
+TLP header and PASID prefix. A descriptor of either kind transfers at an edge
+where ``tl_tx_valid`` is high and the ready of its kind is high:
+``tl_tx_np_ready`` for a translation request, ``tl_tx_ready`` for an
+invalidation completion. A descriptor that does not transfer may be replaced
+by another in the next cycle, so an invalidation completion is never held
+behind a translation request that the link cannot take. The transaction layer
+must keep ``tl_tx_ready`` for posted descriptors independent of its
+non-posted credits.
+
+.. list-table:: Translation request, ``tl_tx_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:126
+     - ``kind``
+     - 2'b01
+   * - 125:120
+     - ``tag``
+     - Miss tag: slice in 125:124, miss entry in 123:120
+   * - 119:100
+     - ``pasid``
+     - PASID of the context that missed
+   * - 99:48
+     - ``page``
+     - Untranslated page number
+   * - 47
+     - ``no_write``
+     - 1: read permission is enough
+   * - 46:0
+     -
+     - 0
+
+.. list-table:: Invalidation completion, ``tl_tx_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:126
+     - ``kind``
+     - 2'b10
+   * - 125:110
+     - ``requester_id``
+     - Requester ID from the invalidation request
+   * - 109:78
+     - ``itag_vector``
+     - One bit set, at the ITag of the request
+   * - 77:0
+     -
+     - 0
+
+At most one translation request is outstanding for each miss tag. The
+transaction layer answers each request with one translation completion
+carrying the same tag.
+
+Transaction layer, link to block
+--------------------------------
+
+A descriptor transfers at an edge where ``tl_rx_valid`` and ``tl_rx_ready``
+are both high. ``tl_rx_ready`` is low during a core reset and while the
+invalidation queue is full.
+
+.. list-table:: Translation completion, ``tl_rx_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 255:254
+     - ``kind``
+     - 2'b01
+   * - 253:248
+     - ``tag``
+     - Miss tag of the request
+   * - 247
+     - ``success``
+     - 1: translated; 0: the request failed (unsupported request or abort)
+   * - 246:195
+     - ``ppn``
+     - Translated page number
+   * - 194
+     - ``r``
+     - Read permitted
+   * - 193
+     - ``w``
+     - Write permitted
+   * - 192
+     - ``u``
+     - Untranslated access only
+   * - 191:0
+     -
+     - Ignored
+
+.. list-table:: Invalidation request, ``tl_rx_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 255:254
+     - ``kind``
+     - 2'b10
+   * - 253:238
+     - ``requester_id``
+     - Requester ID, returned in the completion
+   * - 237:233
+     - ``itag``
+     - Invalidation tag, 0 to 31
+   * - 232
+     - ``pasid_present``
+     - 1: the invalidation covers one PASID
+   * - 231:212
+     - ``pasid``
+     - PASID, when present
+   * - 211
+     - ``global``
+     - 1: covers every context
+   * - 210:159
+     - ``page``
+     - First page of the range
+   * - 158:153
+     - ``size``
+     - The range is 2\ :sup:`size` pages, aligned; 52 or more covers every page
+   * - 152:0
+     -
+     - Ignored
+
+A page *p* lies in the range when ``p >> size`` equals ``page >> size``. A
+descriptor of kind 2'b00 or 2'b11 is dropped and sets
+``STATUS.BAD_DESCRIPTOR``.
+
+Translation completions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A completion whose tag names a miss entry with no request outstanding is
+dropped and sets ``STATUS.UNKNOWN_COMPLETION``. A completion without success
+answers every lookup waiting on the entry with a fault, caches nothing and
+sets ``STATUS.FAILED_TRANSLATION``. A successful completion is cached, unless
+an invalidation or flush reached the entry's context and page after its
+request was sent; the entry then sends its request again, with the lookups
+still waiting. Lookups waiting on a successful completion are answered from
+it, each against its own access type.
+
+Invalidation requests
+~~~~~~~~~~~~~~~~~~~~~
+
+The PASID of an invalidation request is matched against every context that
+is valid or whose flush is still busy. A request without a PASID, with
+``global`` set, or whose PASID matches more than one such context covers every
+context. A request whose PASID matches none completes without waiting for
+anything, in queue order. Every other request completes only when:
+
+* no translation that it covers is left in the cache, in a miss entry that
+  could still fill, or in a lookup that could still hit; and
+* every access that was answered from a covered translation before that point
+  has retired.
+
+Completions may leave in a different order from their requests. Up to 32
+requests may be outstanding, one for each ITag. The requester must not reuse
+an ITag until its completion has been sent.
+
+Registers
+---------
+
+The registers are reached through the AHB-Lite slave. Every transfer is a
+32-bit word at a word-aligned address; other sizes act as words. Every
+transfer is held with ``hreadyout`` low while it crosses to the core domain
+and back, which takes a few ``hclk`` and ``clk`` cycles. Addresses outside the
+map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4154_4301
+     - Block identity and stepping
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``: lookups are translated; when 0 every lookup faults
+   * - 0x008
+     - ``STATUS``
+     - W1C
+     - 0
+     - Sticky error flags, listed below
+   * - 0x00C
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - 1 enables the ``STATUS`` bit of the same place onto ``irq``
+   * - 0x010
+     - ``FLUSH_BUSY``
+     - RO
+     - 0
+     - [c] context *c* is being flushed
+   * - 0x020
+     - ``LOOKUPS``
+     - RO
+     - 0
+     - Lookups accepted, modulo 2\ :sup:`32`
+   * - 0x024
+     - ``FAULTS``
+     - RO
+     - 0
+     - Fault responses, modulo 2\ :sup:`32`
+   * - 0x028
+     - ``MISSES``
+     - RO
+     - 0
+     - Translation requests sent, modulo 2\ :sup:`32`
+   * - 0x02C
+     - ``INVALIDATIONS``
+     - RO
+     - 0
+     - Invalidation completions sent, modulo 2\ :sup:`32`
+   * - 0x100 + 4c
+     - ``CONTEXT[c]``
+     - RW
+     - 0
+     - [31] ``VALID``, [19:0] ``PASID``, for *c* from 0 to 31
+
+.. list-table:: ``STATUS`` and ``IRQ_MASK`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``UNKNOWN_COMPLETION``
+     - A translation completion names a miss entry with no request outstanding
+   * - 1
+     - ``UNKNOWN_RETIREMENT``
+     - A retirement names a handle that is not allocated
+   * - 2
+     - ``FAILED_TRANSLATION``
+     - A translation completion arrives without success
+   * - 3
+     - ``CONTEXT_WRITE_REFUSED``
+     - A ``CONTEXT`` write arrives while that context's flush is busy
+   * - 4
+     - reserved
+     - Reads 0; kept for the B stepping's invalidation-without-context flag
+   * - 5
+     - ``BAD_DESCRIPTOR``
+     - A ``tl_rx`` descriptor of an unknown kind arrives
+
+``irq`` is high while any ``STATUS`` bit and its ``IRQ_MASK`` bit are both
+set. It follows a change of either register within two ``clk`` cycles. When
+an event sets a ``STATUS`` bit in the same cycle as a write clears it, the bit
+stays set.
+
+Contexts
+~~~~~~~~
+
+The context table maps a PASID to one of 32 context numbers, which tag every
+cached translation. A lookup uses the lowest valid context whose PASID matches.
+Software should not give one PASID to two valid contexts.
+
+A ``CONTEXT[c]`` write acts on the entry as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry before
+     - Write
+     - Result
+   * - ``FLUSH_BUSY[c]`` = 1
+     - any
+     - Dropped; ``STATUS.CONTEXT_WRITE_REFUSED`` is set
+   * - invalid
+     - any
+     - The entry takes the written PASID and ``VALID``
+   * - valid
+     - same PASID, ``VALID`` = 1
+     - No change
+   * - valid
+     - other PASID, or ``VALID`` = 0
+     - ``VALID`` clears and a flush of *c* starts; the entry keeps its old PASID
+       and the written PASID is dropped
+
+A flush removes every translation of the context from the cache and the miss
+entries, answers with a fault every lookup of the context that has not yet
+reached a slice or reaches one after the flush, and waits for every access
+answered from the context's translations to retire. ``FLUSH_BUSY[c]`` reads 1
+from the write's cycle until then. Software then writes the new PASID with
+``VALID`` = 1. While the flush is busy, the entry's old PASID still matches
+invalidation requests, so that their completions wait for the same accesses.
+Flushes run one at a time, and send no completion on the link.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two ports look up one page of one context
+     - The order between them is free. Each gets its own response. If the
+       page is not cached, a read merges into an outstanding request for the
+       page, and a write merges only into one that asked for write permission;
+       otherwise a second request is sent.
+   * - Two completions for one page (a read request and a write request)
+     - Both fill the same way, in either order, and the entry keeps the union
+       of their permissions. A later write hits.
+   * - A fill against an invalidation probe of the same page
+     - If the probe reaches the slice before the fill's write pass, the fill
+       is stale: nothing is cached and the request is sent again. Otherwise the
+       probe clears the filled entry. Either way the invalidation does not
+       complete while the old translation can be used.
+   * - A lookup in the cycles around a fill of its set
+     - It sees the set either wholly before or wholly after the fill.
+   * - A retirement in the cycle of an invalidation's compare
+     - The retired access is not waited for.
+   * - A handle allocated in the cycle of an invalidation's compare
+     - It is compared too, and waited for if it matches.
+   * - A ``CONTEXT`` write against a lookup of that context
+     - A lookup accepted after the write's cycle sees the new table. One
+       already matched is translated before the flush or answered with a fault.
+   * - Two invalidations of one page
+     - Each completes by its own rule, in any order.
+   * - A register access against either reset
+     - See Resets.
+
+Resets
+------
+
+The core reset (``rst_n``) and the fabric reset (``hresetn``) are asserted
+asynchronously and released synchronously inside the block, each after a
+two-flop synchronizer in its own domain. Both clocks must run while their
+reset is asserted, for at least four cycles.
+
+A core reset alone clears the cache, the miss entries, the park buffer, the
+tracker, the invalidation queue, the context table, the registers and the
+counters. Lookups and retirements in flight are dropped without responses.
+``lk_req_ready`` and ``tl_rx_ready`` are low and ``tl_tx_valid`` and
+``lk_rsp_valid`` are 0 from at most two cycles after ``rst_n`` falls until
+the synchronized reset is released. The DMA engines and the transaction layer
+are reset with ``rst_n``: they forget their handles and discard completions of
+requests issued before the reset.
+
+A fabric reset alone resets the AHB-Lite slave only. A register access that
+has already crossed to the core domain completes there, and its reply is
+discarded. While the core domain is in reset, the slave answers every
+transfer with a two-cycle ERROR response and no register changes.
+
+The first lookup, retirement, descriptor or register access in the cycle
+after either reset is released is handled normally.

@@ -1,0 +1,343 @@
+ATS translation cache: design plan
+==================================
+
+The block caches address translations for the DMA engines of one PCIe Gen5
+x16 endpoint port, and tracks host invalidations until every access that used
+a stale translation has retired. It is built in ASAP7 at 1.0 GHz as a top
+(``atc_top``) with two kinds of hardened partition: four identical cache
+slices (``atc_slice``, ``u_slice0`` to ``u_slice3``) and one invalidation
+tracker (``atc_tracker``, ``u_tracker``). What is seen at the ports and in the
+registers is specified in the interface specification; this document gives
+the structure behind it.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cell estimate
+     - Macros
+   * - Top
+     - ``atc_top``
+     - 1
+     - 15,000 own
+     - none directly
+   * - Slice
+     - ``atc_slice``
+     - 4
+     - 18,000
+     - 4 ``fakeram_256x128`` (ways), 1 ``fakeregfile_64x64`` (park buffer)
+   * - Tracker
+     - ``atc_tracker``
+     - 1
+     - 22,000
+     - 2 ``fakeram_32x46`` (invalidation queue)
+
+The tracker's log size is the parameter ``TRACKER_ENTRIES`` (accepted 48 to
+80, a multiple of 4). Its default in ``atc_tracker`` is the value chosen from
+the first cell counts, because a hardened partition is instantiated without
+parameter overrides.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Uncertainty, setup and hold
+   * - Core and transaction layer
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - AHB-Lite fabric, asynchronous
+     - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps, 8 ps
+
+Capture cycles run at the functional period and are timed in ``func``, with
+``scan_en`` at 0. ``rst_n`` and ``hresetn`` each pass through a two-flop
+synchronizer (``atc_sync``) in their own domain. No register has an
+asynchronous reset, because no ASAP7 scan flop has one. The synchronized core
+reset is registered once more at the input of each partition, which then
+resets synchronously.
+
+Partition interfaces
+--------------------
+
+Every signal below is driven by a flip-flop on its source side, except where
+marked combinational, and every partition input feeds logic that ends in a
+flip-flop of the partition within the same cycle.
+
+Slice (``atc_slice``)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Core clock; synchronized reset, registered again inside
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 5, 5
+     - Five scan chains
+   * - ``slice_id``
+     - in
+     - 2
+     - Slice number, tied at the top; forms the high bits of miss tags
+   * - ``lk_valid``, ``lk_ctx``, ``lk_page``, ``lk_write``, ``lk_tag``, ``lk_port``
+     - in
+     - 1, 5, 52, 1, 3, 3
+     - Lookup from the crossbar. Combinational from the top's P2 registers
+   * - ``lk_ready``
+     - out
+     - 1
+     - Registered. The top sends at most one lookup in each cycle where it is
+       high, and the slice accepts every lookup so sent
+   * - ``rsp_valid``, ``rsp_ack``, ``rsp_port``, ``rsp_tag``, ``rsp_fault``,
+       ``rsp_ppn``, ``rsp_ctx``, ``rsp_page_lo``
+     - out
+     - 1, 1, 3, 3, 1, 52, 5, 16
+     - Response lane item from the S4 output register. ``rsp_ack`` marks an
+       invalidation acknowledge, which has no port. ``rsp_ctx`` and
+       ``rsp_page_lo`` (page bits 15:0) go to the tracker's log with the handle
+   * - ``rsp_credit``
+     - in
+     - 1
+     - Registered pulse: the top has removed one item from this lane. The
+       slice starts with 4 credits and sends an item only against one
+   * - ``treq_valid``, ``treq_entry``, ``treq_ctx``, ``treq_page``,
+       ``treq_nowrite``
+     - out
+     - 1, 4, 5, 52, 1
+     - Translation request of a miss entry, held until it transfers
+   * - ``treq_ready``
+     - in
+     - 1
+     - Registered. A request transfers in a cycle where ``treq_valid`` and
+       ``treq_ready`` are both high
+   * - ``cpl_valid``, ``cpl_entry``, ``cpl_success``, ``cpl_ppn``,
+       ``cpl_read``, ``cpl_write``, ``cpl_untranslated``
+     - in
+     - 1, 4, 1, 52, 1, 1, 1
+     - Translation completion, one cycle, no back-pressure. Sent only for an
+       entry whose ``miss_pending`` bit is set
+   * - ``miss_pending``
+     - out
+     - 16
+     - Registered. Bit *e* is set from the cycle after entry *e*'s request
+       transfers until its completion arrives
+   * - ``inv_valid``, ``inv_flush``, ``inv_all_ctx``, ``inv_ctx``,
+       ``inv_page``, ``inv_size``
+     - in
+     - 1, 1, 1, 5, 52, 6
+     - Invalidation or flush broadcast, a one-cycle pulse. The next comes
+       only after this slice's acknowledge has left its lane
+
+Tracker (``atc_tracker``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 
+     - 
+     - As in the slice
+   * - ``iq_valid``, ``iq_rid``, ``iq_itag``, ``iq_none``, ``iq_all_ctx``,
+       ``iq_ctx``, ``iq_page``, ``iq_size``
+     - in
+     - 1, 16, 5, 1, 1, 5, 52, 6
+     - Invalidation request from the completion parser, already mapped to a
+       context. ``iq_none``: no context matches, complete in queue order
+       without a broadcast
+   * - ``iq_ready``
+     - out
+     - 1
+     - Registered. The parser pushes at most one request in a cycle where it
+       is high, and the queue accepts it
+   * - ``flush_req``
+     - in
+     - 32
+     - Contexts whose flush is busy (``FLUSH_BUSY``)
+   * - ``flush_done``, ``flush_done_ctx``
+     - out
+     - 1, 5
+     - One-cycle pulse: the flush of that context has finished. The tracker
+       ignores ``flush_req`` of that context in the next cycle, while the bit
+       falls
+   * - ``inv_valid`` ... ``inv_size``
+     - out
+     - 
+     - The broadcast, to all four slices
+   * - ``lane_ack``
+     - in
+     - 4
+     - Registered pulse: the acknowledge of slice *s* has left lane *s*
+   * - ``alloc_valid``, ``alloc_handle``, ``alloc_ctx``, ``alloc_page_lo``
+     - in
+     - 4, 32, 20, 64
+     - Registered, one cycle after R1: lane *s* gave a handle to a response
+   * - ``hpush_valid``, ``hpush_handle``
+     - out
+     - 4, 32
+     - Registered: a free handle for lane *s*'s three-entry FIFO. The tracker
+       pushes only while its count of that FIFO, including pushes in flight,
+       is below 3
+   * - ``rt_valid``, ``rt_handle``
+     - in
+     - 8, 64
+     - Retirements, registered at the top's pins
+   * - ``rt_unknown``
+     - out
+     - 1
+     - Registered pulse: a retirement named a handle that is not allocated
+   * - ``icpl_valid``, ``icpl_rid``, ``icpl_itag``
+     - out
+     - 1, 16, 5
+     - Invalidation completion to the request formatter, held until it
+       transfers
+   * - ``icpl_ready``
+     - in
+     - 1
+     - Registered. Transfers as for ``treq``
+
+Pipeline of a lookup
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Level
+     - Work
+   * - 1
+     - P1
+     - top
+     - Port register (with one skid entry behind it). PASID match against the
+       32 contexts, ``CTRL.ENABLE``, slice hash
+   * - 2
+     - P2
+     - top
+     - Least-recently-served 8-input matrix arbiter per slice, crossbar
+       multiplexer. A lookup waiting here whose context's flush has begun, or
+       that has no context, leaves as a fault instead
+   * - 3
+     - S1
+     - slice
+     - Input register. Operation select (probe, then fill or replay, then
+       lookup), set index, address and chip enable to all four ways
+   * - 4
+     - S2
+     - slice
+     - Way data out, context and page compare in each way, valid and
+       pseudo-LRU read with the S3 bypass, register hit vector and payloads
+   * - 5
+     - S3
+     - slice
+     - Way select, permission check, hit, miss or fault, pseudo-LRU update,
+       valid clear or set
+   * - 6
+     - S4
+     - slice
+     - Miss-table search and merge for misses, park, output queue; the slice
+       output register
+   * - 7
+     - R1
+     - top
+     - Handle from the lane's FIFO, response arbitration per port
+   * - 8
+     - R2
+     - top
+     - Response register drives ``lk_rsp_*``
+
+The slice hash folds the context and page number to 2 bits: with
+*x* = {1'b0, context, page} (58 bits), the slice is the XOR over *k* from 0 to
+28 of *x*\ [2k+1:2k]. The set index is
+page bits [7:0]. A way entry (128 bits) holds the context, the whole page
+number, the translated page number and the R, W and U bits.
+
+Slice rules
+~~~~~~~~~~~
+
+* Operations in priority order: invalidation probe, fill read or write pass,
+  replay, new lookup. One operation enters S1 each cycle.
+* A fill takes a read pass and a write pass. The read pass chooses the way
+  that holds the same context and page, else an invalid way, else the
+  pseudo-LRU victim. The write pass enters at S1 after the read pass has left
+  S3, writes the SRAM, checks the entry's stale mark again, and in S3 writes
+  the chosen way's valid bit explicitly: 1 when the miss is not stale, 0 when
+  it is. A fill onto a valid entry of the same tag writes the union of the two
+  permissions. No fill's read pass starts until the previous fill's write pass
+  has written its valid bit.
+* Valid bits (256 by 4) and pseudo-LRU bits (256 by 3) are flip-flops, read in
+  S2 and written in S3. A same-set bypass from S3 to S2 gives a lookup one
+  cycle behind a write the new bits.
+* A miss searches the 16-entry miss table for the same context and page. A
+  read merges into any entry; a write merges only into one that asked for
+  write permission. Otherwise a free entry is allocated. The lookup is parked
+  in the 64-entry park buffer and linked to the entry.
+* ``lk_ready`` falls before the park buffer, the miss table or the output
+  queue could overflow from lookups already on their way.
+* After a fill's write pass, the parked lookups replay with a replay flag,
+  against output-queue credits. The entry and its list stay allocated until
+  the last replay has left S4. A replay that misses again re-arms its own
+  entry, which sends its request again.
+* A completion without success answers the parked lookups with faults.
+* An invalidation probe's S4 marks every matching miss entry stale. A stale
+  completion caches nothing and the entry sends its request again, with its
+  lookups still parked.
+* A flush also answers with a fault every lookup of the flushed context that
+  enters S1 after the flush's first probe, and every lookup parked on a miss
+  entry of that context when the entry's completion arrives. Such entries
+  free themselves without sending again. The flush's acknowledge waits until
+  no miss entry of the context remains.
+* An invalidation of one page (``inv_size`` = 0) is one probe of set
+  ``page[7:0]``. Any other invalidation or flush walks the 256 sets, one probe
+  a set, interleaved with other operations. The acknowledge enters the output
+  queue after the last probe has left S4, behind every response of a lookup
+  that entered S1 before it.
+
+Tracker rules
+~~~~~~~~~~~~~
+
+* The queue holds 32 invalidations in two ``fakeram_32x46`` (92 bits: requester
+  ID, ITag, context, all-contexts and none flags, page, size).
+* The head is broadcast to the four slices. When the fourth acknowledge
+  arrives, the invalidation is compared, in that one cycle, with every valid
+  log entry and every allocation arriving in that cycle, and the match vector
+  is written into the ITag's drain vector. A retirement in the same cycle is
+  not included.
+* A context flush uses a 33rd drain vector, runs between queue entries, one at
+  a time, and sends no completion.
+* Log entries (``TRACKER_ENTRIES``): valid, context (5 bits), page bits 15:0.
+  An entry matches when it is valid, the context matches (or the invalidation
+  covers all contexts) and the page bits agree above the range size.
+* A retirement clears the handle's bit in every drain vector and frees the
+  handle in the same cycle.
+* A drain vector that is empty after its compare sends the completion for its
+  ITag (or, for the flush vector, ``flush_done``).
+* Free handles go to the four lanes' three-entry FIFOs, one per lane per
+  cycle. The twelve handles in the lanes count against ``TRACKER_ENTRIES``.
