@@ -108,7 +108,7 @@ Ports
      - Scan shift enable; 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 30, 30
+     - 37, 37
      - Scan chains; see the plan
 
 Lookup ports
@@ -204,9 +204,12 @@ where ``tl_tx_valid`` is high and the ready of its kind is high:
 ``tl_tx_np_ready`` for a translation request, ``tl_tx_ready`` for an
 invalidation completion. A descriptor that does not transfer may be replaced
 by another in the next cycle, so an invalidation completion is never held
-behind a translation request that the link cannot take. The transaction layer
-must keep ``tl_tx_ready`` for posted descriptors independent of its
-non-posted credits.
+behind a translation request that the link cannot take. The block samples
+both readies in flip-flops at the pins and learns a cycle later whether a
+descriptor was taken, so it never offers the same descriptor in two
+consecutive cycles, and ``tl_tx_valid`` may fall after a descriptor that was
+not taken. The transaction layer must keep ``tl_tx_ready`` for posted
+descriptors independent of its non-posted credits.
 
 .. list-table:: Translation request, ``tl_tx_data``
    :header-rows: 1
@@ -338,7 +341,9 @@ Translation completions
 A completion whose tag names a miss entry with no request outstanding is
 dropped and sets ``STATUS.UNKNOWN_COMPLETION``. A completion without success
 answers every lookup waiting on the entry with a fault, caches nothing and
-sets ``STATUS.FAILED_TRANSLATION``. A successful completion is cached, unless
+sets ``STATUS.FAILED_TRANSLATION``. A lookup that merges into the entry
+after such a completion, while the entry is still answering, gets a fault
+too. A successful completion is cached, unless
 an invalidation or flush reached the entry's context and page after its
 request was sent; the entry then sends its request again, with the lookups
 still waiting. Lookups waiting on a successful completion are answered from
@@ -366,7 +371,9 @@ Registers
 ---------
 
 The registers are reached through the AHB-Lite slave. Every transfer is a
-32-bit word at a word-aligned address; other sizes act as words. Every
+32-bit word at a word-aligned address, and other sizes act as words. The slave
+decodes ``haddr[11:2]``, so the 4 KiB map repeats through the slave's address
+space. Every
 transfer is held with ``hreadyout`` low while it crosses to the core domain
 and back, which takes a few ``hclk`` and ``clk`` cycles. Addresses outside the
 map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
@@ -546,8 +553,8 @@ A core reset alone clears the cache, the miss entries, the park buffer, the
 tracker, the invalidation queue, the context table, the registers and the
 counters. Lookups and retirements in flight are dropped without responses.
 ``lk_req_ready`` and ``tl_rx_ready`` are low and ``tl_tx_valid`` and
-``lk_rsp_valid`` are 0 from at most two cycles after ``rst_n`` falls until
-the synchronized reset is released. The DMA engines and the transaction layer
+``lk_rsp_valid`` are 0 from at most three ``clk`` edges after ``rst_n`` falls
+until the synchronized reset is released. The DMA engines and the transaction layer
 are reset with ``rst_n``: they forget their handles and discard completions of
 requests issued before the reset.
 
@@ -556,5 +563,8 @@ has already crossed to the core domain completes there, and its reply is
 discarded. While the core domain is in reset, the slave answers every
 transfer with a two-cycle ERROR response and no register changes.
 
-The first lookup, retirement, descriptor or register access in the cycle
-after either reset is released is handled normally.
+The first lookup, retirement or descriptor in the cycle after the core
+domain leaves reset (the first cycle with ``lk_req_ready`` high) is handled
+normally, and so is the first register access after the slave leaves reset.
+The slave sees the core domain leave reset two ``clk`` and two or three
+``hclk`` cycles after the core does, and answers ERROR until then.

@@ -95,21 +95,18 @@ Slice (``atc_slice``)
      - Core clock; synchronized reset, registered again inside
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 5, 5
-     - Five scan chains
-   * - ``slice_id``
-     - in
-     - 2
-     - Slice number, tied at the top; forms the high bits of miss tags
+     - 1, 6, 6
+     - Six scan chains
    * - ``lk_valid``, ``lk_ctx``, ``lk_page``, ``lk_write``, ``lk_tag``, ``lk_port``
      - in
      - 1, 5, 52, 1, 3, 3
-     - Lookup from the crossbar. Combinational from the top's P2 registers
+     - Lookup from the top's crossbar output register, which holds it while
+       ``lk_ready`` is low
    * - ``lk_ready``
      - out
      - 1
-     - Registered. The top sends at most one lookup in each cycle where it is
-       high, and the slice accepts every lookup so sent
+     - Registered. The slice accepts a lookup in every cycle where
+       ``lk_valid`` and ``lk_ready`` are both high
    * - ``rsp_valid``, ``rsp_ack``, ``rsp_port``, ``rsp_tag``, ``rsp_fault``,
        ``rsp_ppn``, ``rsp_ctx``, ``rsp_page_lo``
      - out
@@ -126,7 +123,8 @@ Slice (``atc_slice``)
        ``treq_nowrite``
      - out
      - 1, 4, 5, 52, 1
-     - Translation request of a miss entry, held until it transfers
+     - Translation request of a miss entry, held until it transfers. The
+       request formatter adds the slice number as the miss tag's high bits
    * - ``treq_ready``
      - in
      - 1
@@ -162,9 +160,9 @@ Tracker (``atc_tracker``)
      - Width
      - Meaning
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 
-     - 
-     - As in the slice
+     - in
+     - 1, 1, 1, 5, 5
+     - As in the slice, with five scan chains
    * - ``iq_valid``, ``iq_rid``, ``iq_itag``, ``iq_none``, ``iq_all_ctx``,
        ``iq_ctx``, ``iq_page``, ``iq_size``
      - in
@@ -180,7 +178,9 @@ Tracker (``atc_tracker``)
    * - ``flush_req``
      - in
      - 32
-     - Contexts whose flush is busy (``FLUSH_BUSY``)
+     - Contexts whose flush is busy (``FLUSH_BUSY``), two cycles late, and
+       held low while a lookup of the context waits in a crossbar output
+       register
    * - ``flush_done``, ``flush_done_ctx``
      - out
      - 1, 5
@@ -245,33 +245,63 @@ Pipeline of a lookup
        multiplexer. A lookup waiting here whose context's flush has begun, or
        that has no context, leaves as a fault instead
    * - 3
+     - X
+     - top
+     - Crossbar output register, one per slice, next to the slice's pins.
+       It holds its lookup while ``lk_ready`` is low
+   * - 4
      - S1
      - slice
      - Input register. Operation select (probe, then fill or replay, then
        lookup), set index, address and chip enable to all four ways
-   * - 4
+   * - 5
      - S2
      - slice
      - Way data out, context and page compare in each way, valid and
        pseudo-LRU read with the S3 bypass, register hit vector and payloads
-   * - 5
+   * - 6
      - S3
      - slice
      - Way select, permission check, hit, miss or fault, pseudo-LRU update,
        valid clear or set
-   * - 6
+   * - 7
      - S4
      - slice
      - Miss-table search and merge for misses, park, output queue; the slice
        output register
-   * - 7
+   * - 8
      - R1
      - top
      - Handle from the lane's FIFO, response arbitration per port
-   * - 8
+   * - 9
      - R2
      - top
      - Response register drives ``lk_rsp_*``
+
+A hit without contention therefore answers in 9 cycles, the most that the
+interface allows. Every slice has the X register, because a wire from the
+south ports to a north slice takes most of a cycle.
+
+P2 reads ``FLUSH_BUSY`` one cycle late, through a flag registered from the
+lookup's own context. A lookup entering P2 starts with the flag clear, which
+is correct because it matched a valid context, and a flush clears ``VALID``
+in the cycle that it sets ``FLUSH_BUSY``. A lookup can therefore leave P2 in
+the first cycle of a flush and then wait in X for as long as ``lk_ready``
+stays low. The top passes ``FLUSH_BUSY`` to the tracker two cycles late and
+holds each context's bit low while X holds a lookup of that context, so every
+such lookup reaches its slice before the flush is broadcast. The tracker adds
+at least three more cycles before the broadcast reaches a slice.
+
+The context table lives beside the port logic at the south end of the spine.
+The completion parser and the request formatter read a registered copy at
+the north end (PASID, and ``VALID`` or ``FLUSH_BUSY``), which follows the
+table one cycle late. A flush keeps ``VALID`` or ``FLUSH_BUSY`` set in every
+cycle and leaves the PASID unchanged, so the copy never loses a flushing
+context. The parser matches an invalidation's PASID in two cycles, with the
+match vector registered, and the formatter registers its choice of
+descriptor one cycle before it builds it. Both only add latency to misses and
+invalidations. A register access captures the held address in the core
+domain one cycle before its decode.
 
 The slice hash folds the context and page number to 2 bits: with
 *x* = {1'b0, context, page} (58 bits), the slice is the XOR over *k* from 0 to
@@ -290,15 +320,19 @@ Slice rules
   S3, writes the SRAM, checks the entry's stale mark again, and in S3 writes
   the chosen way's valid bit explicitly: 1 when the miss is not stale, 0 when
   it is. A fill onto a valid entry of the same tag writes the union of the two
-  permissions. No fill's read pass starts until the previous fill's write pass
-  has written its valid bit.
+  permissions, unless a probe has cleared that way between the two passes. No
+  fill's read pass starts until the previous fill's write pass has written its
+  valid bit, and a write pass does not enter S1 while an invalidation's first
+  probe, or a probe of the same set, is in S2 or S3.
 * Valid bits (256 by 4) and pseudo-LRU bits (256 by 3) are flip-flops, read in
   S2 and written in S3. A same-set bypass from S3 to S2 gives a lookup one
   cycle behind a write the new bits.
 * A miss searches the 16-entry miss table for the same context and page. A
   read merges into any entry; a write merges only into one that asked for
   write permission. Otherwise a free entry is allocated. The lookup is parked
-  in the 64-entry park buffer and linked to the entry.
+  in the 64-entry park buffer and linked to the entry. Each entry keeps the
+  head of its list and a count, and a new lookup is linked in front, so its
+  lookups replay last in, first out.
 * ``lk_ready`` falls before the park buffer, the miss table or the output
   queue could overflow from lookups already on their way.
 * After a fill's write pass, the parked lookups replay with a replay flag,
@@ -335,6 +369,12 @@ Tracker rules
 * Log entries (``TRACKER_ENTRIES``): valid, context (5 bits), page bits 15:0.
   An entry matches when it is valid, the context matches (or the invalidation
   covers all contexts) and the page bits agree above the range size.
+* The tracker registers ``lane_ack``, ``alloc_*`` and ``rt_*`` at its
+  inputs, so an allocation reaches the log two cycles after R1 and a
+  retirement three cycles after its pin. The three are delayed alike, so the
+  compare sees the same allocations and retirements as it would without the
+  registers. ``rt_unknown`` follows the retirement at the tracker input by two
+  cycles.
 * A retirement clears the handle's bit in every drain vector and frees the
   handle in the same cycle.
 * A drain vector that is empty after its compare sends the completion for its

@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by
+reviewers who had no part in it. They worked concrete cases through the plan
+and reported only faults that they could show. The table keeps each failing
+case, its severity, the fix now in the plan or the reason for none, and the
+test or run that covers it. Test names are runs of the testbench (see
+Verification), and model names are the protocol models (see Protocol models).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fill reads its set, sets valid in S3 but writes the way SRAM a cycle
+       later, so a lookup of the way's old page in between hits an invalidated
+       translation, and a probe in between misses the new page
+     - serious
+     - A fill takes a read pass and a write pass. The write pass writes the
+       SRAM at S1, checks the stale mark again and writes valid in S3
+     - run ``directed_fill``: a lookup of the old page in each of the four
+       cycles after the fill; pipeline model
+   * - R2
+     - With all 16 miss entries outstanding and stale, a completion frees an
+       entry, a new lookup and a replay race for it, and 20 replays have no
+       output credit, so a lookup is lost or the slice deadlocks
+     - serious
+     - An entry and its parked list live until the last replay leaves S4. A
+       replay that misses re-arms its own entry, a stale completion resends
+       from the same entry, and replays and faults issue against output credit
+     - run ``directed_storm``: full miss table and park buffer, range
+       invalidation, every lookup answered; pipeline model
+   * - R3
+     - One handle per lane, refilled a cycle after use, halves the hit rate
+     - serious
+     - A three-entry free-handle FIFO per lane, counted against
+       ``TRACKER_ENTRIES``
+     - run ``workload`` (``lookups_per_kcycle`` of 3,600 or more)
+   * - R4
+     - A completion for a request issued before a core reset fills a reused
+       miss entry with another page's translation
+     - serious
+     - The core reset is the function's reset, shared with the transaction
+       layer. Completions that name an entry with no request outstanding are
+       dropped and counted
+     - runs ``core_reset`` and ``directed_completion``
+   * - R5
+     - A handle retired late after a core reset, or retired twice, empties a
+       drain vector while another access still holds a stale translation
+     - serious
+     - The DMA engines are reset with ``rst_n``. A retirement of a handle that
+       is not allocated is ignored and flagged
+     - run ``directed_retire``: double and unknown retirements during a
+       pending invalidation
+   * - R6
+     - A toggle handshake makes a false request after either reset and
+       replays a write or returns stale read data
+     - serious
+     - Four-phase request and acknowledge, idle at reset; a request only while
+       the synchronized acknowledge is low; ERROR while the core is in reset
+     - runs ``core_reset`` and ``fabric_reset``
+   * - R7
+     - With the 256-to-1 valid and pseudo-LRU read in S3, the decision path
+       has no room for the B stepping's spare gates
+     - serious
+     - Valid and pseudo-LRU bits are read in S2 with a same-set bypass; the S3
+       decision endpoints keep at least 150 ps of setup slack
+     - placed and signed-off timing of the S3 endpoints (runs records)
+   * - R8
+     - A read-only completion overwrites a writable entry of the same page,
+       and the replayed write faults
+     - moderate
+     - A fill onto a valid entry of the same tag keeps the union of the
+       permissions
+     - run ``directed_fill``: both completion orders
+   * - R9
+     - A rewritten context keeps the old PASID's translations
+     - moderate
+     - The write starts a context flush; ``FLUSH_BUSY`` shows it, and the
+       context cannot be enabled until it is done
+     - run ``directed_context``
+   * - R10
+     - One in-order output lane per slice caps random traffic at about 0.82
+       lookups per cycle per slice
+     - moderate
+     - None. The slice rate is measured with each slice feeding its own two
+       ports, and the random-traffic rate is reported beside it
+     - runs ``workload`` and ``random``
+   * - R11
+     - Four chains per level exceed the chain length
+     - moderate
+     - Five chains in each partition, four core-clock and one ``hclk`` chain
+       at the top, test pins on the north edge
+     - scan shift simulation through every chain
+   * - R12
+     - The clock root planned at the die centre lies inside the tracker
+     - moderate
+     - The root sits at the north end of the spine, beside ``clk``
+     - flat insertion delay and skew report
+   * - R13
+     - Lateral M6 drop inside a partition is in neither level's analysis
+     - moderate
+     - A partition's supply pins are only the M6 segments under the top's M7
+       straps
+     - ``ir`` check of each level
+   * - R14
+     - A translation request with its PASID prefix is wider than ``tl_tx``
+     - moderate
+     - The transaction-layer buses carry descriptors, and the endpoint builds
+       the header and prefix
+     - interface specification; the testbench's transaction-layer model
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A context is flushed while a miss of the old PASID is parked, and is
+       given to a new PASID before the stale completion returns, so one PASID's
+       lookup can receive another's translation
+     - serious
+     - The flush answers with a fault every lookup of the context that has
+       not reached a slice or enters one after the flush's first probe, and
+       every lookup parked on the context's miss entries. The slice's
+       acknowledge waits until no miss entry of the context is left
+     - run ``directed_context``; pipeline model
+   * - S2
+     - An invalidation of a PASID whose context is being flushed finds no
+       context and completes before an access of the old PASID retires
+     - serious
+     - A flushing context keeps its old PASID for invalidation matching until
+       the flush is done, and such invalidations queue normally
+     - run ``directed_context``
+   * - S3
+     - A stale fill over a valid victim leaves the victim's valid bit set
+       over the revoked translation
+     - serious
+     - The write pass writes the chosen way's valid bit explicitly, 0 when the
+       miss is stale
+     - run ``directed_fill``; pipeline model
+   * - S4
+     - A read retired as soon as it is issued lets the invalidation complete
+       while the read is still in flight
+     - serious
+     - A read retires on its last completion, and a write on its acceptance by
+       the transaction layer, ordered ahead of later invalidation completions
+     - interface specification (retirement ports); the testbench's DMA model
+   * - S5
+     - Two fills of one page in consecutive cycles miss each other's write,
+       so a read-only fill overwrites a writable one, or two ways hold the page
+     - serious
+     - No fill's read pass starts until the previous fill's write pass has
+       written its valid bit
+     - run ``directed_fill``; pipeline model
+   * - S6
+     - A translation request blocked for non-posted credit holds an
+       invalidation completion behind it on ``tl_tx``
+     - serious
+     - ``tl_tx`` has a ready for each kind (``tl_tx_ready`` posted,
+       ``tl_tx_np_ready`` non-posted), and a descriptor that is not taken may
+       be replaced
+     - run ``directed_link``
