@@ -1,0 +1,52 @@
+# Cache slice settings
+
+# Floorplan
+set utilization 0.53
+set core_margin 1.08
+set macro_halo 1.0
+set way_clearance 4.32
+set place_density 0.70
+set way_macro fakeram_256x128
+set park_macro fakeregfile_64x64
+
+# Share of the logic width between the way SRAMs, west to east
+set channel_share {pair 0.25 select 0.08 spine 0.42}
+
+# Pins on the spine-facing edge, which is east in the slice's own frame, in bands from south to north:
+# lookups and responses toward the crossbar, control and invalidations beside the tracker, then
+# translation requests and completions toward the parser
+set pin_edge right
+set pin_layers {M4 M6}
+set pin_bands {
+    {0.00 0.40} {lk_* rsp_*}
+    {0.40 0.65} {clk rst_n scan_* inv_* miss_pending*}
+    {0.65 1.00} {treq_* cpl_*}
+}
+
+# Power grid
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+set top_strap_width 0.544
+
+# Spares and scan
+set spare_share 0.03
+set spare_reach 25.0
+set repair_growth 0.2
+set chain_count {clk 6}
+set max_chain_length 1100
+
+# Clock tree and repair
+set clock_bottom_layer M4
+set root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew 40
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set bottom_layer M2
+set top_layer M6
+
+# Registers that take the S3 hit, miss and fault decision, which must keep 150 ps of setup slack
+set decision_endpoints {s4_answer* s4_fault* s4_miss* s4_rearm*}
+set decision_margin 150

@@ -1,0 +1,39 @@
+# Invalidation tracker settings
+
+# Floorplan
+set utilization 0.48
+set core_margin 1.08
+set macro_halo 1.0
+set place_density 0.70
+set queue_macro fakeram_32x46
+# A tall, narrow core leaves the top's spine room on both sides for its north-south wires
+set aspect 1.6
+
+# Queue and completion pins face the parser to the north, lanes and retirements the port logic to the south
+set north_pins {clk rst_n scan_en scan_in* scan_out* iq_* flush_* icpl_* inv_*}
+set south_pins {lane_ack* alloc_* hpush_* rt_*}
+set pin_layers {hor {M4 M6} ver {M5}}
+
+# Power grid
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+set top_strap_width 0.544
+
+# Spares and scan
+set spare_share 0.03
+set spare_reach 25.0
+set repair_growth 0.2
+set chain_count {clk 5}
+set max_chain_length 1100
+
+# Clock tree and repair
+set clock_bottom_layer M4
+set root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew 40
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set bottom_layer M2
+set top_layer M6

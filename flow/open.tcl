@@ -1,0 +1,59 @@
+# Stage session
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/$level.tcl
+set_thread_count 4
+
+# Memories and partitions of each level
+set memories [dict get {
+    atc_slice   {fakeram_256x128 fakeregfile_64x64}
+    atc_tracker {fakeram_32x46}
+    atc_top     {}
+} $level]
+set partitions [dict get {
+    atc_slice   {}
+    atc_tracker {}
+    atc_top     {atc_slice slice atc_tracker tracker}
+} $level]
+
+# Read one corner, the slow one unless the stage names another
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+foreach vt {RVT LVT SLVT} {
+    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach memory $memories {
+    read_liberty $platform/lib/NLDM/$memory.lib
+}
+# Partitions' timing views: the placed ones until the top builds its clock tree, the routed ones after
+foreach {partition folder} $partitions {
+    if {[info exists routed_partitions]} {
+        read_liberty build/$folder/views/$partition.$corner.lib
+    } else {
+        read_liberty build/$folder/$partition.$corner.lib
+    }
+}
+
+# Keep repair to the cells that synthesis may use
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+if {![info exists constraints]} {
+    set constraints constraints/$level.func.sdc
+}
+# Open the previous checkpoint, if the stage has one. A stage that times extracted wires reads the constraints
+# itself once they are extracted, and only then: the port budgets count from the mean clock arrival as it stands
+# when they are read, and a second reading adds its reference register to the first instead of replacing it.
+if {[info exists checkpoint]} {
+    read_db $build/$checkpoint.odb
+    if {![info exists constraints_after_extraction]} {
+        read_sdc $constraints
+    }
+    source $platform/setRC.tcl
+}

@@ -1,0 +1,160 @@
+# Power grid
+
+set checkpoint 1_floorplan
+source flow/open.tcl
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps; a partition ends in M6 straps and the top in M9, where the bumps land
+if {$level eq "atc_top"} {
+    define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+} else {
+    define_pdn_grid -name core -voltage_domains CORE
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Add M7 to M9 at the top, with via pitches that keep the cut spacing rules. VDD and VSS alternate every half
+# pitch on M7, so that a mirrored partition still has each supply pin under a strap of its own net.
+# The straps line up with the supply pins of u_slice0.
+if {$level eq "atc_top"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set anchor [$block findInst u_slice0]
+    set pin_x 1e9
+    foreach mpin [[[$anchor getMaster] findMTerm VDD] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set pin_x [expr {min($pin_x, [$box xMin])}]
+        }
+    }
+    set core_x [[$block getCoreArea] xMin]
+    set strap_offset [expr {fmod(([lindex [$anchor getLocation] 0] + $pin_x - $core_x) / double($dbu) + $strap_width / 2.0, $strap_pitch)}]
+    add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
+        -pitch $strap_pitch -offset $strap_offset
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch [expr {4 * $strap_pitch}] -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch [expr {4 * $strap_pitch}] -offset 2.0
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# Join the memories' M4 supply pins to the M5 straps
+if {[llength $memories]} {
+    define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
+        -halo [lrepeat 4 $macro_halo]
+    add_pdn_connect -grid memories -layers {M4 M5}
+}
+
+# Join the partitions' M6 supply pins to the M7 straps
+if {$level eq "atc_top"} {
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {atc_slice atc_tracker} \
+        -halo [lrepeat 4 $macro_halo]
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+
+# Check that an M7 strap of the same net covers every supply pin of every partition
+if {$level eq "atc_top"} {
+    set m7 [[[ord::get_db] getTech] findLayer M7]
+    set uncovered 0
+    set covered 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            set straps {}
+            foreach swire [[$term getNet] getSWires] {
+                foreach shape [$swire getWires] {
+                    if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
+                        lappend straps $shape
+                    }
+                }
+            }
+            foreach geometry [$term getGeometries] {
+                set pin [lindex $geometry 1]
+                set hit 0
+                foreach strap $straps {
+                    if {[$strap xMin] <= [$pin xMin] && [$strap xMax] >= [$pin xMax] && [$strap yMin] <= [$pin yMin] && [$strap yMax] >= [$pin yMax]} {
+                        set hit 1
+                        break
+                    }
+                }
+                if {$hit} {
+                    incr covered
+                } else {
+                    incr uncovered
+                }
+            }
+        }
+    }
+    puts "partition supply pins: $covered under an M7 strap of their net, $uncovered not"
+    if {$uncovered || !$covered} {
+        error "$uncovered partition supply pins are not under an M7 strap of their net"
+    }
+}
+
+# Make a partition's supply pins: only the M6 segments that the top's M7 straps will cross, so that its own
+# drop analysis feeds the grid where the top does. VSS pins follow VDD pins by half a pitch. The first VDD pin
+# sits where twice its offset plus its width is a whole number of 0.432 um site steps, which keeps the pins of
+# a mirrored copy on the top's straps too.
+if {$level ne "atc_top"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer M6]
+    set width [expr {int(round($top_strap_width * $dbu))}]
+    set pitch [expr {int(round($top_strap_pitch * $dbu))}]
+    set step [expr {int(round(0.432 * $dbu))}]
+
+    # Collect the M6 straps of each net
+    set straps {}
+    set west 1e12
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] && [$shape getTechLayer] eq $layer && [$shape getDX] > 10 * [$shape getDY]} {
+                    dict lappend straps $name $shape
+                    if {$name eq "VDD"} {
+                        set west [expr {min($west, [$shape xMin])}]
+                    }
+                }
+            }
+        }
+    }
+    set start [expr {((2 * $west + $width + $step - 1) / $step * $step - $width) / 2}]
+
+    # Cut the pins out of the straps
+    foreach {name type offset} [list VDD POWER 0 VSS GROUND [expr {$pitch / 2}]] {
+        set term [odb::dbBTerm_create [$block findNet $name] $name]
+        $term setSigType $type
+        $term setIoType INOUT
+        $term setSpecial
+        set pin [odb::dbBPin_create $term]
+        $pin setPlacementStatus FIRM
+        set count 0
+        foreach shape [dict get $straps $name] {
+            for {set x [expr {$start + $offset}]} {$x + $width <= [$shape xMax]} {incr x $pitch} {
+                if {$x >= [$shape xMin]} {
+                    odb::dbBox_create $pin $layer $x [$shape yMin] [expr {$x + $width}] [$shape yMax]
+                    incr count
+                }
+            }
+        }
+        puts "$name: $count supply pin segments on M6, the first at [format %.3f [expr {($start + $offset) / double($dbu)}]] um"
+    }
+}
+
+write_db $build/2_power.odb

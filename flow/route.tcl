@@ -1,0 +1,50 @@
+# Global and detailed routing
+
+set clock_tree_built 1
+set routed_partitions 1
+set checkpoint 9_clock_tree
+source flow/open.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+set_wire_rc -clock -layer M5
+
+# Keep a share of the lower layers free for pin access
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-$top_layer 0.1
+
+# Route on the gcell grid and judge the result before any detailed routing
+global_route -congestion_report_file $build/10_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set report $build/10_global_route.timing.txt
+report_worst_slack -max -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+puts "global route: worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+
+# Repair what the routed wires show, then reroute the nets that changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+puts "global route, repaired: worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+
+# Check antennas on the global routes; the technology LEF has no antenna rules, so this only confirms that
+check_antennas
+
+# Route in detail and keep the router's list of what is left
+detailed_route -output_drc $build/10_route.drc.rpt -droute_end_iter 64 -verbose 1
+
+check_antennas
+
+write_db $build/10_route.odb
