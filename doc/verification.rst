@@ -1,0 +1,411 @@
+Verification
+============
+
+The top-level testbench (``atc_tb``) drives ``atc_top`` only through its
+pins. Eight DMA engine models, a transaction-layer model and an AHB-Lite
+master surround the block, and one reference model, shared by all of them,
+checks every response, descriptor and register read. The bench is written
+from the interface specification and the design plan, and it knows nothing
+of the RTL beyond the port list of ``atc_top``.
+
+Running the bench
+-----------------
+
+You run the bench from the project root. It is built by Verilator
+(``--binary --timing``) and needs no DPI, no file input and no parameter
+override.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Action
+   * - ``make bench``
+     - Builds the bench in Verilator and runs all twelve runs, with their
+       figures and run times
+   * - ``make bench-NAME``
+     - Runs one run, for example ``make bench-directed_fill``
+   * - ``make bench-sim``
+     - Runs every run in the simulator, with the commands defined in
+       ``tools/``
+   * - ``make bench-clean``
+     - Removes the bench's build and logs
+
+Each run writes ``build/bench/NAME.log``. A run passes when the binary exits
+cleanly, its last ``BENCH`` line is ``BENCH PASS``, and no ``BENCH FAIL`` or
+``%Error`` line appears. To repeat a run by hand with other settings, call the
+binary directly, for example
+``build/bench/obj/Vatc_tb +test=stress +seed=3 +trace +period_ns=1``.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - The run, from the table of runs below
+   * - ``+period_ns=P``
+     - ``clk`` period in ns, 1.0 when absent. Sign-off appends
+       ``+period_ns=1`` to every run
+   * - ``+hclk_ns=P``
+     - ``hclk`` period in ns, twice the ``clk`` period when absent
+   * - ``+seed=N``
+     - Seed of the bench's random choices
+   * - ``+trace``
+     - Prints every lookup, response and descriptor with its cycle
+   * - ``+retire_delay=N``
+     - Cycles from a response to its retirement in the workload, 8 when
+       absent
+   * - ``+range_pct=N``
+     - Share of the workload's background invalidations that cover a range,
+       0 when absent
+   * - ``+watchdog_cycles=N``
+     - The run fails after this many ``clk`` cycles, 60,000 when absent
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Part
+     - File
+     - Function
+   * - ``atc_tb``
+     - ``tb/atc_tb.sv``
+     - Clocks, resets, the block instance ``dut``, register access, watchdog
+   * - Tests
+     - ``tb/atc_tb_tests.svh``
+     - One task for each run, included in ``atc_tb``
+   * - Reference model
+     - ``tb/atc_tb_pkg.sv``
+     - Page tables, grants, contexts, outstanding lookups, accesses and
+       invalidations, and every check
+   * - ``atc_dma_engine``
+     - ``tb/atc_dma_engine.sv``
+     - One for each port. It offers lookups, holds each until it transfers,
+       checks its response and retires its handle
+   * - ``atc_tl_model``
+     - ``tb/atc_tl_model.sv``
+     - Answers translation requests, sends invalidation requests and
+       receives their completions
+   * - ``atc_ahb_master``
+     - ``tb/atc_ahb_master.sv``
+     - Single 32-bit transfers, with ``hready`` tied to ``hreadyout``
+
+The core clock first rises at 1.0 ns and the fabric clock at 1.83 ns, so at
+the default periods the two never share an edge. Every bench signal changes
+just after a rising edge of its clock, and both resets change between edges.
+At power-up both resets are held for 12 ``clk`` cycles. No output is judged
+before the fourth ``clk`` edge of a reset, so the bench can also run on
+netlists that start from random states.
+
+An engine offers a new lookup whenever one of its eight tags is free and its
+traffic mode asks for one. A translated access is retired a set number of
+cycles after its response, on its own port or on any port. A run may hold
+retirements, hold the transaction-layer model's completions, inject raw
+descriptors and stray retirements, and change the ready rates of ``tl_tx``.
+
+Reference model
+---------------
+
+The transaction-layer model keeps a page table for every PASID. Each version
+of a page-table entry gets a translated page number that no other version
+uses, so the ppn of a response names exactly one PASID, page and version. A
+translation request is answered from the version current when the request
+arrives, after a random delay. A read request (``no_write`` set) can be
+granted without W even when the page is writable. When the model changes a
+page, the old version is superseded and an invalidation covering it follows.
+The old version dies when an invalidation that arrived after the change
+completes, and every version dies at a core reset.
+
+Where the specification leaves the order free, the model accepts any outcome
+that some allowed order produces. A response is checked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Rule
+   * - Tag
+     - Every accepted lookup gets exactly one response on its own port with
+       its own tag. A response with no lookup waiting fails, and so does a
+       lookup still waiting when the run drains.
+   * - Translation
+     - The ppn was granted for the lookup's PASID and page, after the last
+       core reset and before the response, and its version is not dead. The
+       access type is allowed by the union of the permissions of the live
+       grants of that page, and at least one of them has U = 0.
+   * - Fault
+     - Handle and ppn are 0. A fault is allowed only when ``CTRL.ENABLE`` is
+       0, when the PASID has no valid context, when a ``CTRL`` or ``CONTEXT``
+       write touching it falls between 4 cycles before acceptance and the
+       response (this includes every flush), when a failed completion for the
+       page was sent after acceptance, or when a live grant of the page lacks
+       the permission or has U = 1. A lookup that no rule lets translate
+       must fault.
+   * - Handle
+     - No other unretired access holds the handle.
+   * - Hit latency
+     - A directed hit with no contention arrives at most 9 cycles after the
+       edge that accepted it.
+
+The other checks cover the descriptors, registers and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Rule
+   * - Translation request
+     - Kind 2'b01 and zero low bits. At most one request is outstanding for
+       each miss tag. The PASID belongs to a valid or flushing context, and
+       the slice in the tag is the slice hash of that context and the page.
+   * - Invalidation completion
+     - Kind 2'b10, one ITag bit, the requester ID of an outstanding request,
+       and zero low bits. No access of a covered PASID and page may be
+       unretired if it was answered before the request arrived or from a
+       version superseded before then. The request completes before the run
+       drains.
+   * - Flush
+     - ``FLUSH_BUSY`` shows the context's bit until every access of the old
+       PASID has retired.
+   * - Core reset
+     - From the fourth ``clk`` edge after ``rst_n`` falls until its release,
+       ``lk_req_ready``, ``tl_rx_ready``, ``lk_rsp_valid`` and ``tl_tx_valid``
+       are 0 and a register transfer gets an ERROR response.
+   * - Registers
+     - Read values follow the register map. ``STATUS`` holds exactly the
+       events that the run caused. ``irq`` is checked 3 ``clk`` cycles after
+       the transfer that changed ``STATUS`` or ``IRQ_MASK``. At the end of
+       every run, ``LOOKUPS``, ``FAULTS``, ``MISSES`` and ``INVALIDATIONS``
+       equal the bench's own counts since the last core reset.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Run
+     - What it does
+     - Covers
+     - Figures
+   * - ``workload``
+     - Ports 2s and 2s+1 send only pages that hash to slice s, from 256 pages
+       a slice, so that every slice has a lookup waiting in nearly every
+       cycle. Accesses
+       retire 8 cycles after their response. 2% of lookups go to new pages,
+       whose completions come 4 to 12 cycles after the request, and a single
+       page is changed and invalidated about every 400 cycles. After a
+       warm-up, a 4,000-cycle window is measured.
+     - R3
+     - ``lookups_per_kcycle``, ``workload_hit_pct``,
+       ``workload_latency_max``, ``window_start_ns``, ``window_end_ns``
+   * - ``random``
+     - The same pages, sent from any port to any slice at random, with
+       retirements on random ports. 3,000 cycles are measured.
+     - R10
+     - ``lookups_per_kcycle_random``, ``random_hit_pct``,
+       ``random_latency_max``
+   * - ``stress``
+     - Six pages of every context crowd each of eight sets, with absent,
+       read-only and untranslated pages, long and short completion delays,
+       random ``tl_tx`` readies, and single, range and global invalidations.
+       Retirements are held for 300 cycles, ``CTRL.ENABLE`` is turned off and
+       on, and a busy context is flushed and enabled again. ``hclk`` runs at
+       2.26 times the ``clk`` period, so the register crossing sees every
+       phase.
+     - R2, R8, R9
+     -
+   * - ``core_reset``
+     - Two core resets alone in random traffic, with stray retirements and a
+       register write during the reset, and lookups, a descriptor, a
+       retirement and a register read in the first cycle after it.
+     - R4, R5, R6
+     -
+   * - ``fabric_reset``
+     - Fabric resets cut a register read and a register write short, and one
+       comes while idle. The first access after each is checked. Core traffic
+       runs throughout.
+     - R6
+     -
+   * - ``registers``
+     - Every register, addresses outside the map, a byte transfer, every
+       ``STATUS`` event with ``irq``, each mask bit alone, write-one-to-clear,
+       ``CTRL.ENABLE`` and a refused ``CONTEXT`` write.
+     -
+     -
+   * - ``directed_fill``
+     - Hit latency on every port and slice. A fill into a way cleared by an
+       invalidation, with a lookup of the old page in each of 16 cycles
+       around it, in four rounds. A stale fill over a valid victim, first
+       with the invalidation long before the completion and then with the
+       invalidation arriving 1 to 12 cycles ahead of it, so that the probe
+       meets the fill between its two passes. Read and write completions of
+       one page in consecutive cycles, in both orders, followed by a write
+       that must hit.
+     - R1, R8, S3 and S5
+     -
+   * - ``directed_storm``
+     - 64 lookups of 20 pages fill the miss table and park buffer of one
+       slice. Every page then changes, one range invalidation covers them
+       all, and the held completions arrive stale.
+     - R2
+     -
+   * - ``directed_completion``
+     - Completions of requests from before a core reset, and completions
+       naming free miss entries beside a busy one. Nothing may be filled or
+       answered from them, and ``STATUS.UNKNOWN_COMPLETION`` is set.
+     - R4
+     -
+   * - ``directed_retire``
+     - Four accesses of one page are held while it is invalidated. One is
+       retired, then retired again, and two handles that nobody holds are
+       retired. The invalidation must wait for the other three.
+     - R5
+     -
+   * - ``directed_link``
+     - ``tl_tx_np_ready`` stays low for 500 cycles with translation requests
+       waiting, while three invalidation completions, one of them waiting for
+       a retirement, must leave.
+     - S6
+     -
+   * - ``directed_context``
+     - A context is rewritten from PASID A to B with translations cached,
+       accesses unretired and misses outstanding. An invalidation of A, a
+       refused write and lookups of both PASIDs follow during the flush, and
+       the context is used for B afterwards. It is then cleared and enabled
+       again with the same PASID.
+     - R9, S1 and S2
+     -
+
+S4 of the second review (when a read or write counts as retired) is a
+rule for the DMA engines. The engine model retires each access a fixed time
+after its response, which stands for either kind.
+
+Results
+-------
+
+The runs below were measured in Verilator 5.046 on the current RTL, one
+thread each. ``TRACKER_ENTRIES`` is 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Run
+     - Cycles
+     - Time (s)
+     - Result
+   * - ``workload``
+     - 7,627
+     - 1.04
+     - pass, ``lookups_per_kcycle`` 3,753 against the limit of 3,600
+   * - ``random``
+     - 6,631
+     - 0.80
+     - pass, ``lookups_per_kcycle_random`` 2,968
+   * - ``stress``
+     - 8,223
+     - 0.94
+     - pass
+   * - ``core_reset``
+     - 2,683
+     - 0.35
+     - pass
+   * - ``fabric_reset``
+     - 1,585
+     - 0.22
+     - pass
+   * - ``registers``
+     - 3,513
+     - 0.46
+     - pass
+   * - ``directed_fill``
+     - 4,567
+     - 0.58
+     - pass
+   * - ``directed_storm``
+     - 867
+     - 0.11
+     - pass
+   * - ``directed_completion``
+     - 621
+     - 0.08
+     - pass
+   * - ``directed_retire``
+     - 677
+     - 0.09
+     - pass
+   * - ``directed_link``
+     - 961
+     - 0.12
+     - pass
+   * - ``directed_context``
+     - 1,221
+     - 0.15
+     - pass
+
+Together the twelve runs take about 5 s in Verilator and 12 s in the
+simulator, where every run passes as well.
+
+The workload keeps a lookup waiting for every slice in about 99.5% of the
+measured cycles, and 98% of its lookups hit. In the other cycles all sixteen
+tags of the slice's two ports are waiting, mostly behind misses. Retiring one
+cycle after the response instead of eight leaves the figure unchanged
+(3,764), so handles do not limit it. Range invalidations do limit it, because
+each walk takes 256 slots of every slice. With 20% of the background
+invalidations covering a range (``+range_pct=20``), the figure falls to
+3,016, so the workload invalidates single pages only.
+
+Checking the checks
+-------------------
+
+Each fault below was planted in a copy of the RTL, and the bench was run
+against it. A run that reports an error counts as a catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault planted
+     - Runs that fail
+   * - A stale fill's write pass sets the valid bit
+     - ``directed_fill``
+   * - A probe never marks a miss entry stale
+     - ``stress``, ``directed_fill``, ``directed_storm``
+   * - The tracker writes an empty drain vector at the compare
+     - ``stress``, ``directed_retire``, ``directed_link``,
+       ``directed_context``
+   * - Bit 0 of every response word is inverted
+     - all twelve
+   * - ``STATUS.UNKNOWN_RETIREMENT`` is never set
+     - ``core_reset``, ``registers``, ``directed_retire``
+   * - The top's P2 fault for a flushing context is removed
+     - none
+   * - The slice's input-stage fault for a flushed context is removed
+     - none
+
+The last two survive because the bench cannot see the cycle in which a
+register write takes effect in the core domain, only the span of its AHB
+transfer. A lookup that passes either point during that span may legally
+get a translation or a fault.
+
+Limits of the bench
+-------------------
+
+The bench does not check the choice of victim way, the merge policy beyond
+its effect on requests, or the order of responses, because the specification
+leaves them free. The fault rule allows a fault for 4 cycles before a
+lookup's acceptance around any register write that touches its PASID, so a
+fault that comes a little early there is not caught. The first cycle after a
+core reset is taken as the first cycle with ``lk_req_ready`` high. The first
+register access after a fabric reset starts on the third ``hclk`` edge after
+``hresetn`` rises, when the two-flop synchronizer has released the slave.
