@@ -1,0 +1,52 @@
+# Cache slice partition
+include = "signoff/atc_slice.limits.toml"
+design = "designs/atc_slice.json"
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/11_finish.def"
+gds = "build/slice/atc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atc_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Partition port budgets, derived in the budget document
+[[timing.port]]
+name = ["lk_valid", "lk_ctx*", "lk_page*", "lk_write", "lk_tag*", "lk_port*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["rst_n", "rsp_credit", "treq_ready", "cpl_*", "inv_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["lk_ready", "rsp_valid", "rsp_ack", "rsp_port*", "rsp_tag*", "rsp_fault", "rsp_ppn*", "rsp_ctx*", "rsp_page_lo*", "treq_valid", "treq_entry*", "treq_ctx*", "treq_page*", "treq_nowrite", "miss_pending*"]
+modes = ["func"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
