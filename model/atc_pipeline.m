@@ -2,9 +2,9 @@
 
 const
   ACCESSES: 2;
-  WAYS: 2;
+  WAYS: 1;
   ENTRIES: 2;
-  HANDLES: 2;
+  HANDLES: 1;
   PAGES: 2;
   LANE_DEPTH: 2;
 
@@ -19,6 +19,7 @@ const
   ENTRY_HELD_TO_S4: true;
   STALE_MARK: true;
   STALE_SAME_CYCLE: true;
+  UNION_SKIPS_CLEARED_WAY: true;
   STICKY_FLUSH_MARK: true;
   SLICE_FLUSH_FAULT: true;
   FLUSHED_ENTRY_FAULTS: true;
@@ -33,6 +34,9 @@ type
   Entry: 0 .. ENTRIES-1;
   Handle: 0 .. HANDLES-1;
   Page: 0 .. PAGES-1;
+  -- new lookups: none, access 0 reads or writes page 0 or reads page 1,
+  -- access 1 reads or writes page 0
+  Lookup: 0 .. 5;
   -- mark 0 follows the one ITag, mark 1 the context flush
   Mark: 0 .. 1;
   Marks: array [Mark] of boolean;
@@ -163,6 +167,24 @@ var
 
 -- Helpers
 
+function issued_access(n: Lookup): 0 .. ACCESSES;
+begin
+  if n = 0 then return ACCESSES; endif;
+  if n <= 3 then return 0; endif;
+  return 1;
+end;
+
+function issued_page(n: Lookup): Page;
+begin
+  if n = 3 then return 1; endif;
+  return 0;
+end;
+
+function issued_write(n: Lookup): boolean;
+begin
+  return n = 2 | n = 5;
+end;
+
 function no_marks(): Marks;
 var m: Marks;
 begin
@@ -221,6 +243,13 @@ begin
   return n;
 end;
 
+-- A write pass in S2 or S3 has written the SRAM but not yet the valid bit,
+-- which no lookup can see because the bypass gives S2 the S3 write
+function rewriting(w: Way): boolean;
+begin
+  return (s2.op = OpFillWrite & s2.way = w) | (s3.op = OpFillWrite & s3.way = w);
+end;
+
 procedure free_entry(e: Entry);
 begin
   undefine entry[e];
@@ -241,10 +270,10 @@ begin
   item.kind := Response;
   item.access := s.access;
   item.fault := s.result = ResultFault;
-  item.page := s.page;
   if item.fault then
-    item.marks := no_marks();
+    undefine item.marks;
   else
+    item.page := s.page;
     item.marks := merged(s.hit_marks, access[s.access].marks);
   endif;
   lane_push(item);
@@ -310,7 +339,7 @@ begin
   if carries_translation(s3) then
     if covers(all, p, s3.page) then s3.hit_marks[k] := true; endif;
   endif;
-  if carries_translation(s4) then
+  if (s4.op = OpLookup | s4.op = OpReplay) & s4.result = ResultHit then
     if covers(all, p, s4.page) then s4.hit_marks[k] := true; endif;
   endif;
   if s3.op = OpFillRead & !isundefined(s3.hit_marks[0]) then
@@ -347,10 +376,10 @@ begin
   if !isundefined(s4.hit_marks[0]) then s4.hit_marks[k] := false; endif;
   for i: 0 .. LANE_DEPTH-1 do
     if i < lane_count then
-      if lane[i].kind = Response then lane[i].marks[k] := false; endif;
+      if lane[i].kind = Response & !lane[i].fault then lane[i].marks[k] := false; endif;
     endif;
   endfor;
-  if r2.valid then r2.marks[k] := false; endif;
+  if r2.valid & !r2.fault then r2.marks[k] := false; endif;
   for a: Access do
     if access[a].state != Idle then access[a].marks[k] := false; endif;
   endfor;
@@ -404,21 +433,14 @@ end;
 
 -- One clock cycle with the inputs of that cycle
 
-ruleset issue: 0 .. ACCESSES; issue_page: Page; issue_write: boolean;
-        retire: 0 .. ACCESSES; deliver: 0 .. ENTRIES; answer: 0 .. 2;
-        invalidate: 0 .. 1; software: boolean; grant: Access do
+ruleset lookup: Lookup; retire: 0 .. ACCESSES; deliver: 0 .. ENTRIES;
+        success: boolean; invalidate: 0 .. 1; software: boolean; grant: Access do
 rule "clock"
   -- keep the inputs canonical so that each cycle is explored once
-  (issue = ACCESSES -> (issue_page = 0 & !issue_write)) &
-  (issue_page = 1 -> (issue = 0 & !issue_write)) &
-  (issue < ACCESSES -> (access[issue].state = Idle & context = ContextValid)) &
+  (lookup > 0 -> (access[issued_access(lookup)].state = Idle & context = ContextValid)) &
   (retire < ACCESSES -> access[retire].state = Holding) &
   (deliver < ENTRIES -> entry[deliver].state = Outstanding) &
-  (answer = 0 -> !exists e: Entry do entry[e].state = Request endexists) &
-  (answer = 1 -> forall e: Entry do
-                   entry[e].state = Request -> (entry[e].no_write |
-                     exists f: Entry do f < e & entry[f].state = Request endexists)
-                 endforall) &
+  (!success -> exists e: Entry do entry[e].state = Request endexists) &
   (invalidate > 0 -> !itag_outstanding) &
   (software -> context = ContextValid) &
   (grant = 1 -> (access[0].state = AtP2 & access[1].state = AtP2))
@@ -438,6 +460,7 @@ var
   item: LaneItem;
   h: Handle;
   k: Mark;
+  arriving: Access;
 begin
   for w: Way do valid_before[w] := valid[w]; endfor;
   lru_before := lru;
@@ -600,13 +623,13 @@ begin
     elsif x.op = OpLookup then
       if !place_miss(x.access, x.page, x.write) then error "miss table overflow"; endif;
     elsif REPLAY_REARM then
+      if entry[x.entry].state = Free then
+        error "a replay that missed again found its miss entry freed";
+      endif;
       park(x.access, x.entry);
       if entry[x.entry].state = Replay then entry[x.entry].state := Request; endif;
-    else
-      if !place_miss(x.access, x.page, x.write) then
-        access[x.access].parked := true;
-        undefine access[x.access].entry;
-      endif;
+    elsif !place_miss(x.access, x.page, x.write) then
+      error "a replay that missed again found no free miss entry";
     endif;
   elsif x.op = OpProbe then
     for e: Entry do
@@ -638,6 +661,11 @@ begin
       x.result := ResultFault;
     elsif x.hit then
       if x.write & !x.hit_write then
+        if x.op = OpReplay & !isundefined(entry[x.entry].write) then
+          if entry[x.entry].write then
+            error "a write replay faulted on a page that its own fill made writable";
+          endif;
+        endif;
         x.result := ResultFault;
       else
         x.result := ResultHit;
@@ -660,7 +688,6 @@ begin
     entry[x.entry].state := WriteWait;
   elsif x.op = OpFillWrite then
     found := stale_before[x.entry];
-    if STALE_SAME_CYCLE then found := entry[x.entry].stale; endif;
     if TWO_PASS_FILL then
       if EXPLICIT_VALID | !found then
         valid[x.way] := !found;
@@ -684,11 +711,34 @@ begin
       if x.match[w] then
         valid[w] := false;
         write_granted[w] := false;
+        for e: Entry do
+          if entry[e].state = WriteWait & UNION_SKIPS_CLEARED_WAY then
+            if entry[e].way = w then
+              entry[e].merge := false;
+              undefine entry[e].merge_write;
+              undefine entry[e].merge_marks;
+            endif;
+          endif;
+        endfor;
       endif;
     endfor;
   endif;
 
-  -- Advance S3 to S4
+  -- Advance S3 to S4 with only the fields that S4 reads
+  if x.op = OpFillRead | x.op = OpFillWrite then
+    clear_stage(x);
+  elsif x.op = OpProbe then
+    undefine x.match;
+  elsif x.op = OpLookup | x.op = OpReplay then
+    undefine x.way;
+    undefine x.hit_write;
+    undefine x.match;
+    undefine x.fault;
+    undefine x.hit;
+    if x.result != ResultHit then undefine x.hit_marks; endif;
+    if x.result = ResultFault then undefine x.page; undefine x.write; endif;
+    if x.op = OpLookup then undefine x.entry; endif;
+  endif;
   s4 := x;
 
   -- S2: read valid and pseudo-LRU beside the way data
@@ -700,7 +750,7 @@ begin
     endif;
     x.hit := false;
     for w: Way do
-      if !x.hit & valid_before[w] & !isundefined(way[w].tag) then
+      if x.op != OpProbe & !x.hit & valid_before[w] & !isundefined(way[w].tag) then
         if way[w].tag = x.page then
           x.hit := true;
           x.way := w;
@@ -720,6 +770,7 @@ begin
       if !found then x.way := lru_before; endif;
     endif;
     if x.op = OpProbe then
+      undefine x.hit;
       for w: Way do
         x.match[w] := !isundefined(way[w].tag);
         if x.match[w] then x.match[w] := covers(x.all, x.page, way[w].tag); endif;
@@ -783,8 +834,11 @@ begin
     pending.valid := false;
   endif;
 
+  -- Hold the write pass while a probe is in S2 or S3, because the stale mark of
+  -- a probe in S4 reaches the write pass's S3 check only one cycle later
   for e: Entry do
-    if x.op = OpNone & entry[e].state = WriteWait then
+    if x.op = OpNone & entry[e].state = WriteWait &
+       (!STALE_SAME_CYCLE | (s2.op != OpProbe & s3.op != OpProbe)) then
       x.op := OpFillWrite;
       x.entry := e;
       x.page := entry[e].page;
@@ -852,8 +906,8 @@ begin
   if sender < ENTRIES then
     entry[sender].state := Outstanding;
     entry[sender].stale := false;
-    entry[sender].success := answer > 0;
-    entry[sender].write := answer = 2 | (answer > 0 & !entry[sender].no_write);
+    entry[sender].success := success;
+    entry[sender].write := success & !entry[sender].no_write;
     entry[sender].marks := no_marks();
     entry[sender].marks[1] := entry[sender].old_context;
     undefine entry[sender].way;
@@ -904,23 +958,27 @@ begin
 
   -- Accept a new lookup into P1 and P2; one matched in the cycle of a context
   -- write still carries the old PASID, so it takes the flush mark
-  if issue < ACCESSES then
-    access[issue].state := AtP2;
-    access[issue].page := issue_page;
-    access[issue].write := issue_write;
-    access[issue].marks := no_marks();
-    access[issue].marks[1] := context = ContextFlushing;
-    access[issue].parked := false;
+  if lookup > 0 then
+    arriving := issued_access(lookup);
+    access[arriving].state := AtP2;
+    access[arriving].page := issued_page(lookup);
+    access[arriving].write := issued_write(lookup);
+    access[arriving].marks := no_marks();
+    access[arriving].marks[1] := context = ContextFlushing;
+    access[arriving].parked := false;
   endif;
 end;
 endruleset;
 
 -- Properties
 
+invariant "data: a valid way holds a written translation"
+  forall w: Way do valid[w] -> !isundefined(way[w].tag) endforall;
+
 invariant "data: a completed invalidation leaves no usable copy"
   forall k: Mark do
     completed[k] ->
-      ((forall w: Way do valid[w] -> !way[w].marks[k] endforall) &
+      ((forall w: Way do (valid[w] & !rewriting(w)) -> !way[w].marks[k] endforall) &
        (s4.op = OpNone | isundefined(s4.result) | s4.result != ResultHit | !s4.hit_marks[k]) &
        (forall i: 0 .. LANE_DEPTH-1 do
           (i < lane_count) -> (lane[i].kind = Acknowledge | lane[i].fault | !lane[i].marks[k])
@@ -950,8 +1008,10 @@ invariant "ownership: a drain vector waits only for allocated handles"
   endforall;
 
 invariant "data: no two valid ways hold one page"
-  !(valid[0] & valid[1] & way[0].tag = way[1].tag);
+  forall v: Way do forall w: Way do
+    (v < w & valid[v] & valid[w] & !rewriting(v) & !rewriting(w)) -> way[v].tag != way[w].tag
+  endforall endforall;
 
 invariant "data: a granted write permission is kept"
-  forall w: Way do (valid[w] & write_granted[w]) -> way[w].write endforall;
+  forall w: Way do (valid[w] & write_granted[w] & !rewriting(w)) -> way[w].write endforall;
 

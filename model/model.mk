@@ -9,7 +9,9 @@ MODEL_CFLAGS ?= -O2 -mcx16
 
 # Rule switches whose removal each model must catch
 MODEL_MESSAGES_RULES := STICKY_FLUSH_MARK STALE_MARK ACK_WAITS_FOR_MISS COMPARE_ALLOCATED
-MODEL_PIPELINE_RULES := TWO_PASS_FILL STALE_SAME_CYCLE PERMISSION_UNION REPLAY_REARM
+MODEL_PIPELINE_RULES := TWO_PASS_FILL VALID_BYPASS STALE_SAME_CYCLE EXPLICIT_VALID SERIAL_FILL \
+                        PERMISSION_UNION REPLAY_REARM ENTRY_HELD_TO_S4 STALE_MARK \
+                        FLUSHED_ENTRY_FAULTS ACK_BEHIND_PROBE COMPARE_SKIPS_RETIRING
 
 MODEL_GENERATE = $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck
 
@@ -48,9 +50,12 @@ model-rules:
 	  fi; \
 	  $(MODEL_GENERATE) --output $$v.c $$v.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$v $$v.c -lpthread || exit 1; \
+	  start=$$(date +%s); \
 	  timeout $(MODEL_TIMEOUT) $$v > $$v.log 2>&1; rc=$$?; \
+	  end=$$(date +%s); \
 	  if [ $$rc -ne 1 ] || ! grep -q 'error trace' $$v.log; then \
-	    echo "model: $$m without $$r found no counterexample (exit $$rc)"; exit 1; \
+	    echo "model: $$m without $$r found no counterexample (exit $$rc, $$((end - start)) s)"; exit 1; \
 	  fi; \
 	  echo "model: $$m without $$r: $$(grep -m1 -A2 'error trace for' $$v.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  grep -E '^[[:space:]]+[0-9]+ states,' $$v.log | sed 's/^[[:space:]]*/model:   /'; \
 	done
