@@ -167,8 +167,9 @@ A lookup is answered with a fault when any of the following holds:
 
 * ``CTRL.ENABLE`` is 0 when the request reaches the context match.
 * Its PASID matches no valid context.
-* Its context's flush starts before the lookup has entered a slice, or the
-  lookup enters a slice after the flush's broadcast has reached it.
+* Its context's flush has begun and the lookup has not yet entered its
+  slice's pipeline when the flush reaches that slice. A lookup that has left
+  the crossbar when the flush begins may still be translated.
 * The translation obtained for it has R = 0 for a read, W = 0 for a write,
   or U = 1.
 * The translation request for it completed without success.

@@ -40,7 +40,47 @@ Levels and sizes
 The tracker's log size is the parameter ``TRACKER_ENTRIES`` (accepted 48 to
 80, a multiple of 4). Its default in ``atc_tracker`` is the value chosen from
 the first cell counts, because a hardened partition is instantiated without
-parameter overrides.
+parameter overrides. It is 56, as derived under Sizing.
+
+Sizing
+------
+
+At the first synthesis the slice came to 22,936 cells, the tracker to 18,333
+at 64 entries and the top to 30,073 own cells, 140,150 in all against the
+estimate of 109,000. The slice's miss table (two 57-bit compares per entry)
+and the top's nine 32-context PASID matches are most of the excess. Nothing
+was cut or padded to move the total.
+
+``TRACKER_ENTRIES`` also bounds the accesses in flight, so it must let the
+sustained workload (each slice one lookup a cycle, accesses retired 8 cycles
+after their responses) reach 3,600 lookups per 1,000 cycles. The smallest
+size that does is the one nearest the estimate.
+
+.. list-table:: Tracker size against the sustained rate
+   :header-rows: 1
+
+   * - ``TRACKER_ENTRIES``
+     - Tracker cells (synthesis)
+     - ``lookups_per_kcycle``
+   * - 48
+     - 14,829
+     - 3,194
+   * - 52
+     - 15,788
+     - 3,447
+   * - 56
+     - 16,773
+     - 3,620
+   * - 60
+     - 17,784
+     - 3,734
+   * - 64
+     - 18,643
+     - 3,742
+
+``TRACKER_ENTRIES`` is therefore 56. With it the synthesized total is 134,927
+cells (4 x 22,656 in the slices, 16,773 in the tracker, 27,530 in the top),
+24% over the estimate.
 
 Clocks, modes and resets
 ------------------------
@@ -68,8 +108,8 @@ Capture cycles run at the functional period and are timed in ``func``, with
 ``scan_en`` at 0. ``rst_n`` and ``hresetn`` each pass through a two-flop
 synchronizer (``atc_sync``) in their own domain. No register has an
 asynchronous reset, because no ASAP7 scan flop has one. The synchronized core
-reset is registered once more at the input of each partition, which then
-resets synchronously.
+reset is registered in the top beside each partition's pins, and once more
+at the input of the partition, which then resets synchronously.
 
 Partition interfaces
 --------------------
@@ -178,9 +218,8 @@ Tracker (``atc_tracker``)
    * - ``flush_req``
      - in
      - 32
-     - Contexts whose flush is busy (``FLUSH_BUSY``), two cycles late, and
-       held low while a lookup of the context waits in a crossbar output
-       register
+     - Contexts whose flush is busy (``FLUSH_BUSY``), one cycle late. A bit
+       is held low while a lookup of its context waits in P2 or in X
    * - ``flush_done``, ``flush_done_ctx``
      - out
      - 1, 5
@@ -247,8 +286,8 @@ Pipeline of a lookup
    * - 3
      - X
      - top
-     - Crossbar output register, one per slice, next to the slice's pins.
-       It holds its lookup while ``lk_ready`` is low
+     - Crossbar output register, one per slice. It holds its lookup while
+       ``lk_ready`` is low
    * - 4
      - S1
      - slice
@@ -279,29 +318,33 @@ Pipeline of a lookup
      - Response register drives ``lk_rsp_*``
 
 A hit without contention therefore answers in 9 cycles, the most that the
-interface allows. Every slice has the X register, because a wire from the
+interface allows. Every slice has its X register, because a wire from the
 south ports to a north slice takes most of a cycle.
 
-P2 reads ``FLUSH_BUSY`` one cycle late, through a flag registered from the
-lookup's own context. A lookup entering P2 starts with the flag clear, which
-is correct because it matched a valid context, and a flush clears ``VALID``
-in the cycle that it sets ``FLUSH_BUSY``. A lookup can therefore leave P2 in
-the first cycle of a flush and then wait in X for as long as ``lk_ready``
-stays low. The top passes ``FLUSH_BUSY`` to the tracker two cycles late and
-holds each context's bit low while X holds a lookup of that context, so every
-such lookup reaches its slice before the flush is broadcast. The tracker adds
-at least three more cycles before the broadcast reaches a slice.
+P2 learns of a flush one cycle late. The register file announces each flush
+start with its context number in the cycle after the write, and every port
+whose P2 lookup has that context marks it for a fault. A lookup entering P2
+starts unmarked, which is correct because it matched a valid context, and a
+flush clears ``VALID`` in the cycle that it sets ``FLUSH_BUSY``. A lookup can
+therefore leave P2 in the first cycle of a flush and then wait in X for as
+long as ``lk_ready`` stays low. The top passes ``FLUSH_BUSY`` to the tracker
+one cycle late and holds each context's bit low while P2 or X holds a lookup
+of that context, so every such lookup reaches its slice before the flush is
+broadcast. The tracker adds at least three more cycles before the broadcast
+reaches a slice.
 
-The context table lives beside the port logic at the south end of the spine.
-The completion parser and the request formatter read a registered copy at
-the north end (PASID, and ``VALID`` or ``FLUSH_BUSY``), which follows the
-table one cycle late. A flush keeps ``VALID`` or ``FLUSH_BUSY`` set in every
-cycle and leaves the PASID unchanged, so the copy never loses a flushing
-context. The parser matches an invalidation's PASID in two cycles, with the
-match vector registered, and the formatter registers its choice of
-descriptor one cycle before it builds it. Both only add latency to misses and
-invalidations. A register access captures the held address in the core
-domain one cycle before its decode.
+The context table is placed beside the port logic at the south end of the
+spine. The completion parser, the request formatter and the register reads
+use a second copy at the north end, written by the same register writes as
+the table. Its eligible bits (``VALID`` or ``FLUSH_BUSY``) follow the table
+one cycle late. A flush keeps one of the two set in every cycle and leaves
+the PASID unchanged, so the copy never loses a flushing context. The parser
+matches an invalidation's PASID in two cycles, with the match vector
+registered, and the formatter registers its choice of descriptor, with the
+request's context, one cycle before it builds the descriptor. Both only add
+latency to misses and invalidations. A register access captures the held
+address in the core domain and waits one more cycle, in which the addressed
+context entry is read into a register.
 
 The slice hash folds the context and page number to 2 bits: with
 *x* = {1'b0, context, page} (58 bits), the slice is the XOR over *k* from 0 to
@@ -344,7 +387,9 @@ Slice rules
   completion caches nothing and the entry sends its request again, with its
   lookups still parked.
 * A flush also answers with a fault every lookup of the flushed context that
-  enters S1 after the flush's first probe, and every lookup parked on a miss
+  is waiting in the slice's input queue when the broadcast arrives, that the
+  slice accepts while the flush is in progress, or that enters S1 after the
+  flush's first probe, and every lookup parked on a miss
   entry of that context when the entry's completion arrives. Such entries
   free themselves without sending again. The flush's acknowledge waits until
   no miss entry of the context remains.

@@ -1,7 +1,8 @@
 // PASID to context match
 
 module atc_ctx_match (
-    input  wire [19:0]  pasid,
+    input  wire [19:0]  pasid_low,
+    input  wire [19:0]  pasid_high,
     input  wire [639:0] table_pasid,
     input  wire [31:0]  eligible,
     output wire         found,
@@ -14,10 +15,15 @@ module atc_ctx_match (
 
     genvar c;
 
-    // Compare against every eligible entry
+    // Compare against every eligible entry, contexts 16 to 31 with the
+    // second copy of the PASID
     generate
         for (c = 0; c < 32; c = c + 1) begin : g_entry
-            assign hit[c] = eligible[c] & (table_pasid[20*c+19:20*c] == pasid);
+            if (c < 16) begin : g_low
+                assign hit[c] = eligible[c] & (table_pasid[20*c+19:20*c] == pasid_low);
+            end else begin : g_high
+                assign hit[c] = eligible[c] & (table_pasid[20*c+19:20*c] == pasid_high);
+            end
         end
     endgenerate
 

@@ -12,7 +12,8 @@ module atc_port_in (
     input  wire [639:0] ctx_pasid,
     input  wire [31:0]  ctx_valid,
     input  wire         enable,
-    input  wire [31:0]  flush_busy,
+    input  wire         flush_started,
+    input  wire [4:0]   flush_started_ctx,
 
     output reg          accepted,
     output wire         lookup_valid,
@@ -22,12 +23,15 @@ module atc_port_in (
     input  wire         lookup_grant,
     output wire         fault_valid,
     output wire [2:0]   fault_tag,
-    input  wire         fault_grant
+    input  wire         fault_grant,
+    output wire [31:0]  held_ctx
 );
 
     wire        head_valid;
     wire [75:0] head_data;
     wire        head_ready;
+    wire        head_load;
+    wire [75:0] head_next;
 
     reg         p2_valid;
     reg         p2_no_context;
@@ -49,8 +53,26 @@ module atc_port_in (
         .in_ready  (lk_req_ready),
         .out_valid (head_valid),
         .out_data  (head_data),
-        .out_ready (head_ready)
+        .out_ready (head_ready),
+        .head_load (head_load),
+        .head_next (head_next)
     );
+
+    // Keep a second copy of the head's PASID for the upper half of the
+    // context compares, which halves the load on each head flop
+    wire        copy_clk;
+    reg  [19:0] pasid_copy;
+
+    atc_clock_gate u_copy_gate (
+        .clk       (clk),
+        .enable    (head_load),
+        .scan_en   (scan_en),
+        .gated_clk (copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        pasid_copy <= head_next[75:56];
+    end
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -66,7 +88,8 @@ module atc_port_in (
     wire [51:0] page = head_data[55:4];
 
     atc_ctx_match u_match (
-        .pasid       (head_data[75:56]),
+        .pasid_low   (head_data[75:56]),
+        .pasid_high  (pasid_copy),
         .table_pasid (ctx_pasid),
         .eligible    (ctx_valid),
         .found       (found),
@@ -95,19 +118,20 @@ module atc_port_in (
 
     assign head_ready = ~p2_valid | p2_leave;
 
-    // Look up the flush bit one cycle late, from the registered context, to
-    // keep the table off the crossbar path. A lookup that matched a valid
-    // context starts with the bit clear, since a flush clears VALID in the
-    // cycle it sets FLUSH_BUSY. The tracker sees FLUSH_BUSY two cycles late
-    // and never while such a lookup waits in the crossbar, so a lookup that
-    // leaves in the one cycle of lag still reaches its slice ahead of the
-    // broadcast.
+    // Mark a waiting lookup whose context starts a flush, one cycle after
+    // the start, to keep the table off the crossbar path. A lookup that
+    // matched a valid context starts unmarked, since a flush clears VALID in
+    // the cycle it sets FLUSH_BUSY. The tracker does not see the flush while
+    // such a lookup waits here or in the crossbar, so a lookup that leaves in
+    // the cycle of lag still reaches its slice ahead of the broadcast.
     always @(posedge clk) begin
         if (!rst_n | p2_load)
             p2_flushing <= 1'b0;
-        else
-            p2_flushing <= flush_busy[p2_ctx];
+        else if (flush_started & (p2_ctx == flush_started_ctx))
+            p2_flushing <= 1'b1;
     end
+
+    assign held_ctx = {32{p2_valid & ~p2_no_context}} & (32'd1 << p2_ctx);
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -32,6 +32,8 @@ module atc_regs (
     output wire [19:0]  load_pasid,
     input  wire [639:0] copy_pasid,
     output reg  [31:0]  flush_request,
+    output reg          flush_started,
+    output reg  [4:0]   flush_started_ctx,
     output reg          irq
 );
 
@@ -107,6 +109,7 @@ module atc_regs (
     wire same_pasid = written_valid & (written_pasid == indexed_pasid);
 
     wire [31:0] finishes;
+    wire [31:0] starts;
 
     genvar c;
 
@@ -119,6 +122,7 @@ module atc_regs (
 
             assign ctx_load[c] = load;
             assign finishes[c] = finish_flush;
+            assign starts[c] = start_flush;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -159,21 +163,30 @@ module atc_regs (
 
     assign load_pasid = written_pasid;
 
-    // Pass a flush to the tracker two cycles late, and only while no lookup
-    // of the context waits in a crossbar output register. A lookup can leave
-    // P2 in the first cycle of FLUSH_BUSY, because P2 sees the bit a cycle
-    // late, and it can then wait there for lk_ready without limit. Holding
-    // the flush back keeps the broadcast behind every such lookup.
-    reg [31:0] flush_delayed;
+    // Announce each flush start to the ports, which fault their waiting
+    // lookups of that context from the next cycle
+    always @(posedge clk) begin
+        if (!rst_n)
+            flush_started <= 1'b0;
+        else
+            flush_started <= |starts;
+    end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            flush_delayed <= 32'd0;
+        flush_started_ctx <= context_index;
+    end
+
+    // Pass a flush to the tracker one cycle late, and only while no lookup
+    // of the context waits in P2 or in a crossbar output register. A lookup
+    // can leave P2 in the first cycle of FLUSH_BUSY, because P2 learns of the
+    // flush a cycle late, and it can then wait in the crossbar for lk_ready
+    // without limit. Holding the flush back keeps the broadcast behind every
+    // such lookup.
+    always @(posedge clk) begin
+        if (!rst_n)
             flush_request <= 32'd0;
-        end else begin
-            flush_delayed <= flush_busy & ~finishes;
-            flush_request <= flush_delayed & ~finishes & ~flush_hold;
-        end
+        else
+            flush_request <= flush_busy & ~finishes & ~flush_hold;
     end
 
     // Event counters

@@ -11,7 +11,9 @@ module atc_skid_buffer #(
     output wire             in_ready,
     output wire             out_valid,
     output wire [WIDTH-1:0] out_data,
-    input  wire             out_ready
+    input  wire             out_ready,
+    output wire             head_load,
+    output wire [WIDTH-1:0] head_next
 );
 
     reg             ready_q;
@@ -63,8 +65,11 @@ module atc_skid_buffer #(
     );
 
     // Head takes the skid entry first
+    assign head_load = head_free;
+    assign head_next = skid_valid ? skid_data : in_data;
+
     always @(posedge head_clk) begin
-        head_data <= skid_valid ? skid_data : in_data;
+        head_data <= head_next;
     end
 
     always @(posedge skid_clk) begin

@@ -75,6 +75,7 @@ module atc_slice (
     wire         head_write;
     wire [2:0]   head_tag;
     wire [2:0]   head_port;
+    wire         head_flushed;
     wire [3:0]   output_used_base;
     wire         output_room;
     wire [6:0]   park_used_next;
@@ -124,6 +125,7 @@ module atc_slice (
     wire [51:0]  inv_page_q;
     wire [51:0]  inv_mask_q;
     wire         flush_active;
+    wire         flush_pending;
     wire         probe_request;
     wire [7:0]   probe_set;
     wire         probe_first;
@@ -185,7 +187,7 @@ module atc_slice (
     assign s1_port = replay_go ? replay_port : head_port;
     assign s1_entry = fill_go ? fill_entry : replay_entry;
     assign s1_flushed = flush_active & (s1_ctx == inv_ctx_q);
-    assign s1_fault = (replay_go & (replay_fault | s1_flushed)) | (lookup_go & s1_flushed);
+    assign s1_fault = (replay_go & (replay_fault | s1_flushed)) | (lookup_go & (s1_flushed | head_flushed));
 
     // Read or write the ways
     wire         read_ways;
@@ -495,7 +497,12 @@ module atc_slice (
         .head_write       (head_write),
         .head_tag         (head_tag),
         .head_port        (head_port),
+        .head_flushed     (head_flushed),
         .head_take        (lookup_go),
+        .flush_arrive     (inv_valid & inv_flush),
+        .flush_arrive_ctx (inv_ctx),
+        .flush_pending    (flush_pending),
+        .flush_ctx        (inv_ctx_q),
         .lookup_done      (s4_lookup),
         .output_used_base (output_used_base),
         .park_used_next   (park_used_next),
@@ -646,6 +653,7 @@ module atc_slice (
         .page          (inv_page_q),
         .mask          (inv_mask_q),
         .flush_active  (flush_active),
+        .flush_pending (flush_pending),
         .probe_request (probe_request),
         .probe_set     (probe_set),
         .probe_first   (probe_first),

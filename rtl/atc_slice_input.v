@@ -19,7 +19,13 @@ module atc_slice_input (
     output wire        head_write,
     output wire [2:0]  head_tag,
     output wire [2:0]  head_port,
+    output wire        head_flushed,
     input  wire        head_take,
+
+    input  wire        flush_arrive,
+    input  wire [4:0]  flush_arrive_ctx,
+    input  wire        flush_pending,
+    input  wire [4:0]  flush_ctx,
 
     input  wire        lookup_done,
     input  wire [3:0]  output_used_base,
@@ -59,6 +65,38 @@ module atc_slice_input (
 
     assign head_valid = (count != 3'd0);
     assign {head_ctx, head_page, head_write, head_tag, head_port} = slot[read_pointer];
+
+    // Mark queued lookups of a context whose flush has reached the slice.
+    // A queued lookup can wait behind fills and replays past the flush's
+    // acknowledge, so the S1 check against the active flush alone would miss it.
+    reg  [3:0] flushed;
+    wire [3:0] slot_flushed;
+    wire       accept_flushed;
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_flushed
+            assign slot_flushed[i] = flush_arrive & (slot[i][63:59] == flush_arrive_ctx);
+        end
+    endgenerate
+
+    assign accept_flushed = (flush_pending & (lk_ctx == flush_ctx))
+                          | (flush_arrive & (lk_ctx == flush_arrive_ctx));
+
+    integer k;
+
+    always @(posedge clk) begin
+        if (reset)
+            flushed <= 4'd0;
+        else
+            for (k = 0; k < 4; k = k + 1)
+                if (lk_accept & (write_pointer == k[1:0]))
+                    flushed[k] <= accept_flushed;
+                else if (slot_flushed[k])
+                    flushed[k] <= 1'b1;
+    end
+
+    assign head_flushed = flushed[read_pointer];
 
     // Count queued lookups and lookups not yet past S4
     wire [2:0] count_base;

@@ -17,6 +17,7 @@ module atc_slice_invalidate (
     output wire [51:0] page,
     output wire [51:0] mask,
     output wire        flush_active,
+    output wire        flush_pending,
 
     output wire        probe_request,
     output wire [7:0]  probe_set,
@@ -110,6 +111,7 @@ module atc_slice_invalidate (
     assign page = page_q;
     assign mask = mask_q;
     assign flush_active = flush_active_q;
+    assign flush_pending = flush_q & (state != IDLE);
 
     assign probe_request = (state == PROBE);
     assign probe_set = set_q;

@@ -51,7 +51,9 @@ module atc_tl_parse (
         .in_ready  (tl_rx_ready),
         .out_valid (head_valid),
         .out_data  (head),
-        .out_ready (head_ready)
+        .out_ready (head_ready),
+        .head_load (),
+        .head_next ()
     );
 
     // Field positions are offsets from bit 153 of the descriptor

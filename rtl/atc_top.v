@@ -53,6 +53,14 @@ module atc_top (
         .q   (core_rst_n)
     );
 
+    // Give each partition its own reset flop beside its pins, so that the
+    // partition's reset does not hang on the end of the top's reset tree
+    reg [4:0] partition_rst_n;
+
+    always @(posedge clk) begin
+        partition_rst_n <= {5{core_rst_n}};
+    end
+
     wire fabric_rst_n;
 
     atc_sync u_fabric_reset_sync (
@@ -71,6 +79,8 @@ module atc_top (
     wire [639:0] copy_pasid;
     wire [31:0]  copy_eligible;
     wire [31:0]  flush_request;
+    wire         flush_started;
+    wire [4:0]   flush_started_ctx;
 
     // Lookup ports
     wire [7:0]   accepted;
@@ -82,6 +92,7 @@ module atc_top (
     wire [7:0]   fault_valid;
     wire [23:0]  fault_tag;
     wire [7:0]   fault_grant;
+    wire [255:0] port_held_ctx;
 
     genvar p;
 
@@ -97,7 +108,8 @@ module atc_top (
                 .ctx_pasid      (ctx_pasid),
                 .ctx_valid      (ctx_valid),
                 .enable         (enable),
-                .flush_busy     (flush_busy),
+                .flush_started     (flush_started),
+                .flush_started_ctx (flush_started_ctx),
                 .accepted       (accepted[p]),
                 .lookup_valid   (port_valid[p]),
                 .lookup_blocked (port_blocked[p]),
@@ -106,7 +118,8 @@ module atc_top (
                 .lookup_grant   (port_grant[p]),
                 .fault_valid    (fault_valid[p]),
                 .fault_tag      (fault_tag[3*p+2:3*p]),
-                .fault_grant    (fault_grant[p])
+                .fault_grant    (fault_grant[p]),
+                .held_ctx       (port_held_ctx[32*p+31:32*p])
             );
         end
     endgenerate
@@ -119,7 +132,7 @@ module atc_top (
     wire [11:0]  lk_tag;
     wire [11:0]  lk_port;
     wire [3:0]   lk_ready;
-    wire [31:0]  held_ctx;
+    wire [31:0]  xbar_held_ctx;
 
     atc_xbar u_xbar (
         .clk          (clk),
@@ -137,8 +150,18 @@ module atc_top (
         .lk_write     (lk_write),
         .lk_tag       (lk_tag),
         .lk_port      (lk_port),
-        .held_ctx     (held_ctx)
+        .held_ctx     (xbar_held_ctx)
     );
+
+    // Contexts of lookups that have matched but not yet reached a slice
+    reg [31:0] held_ctx;
+    integer    n;
+
+    always @(*) begin
+        held_ctx = xbar_held_ctx;
+        for (n = 0; n < 8; n = n + 1)
+            held_ctx = held_ctx | port_held_ctx[32*n +: 32];
+    end
 
     // Slice outputs and shared slice inputs
     wire [3:0]   rsp_valid;
@@ -174,7 +197,7 @@ module atc_top (
     // Cache slices
     atc_slice u_slice0 (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (partition_rst_n[0]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[5:0]),
         .scan_out         (scan_out[5:0]),
@@ -218,7 +241,7 @@ module atc_top (
 
     atc_slice u_slice1 (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (partition_rst_n[1]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[11:6]),
         .scan_out         (scan_out[11:6]),
@@ -262,7 +285,7 @@ module atc_top (
 
     atc_slice u_slice2 (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (partition_rst_n[2]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[17:12]),
         .scan_out         (scan_out[17:12]),
@@ -306,7 +329,7 @@ module atc_top (
 
     atc_slice u_slice3 (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (partition_rst_n[3]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[23:18]),
         .scan_out         (scan_out[23:18]),
@@ -450,7 +473,7 @@ module atc_top (
 
     atc_tracker u_tracker (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (partition_rst_n[4]),
         .scan_en        (scan_en),
         .scan_in        (scan_in[28:24]),
         .scan_out       (scan_out[28:24]),
@@ -618,6 +641,8 @@ module atc_top (
         .load_pasid         (load_pasid),
         .copy_pasid         (copy_pasid),
         .flush_request      (flush_request),
+        .flush_started      (flush_started),
+        .flush_started_ctx  (flush_started_ctx),
         .irq                (irq)
     );
 

@@ -1,7 +1,7 @@
 // Invalidation tracker
 
 module atc_tracker #(
-    parameter TRACKER_ENTRIES = 64
+    parameter TRACKER_ENTRIES = 56
 ) (
     input  wire         clk,
     input  wire         rst_n,
