@@ -1,0 +1,50 @@
+# Equivalence of a level's placed netlist with its RTL
+
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,\
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(foreach group,SIMPLE AO OA,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+EQUIV_MEMORIES_slice := fakeram_256x128 fakeregfile_64x64
+EQUIV_MEMORIES_tracker := fakeram_32x46
+EQUIV_STAGE ?= 6_global_place
+
+.PHONY: equiv-slice equiv-tracker
+
+# Prove the stage's netlist equal to the RTL, with scan held off and the reset applied.
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real folder.
+define equiv_level
+equiv-$(1): build/$(1)/$(EQUIV_STAGE).odb
+	@echo "equivalence of atc_$(1) at $(EQUIV_STAGE)"
+	@rm -rf build/$(1)/equiv
+	@mkdir -p build/$(1)/equiv/in build/$(1)/equiv/out
+	LEVEL=atc_$(1) BUILD=build/$(1) STAGE=$(EQUIV_STAGE) $(LAYPNR) -log build/$(1)/equiv/netlist.log flow/write_netlist.tcl > /dev/null
+	cp build/$(1)/$(EQUIV_STAGE).v build/$(1)/equiv/in/net.v
+	gatesyn ref --top atc_$(1) --threads $(FLOW_THREADS) $$(addprefix --lib ,$(EQUIV_LIBS) $$(foreach m,$(EQUIV_MEMORIES_$(1)),$(EQUIV_LIB_DIR)/$$(m).lib)) \
+	    -o build/$(1)/equiv/in/ref.v --findings build/$(1)/equiv/in/findings.txt \
+	    $$$$(python3 -c "import json; print(' '.join(json.load(open('designs/atc_$(1).json'))['files']))") > build/$(1)/equiv/ref.log 2>&1
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'atc_$(1)'"; \
+	   echo "verilog_design2_top: 'atc_$(1)'"; \
+	   echo "liberty_files: [$$(echo $(EQUIV_LIBS) $$(foreach m,$(EQUIV_MEMORIES_$(1)),$(EQUIV_LIB_DIR)/$$(m).lib) | sed 's/ /, /g')]"; \
+	   echo "mode: replace"; \
+	   echo "reset: {rst_n: 0}"; \
+	   echo "reset_cycles: 3"; \
+	   echo "unset_registers: chosen_after_reset"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['$$(realpath build/$(1)/stages)']"; \
+	   echo "budget_wall_s: 600"; \
+	   echo "report_json: out/report.json"; \
+	   echo "log_file: out/equiv.log"; } > build/$(1)/equiv/job.yaml
+	cd $$$$(realpath build/$(1)/equiv) && eqcheck --config job.yaml > out/run.txt 2>&1; status=$$$$?; \
+	    grep -E "Verdict" out/run.txt | cut -c1-300; \
+	    [ $$$$status -eq 0 ] || { echo "equivalence of atc_$(1) FAILED (exit $$$$status)"; exit 1; }
+endef
+
+$(eval $(call equiv_level,slice))
+$(eval $(call equiv_level,tracker))
