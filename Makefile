@@ -2,14 +2,38 @@
 
 LEVELS := slice tracker top
 
-.PHONY: all ci check-lock lint bench model signoff signoff-% early-% handoff clean
+.PHONY: all ci ci-signoff ci-flow ci-early check-lock handoff clean
 
 all: handoff
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/equiv.mk
 include tb/bench.mk
 include model/model.mk
+
+# Run the checks of every landing
+ci: ci-signoff ci-flow ci-early
+	@echo "ci: passed"
+
+# Check the lock, the design descriptions, the testbench and the mutants
+ci-signoff:
+	signoff run signoff/atc_top.toml --only lock,design,bench,mutants
+	signoff run signoff/atc_slice.toml --only lock,design,bench
+	signoff run signoff/atc_tracker.toml --only lock,design,bench
+
+# Place the slice, hold it to the floorplan and scan targets, and prove it equal to the RTL
+ci-flow:
+	$(MAKE) gplace-slice
+	$(MAKE) place-slice check-slice
+	$(MAKE) equiv-slice
+
+# Hold each level's constraints to its limits before routing
+ci-early: ci-flow
+	$(MAKE) abstract-slice place-tracker abstract-tracker synth-top
+	signoff run signoff/atc_slice.toml --early build/slice/8_detail_place.def
+	signoff run signoff/atc_tracker.toml --early build/tracker/8_detail_place.def
+	signoff run signoff/atc_top.toml --early build/top/synth.v -D slice_views=build/slice -D tracker_views=build/tracker
 
 # Compare the locked limits
 check-lock:

@@ -2,6 +2,11 @@
 include = "signoff/atc_top.limits.toml"
 design = "designs/atc_top.json"
 
+# Partition views: the routed ones, or placed abstracts for an early run
+[vars]
+slice_views = "build/slice/views"
+tracker_views = "build/tracker/views"
+
 [files]
 synth = "build/top/synth.v"
 def = "build/top/11_finish.def"
@@ -17,15 +22,15 @@ sdc = ["constraints/atc_top.shift.sdc"]
 
 [[macro]]
 name = "atc_slice"
-lef = "build/slice/views/atc_slice.lef"
+lef = "$slice_views/atc_slice.lef"
 gds = "build/slice/atc_slice.gds"
-lib = { slow = "build/slice/views/atc_slice.SS.lib", typical = "build/slice/views/atc_slice.TT.lib", fast = "build/slice/views/atc_slice.FF.lib" }
+lib = { slow = "$slice_views/atc_slice.SS.lib", typical = "$slice_views/atc_slice.TT.lib", fast = "$slice_views/atc_slice.FF.lib" }
 
 [[macro]]
 name = "atc_tracker"
-lef = "build/tracker/views/atc_tracker.lef"
+lef = "$tracker_views/atc_tracker.lef"
 gds = "build/tracker/atc_tracker.gds"
-lib = { slow = "build/tracker/views/atc_tracker.SS.lib", typical = "build/tracker/views/atc_tracker.TT.lib", fast = "build/tracker/views/atc_tracker.FF.lib" }
+lib = { slow = "$tracker_views/atc_tracker.SS.lib", typical = "$tracker_views/atc_tracker.TT.lib", fast = "$tracker_views/atc_tracker.FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
