@@ -215,3 +215,6 @@ FLOW_ROUTED_LAYOUTS := build/slice/atc_slice.gds build/tracker/atc_tracker.gds
 $(eval $(call flow_finish,slice,atc_slice))
 $(eval $(call flow_finish,tracker,atc_tracker))
 $(eval $(call flow_finish,top,atc_top,$(FLOW_ROUTED_VIEWS),$(FLOW_ROUTED_LAYOUTS)))
+
+# Hand-off views of every level
+handoff: $(foreach level,$(FLOW_LEVELS),views-$(level))
