@@ -16,7 +16,10 @@ set channel_share {pair 0.25 select 0.08 spine 0.42}
 # lookups and responses toward the crossbar, control and invalidations beside the tracker, then
 # translation requests and completions toward the parser
 set pin_edge right
-set pin_layers {M4 M6}
+# Pins stay on M4, every third track: on M6 the top's router could not reach them past the block's obstruction
+# without shorts and cut spacing faults against the M7 straps
+set pin_layers {M4}
+set pin_spacing 3
 set pin_bands {
     {0.00 0.40} {lk_* rsp_*}
     {0.40 0.65} {clk rst_n scan_* inv_* miss_pending*}

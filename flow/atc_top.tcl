@@ -8,6 +8,9 @@ set utilization 0.55
 # routing asked for a third more tracks than there were
 set spine_margin 16.0
 set macro_halo 1.0
+
+# Strips kept free of logic along the slices' pin edges and at the channel mouths
+set pin_strip 5.0
 set place_density 0.65
 
 # Partitions, with the east pair mirrored so that every pin edge faces the spine

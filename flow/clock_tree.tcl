@@ -1,6 +1,7 @@
 # Clock tree
 
 set routed_partitions 1
+set repair_corners {SS FF}
 set checkpoint 8_detail_place
 source flow/open.tcl
 
@@ -50,8 +51,9 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -max_skew $clock_skew \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
-# Hang each memory on the leaf of its nearest register behind the same clock net, through tree buffers only,
-# which keeps it clocked with the logic around it and behind the same clock gate
+# Give each memory a leaf buffer of its own, a copy of the leaf buffer of its nearest register behind the same
+# clock net and fed from the same branch. The memory is then clocked with the logic around it and behind the
+# same clock gate, and its clock pins do not load that register's leaf.
 proc clock_source {net} {
     while {1} {
         set driver ""
@@ -73,13 +75,21 @@ foreach inst [$block getInsts] {
         dict lappend registers [[clock_source [$term getNet]] getName] $term
     }
 }
+set memory_pins {}
 dict for {pin net} $memory_clocks {
     lassign $pin name pin_name
-    set term [[$block findInst $name] findITerm $pin_name]
-    lassign [$term getAvgXY] found x y
+    dict lappend memory_pins [list $name [$net getName]] $pin_name
+}
+set index 0
+dict for {key pin_names} $memory_pins {
+    lassign $key name net_name
+    set inst [$block findInst $name]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
+
+    # Find the nearest register and the buffer that drives its leaf
     set nearest ""
     set best 1e18
-    foreach register [dict get $registers [$net getName]] {
+    foreach register [dict get $registers $net_name] {
         lassign [$register getAvgXY] found rx ry
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
         if {$distance < $best} {
@@ -87,9 +97,33 @@ dict for {pin net} $memory_clocks {
             set nearest $register
         }
     }
-    $term connect [$nearest getNet]
-    puts "clock tree: $name/$pin_name on [[$nearest getNet] getName], [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um from [[$nearest getInst] getName]"
+    set leaf [$nearest getNet]
+    set driver ""
+    foreach term [$leaf getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+
+    # Copy the leaf buffer beside the memory, or join the leaf where no buffer drives it
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set buffer [odb::dbInst_create $block [$driver getMaster] memory_clock_$index]
+        set output [odb::dbNet_create $block memory_clock_${index}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+    } else {
+        set output $leaf
+    }
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $output
+    }
+    puts "clock tree: $name on [$output getName], beside the leaf of [[$nearest getInst] getName]"
 }
+detailed_placement
 
 # Time with the tree: port budgets move to the mean clock arrival
 set ::clock_tree_built 1

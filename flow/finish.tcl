@@ -3,6 +3,7 @@
 set clock_tree_built 1
 set routed_partitions 1
 set constraints_after_extraction 1
+set repair_corners {SS FF}
 set checkpoint 10_route
 source flow/open.tcl
 

@@ -120,6 +120,9 @@ foreach {band patterns} $pin_bands {
 if {[llength $placed] != [llength [$block getBTerms]]} {
     error "[expr {[llength [$block getBTerms]] - [llength $placed]}] slice pins have no band"
 }
-place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance 2.0
+# Make the pins long enough to hold an M7 track in either orientation, since the mirrored copies at the top
+# land off the M7 track grid and a short pin there has no access point
+set_pin_length -hor_length 0.2
+place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance 2.0 -min_distance $pin_spacing -min_distance_in_tracks
 
 write_db $build/1_floorplan.odb

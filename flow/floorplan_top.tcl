@@ -112,6 +112,30 @@ foreach inst [$block getInsts] {
 # Keep rows out of a halo round each partition
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep the placer's logic off a strip along each slice's pin edge, where several hundred pins on M4 and M6
+# must escape into the spine, and off the mouths of the channels, which the fabric wires share with those pins.
+# The strips are soft, so that taps stay and legalization may still use them.
+set strip [expr {int($pin_strip * $dbu)}]
+foreach {name placement} $slices {
+    set box [[$block findInst $name] getBBox]
+    if {[dict get $placement orient] eq "MY"} {
+        set edge [$box xMin]
+        set blockage [odb::dbBlockage_create $block [expr {$edge - $strip}] [$box yMin] $edge [$box yMax]]
+    } else {
+        set edge [$box xMax]
+        set blockage [odb::dbBlockage_create $block $edge [$box yMin] [expr {$edge + $strip}] [$box yMax]]
+    }
+    $blockage setSoft
+}
+foreach side {west east} {
+    set x0 [expr {int(($side eq "west" ? $west + $slice_width : $east) * $dbu)}]
+    set x1 [expr {$x0 + ($side eq "west" ? 1 : -1) * 2 * $strip}]
+    set y0 [expr {int(($south + $slice_height) * $dbu) - $strip}]
+    set y1 [expr {int($north * $dbu) + $strip}]
+    set blockage [odb::dbBlockage_create $block [expr {min($x0, $x1)}] $y0 [expr {max($x0, $x1)}] $y1]
+    $blockage setSoft
+}
+
 # Sort the ports by edge: lookups and retirements south, fabric west, the rest north
 set ports {north {} south {} west {}}
 foreach term [$block getBTerms] {

@@ -18,26 +18,39 @@ set partitions [dict get {
     atc_top     {atc_slice slice atc_tracker tracker}
 } $level]
 
-# Read one corner, the slow one unless the stage names another
+# Read one corner, the slow one unless the stage names another. A repair stage reads the slow and the fast
+# corner together, so that hold is mended where it is tightest.
 set corner SS
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
-foreach vt {RVT LVT SLVT} {
-    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+set corners [list $corner]
+if {[info exists repair_corners]} {
+    set corners $repair_corners
+    define_corners {*}$corners
+}
+foreach scene $corners {
+    set option {}
+    if {[llength $corners] > 1} {
+        set option [list -corner $scene]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach memory $memories {
-    read_liberty $platform/lib/NLDM/$memory.lib
-}
-# Partitions' timing views: the placed ones until the top builds its clock tree, the routed ones after
-foreach {partition folder} $partitions {
-    if {[info exists routed_partitions]} {
-        read_liberty build/$folder/views/$partition.$corner.lib
-    } else {
-        read_liberty build/$folder/$partition.$corner.lib
+    foreach vt {RVT LVT SLVT} {
+        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${scene}_nldm_$date.lib.gz
+        }
+        read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${scene}_nldm_220123.lib
+    }
+    foreach memory $memories {
+        read_liberty {*}$option $platform/lib/NLDM/$memory.lib
+    }
+
+    # Partitions' timing views: the placed ones until the top builds its clock tree, the routed ones after
+    foreach {partition folder} $partitions {
+        if {[info exists routed_partitions]} {
+            read_liberty {*}$option build/$folder/views/$partition.$scene.lib
+        } else {
+            read_liberty {*}$option build/$folder/$partition.$scene.lib
+        }
     }
 }
 
@@ -48,8 +61,8 @@ if {![info exists constraints]} {
     set constraints constraints/$level.func.sdc
 }
 # Open the previous checkpoint, if the stage has one. A stage that times extracted wires reads the constraints
-# itself once they are extracted, and only then: the port budgets count from the mean clock arrival as it stands
-# when they are read, and a second reading adds its reference register to the first instead of replacing it.
+# itself once they are extracted, as sign-off does, because the port budgets count from the mean clock arrival
+# as it stands when they are read.
 if {[info exists checkpoint]} {
     read_db $build/$checkpoint.odb
     if {![info exists constraints_after_extraction]} {

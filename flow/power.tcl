@@ -40,8 +40,8 @@ if {$level eq "atc_top"} {
     set strap_offset [expr {fmod(([lindex [$anchor getLocation] 0] + $pin_x - $core_x) / double($dbu) + $strap_width / 2.0, $strap_pitch)}]
     add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
         -pitch $strap_pitch -offset $strap_offset
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch [expr {4 * $strap_pitch}] -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch [expr {4 * $strap_pitch}] -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {4 * $strap_pitch}] -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {4 * $strap_pitch}] -offset 2.0
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

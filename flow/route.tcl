@@ -2,6 +2,7 @@
 
 set clock_tree_built 1
 set routed_partitions 1
+set repair_corners {SS FF}
 set checkpoint 9_clock_tree
 source flow/open.tcl
 set_propagated_clock [all_clocks]
@@ -39,12 +40,14 @@ report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 puts "global route, repaired: worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
 
-# Check antennas on the global routes; the technology LEF has no antenna rules, so this only confirms that
-check_antennas
+# Stop before detailed routing while the global routes leave setup more than 5% of the period short
+set slack_floor -50.0
+if {[sta::worst_slack -max] < $slack_floor} {
+    error "worst setup slack [format %.1f [sta::worst_slack -max]] ps at global route, below the floor of $slack_floor ps"
+}
 
 # Route in detail and keep the router's list of what is left
-detailed_route -output_drc $build/10_route.drc.rpt -droute_end_iter 64 -verbose 1
-
+detailed_route -output_drc $build/10_route.drc.rpt
 check_antennas
 
 write_db $build/10_route.odb
