@@ -179,6 +179,24 @@ that accepts the request, when no other lookup contends for its slice, its
 response port or its handle lane. In the A stepping a write that finds a
 cached translation without write permission is answered with a fault.
 
+Capacity and replacement
+------------------------
+
+Translations are cached in four slices of 256 sets of four ways. The
+translation of page *p* in context *c* can only be held in slice
+*h*\ (*c*, *p*), set *p*\ [7:0], where *h* folds *x* = {1'b0, *c*, *p*}
+(58 bits) to 2 bits as the XOR over *k* from 0 to 28 of *x*\ [2k+1:2k].
+
+A fill writes the way that already holds the same context and page, else the
+lowest-numbered invalid way, else the pseudo-LRU victim. Each set has three
+pseudo-LRU bits *b0*, *b1* and *b2*, all 0 after reset. A hit or a fill of way
+0 or 1 sets *b0* to 1 and *b1* to 1 for way 0 and 0 for way 1. A hit or a fill
+of way 2 or 3 sets *b0* to 0 and *b2* to 1 for way 2 and 0 for way 3. The
+victim is way 3 when *b0* and *b2* are 1, way 2 when *b0* is 1 and *b2* is 0,
+way 1 when *b0* is 0 and *b1* is 1, and way 0 otherwise. An invalidation
+clears ways and leaves the bits alone. A fill that is found stale writes its
+way but leaves it invalid.
+
 Retirement ports
 ----------------
 
