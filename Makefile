@@ -9,6 +9,7 @@ all: handoff
 include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/checks.mk
 include tb/bench.mk
 include model/model.mk
 

@@ -1,0 +1,188 @@
+Sign-off scripts
+================
+
+The sign-off command judges each level on its own. Four short scripts of the
+project cover what it does not measure: the scan chains of the final
+netlists, unknown control outputs after reset, timing of the top flattened
+over its partitions, and the floorplan, spare and IR-drop targets. Each one
+copies the build outputs that it reads into ``build/checks/`` first, so a
+level that is rebuilt while a script runs cannot mix two layouts.
+
+Running the scripts
+-------------------
+
+You run them from the project root once the levels are routed and their
+hand-off views are written:
+
+.. code-block:: sh
+
+   make scan-slice scan-tracker scan-top   # scan shift through every chain
+   make xcheck                             # four-state reset check
+   make flat-timing                        # flat timing of the top
+   make targets                            # floorplan, spare and IR-drop targets
+   make checks                             # all of the above
+
+Every script prints its progress and ends with one result file in
+``build/checks/``. Each line of a result file holds the verdict, a key and
+the measured figure. A key contains no colon, so a failing line can go into
+``signoff/pending`` as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result file
+     - Keys
+   * - ``scan-LEVEL``
+     - ``scan_LEVEL.txt``
+     - ``scan_slice``, ``scan_tracker``, ``scan_top``
+   * - ``xcheck``
+     - ``xcheck.txt``
+     - ``xcheck_rtl``, ``xcheck_netlist``
+   * - ``flat-timing``
+     - ``flat_timing.txt``
+     - ``flat_setup_wns_MODE_CORNER``, ``flat_hold_tns_MODE_CORNER``,
+       ``flat_latency_CLOCK_CORNER``, ``flat_skew_CLOCK_CORNER``,
+       ``flat_unannotated_MODE_CORNER``
+   * - ``targets``
+     - ``targets.txt``
+     - ``outline_ratio``, ``channel_A_B``, ``LEVEL_utilization_pct``,
+       ``LEVEL_slvt_pct``, ``LEVEL_spare_area_pct``,
+       ``LEVEL_spare_reach_um``, ``ir_drop_total_pct``
+
+A script that cannot run fails. A missing input, a line that cannot be read,
+a crash or a time-out each leave a ``fail`` line and a non-zero exit, never a
+pass.
+
+Scan shift
+----------
+
+``tb/atc_scan_prep.py`` reads the final netlist of the level (at the top, the
+top's netlist with the slice and tracker netlists below it) and traces every
+chain from ``scan_in`` to ``scan_out`` through scan inputs, buffers,
+inverters and partition pins. It compares each length with the level's
+``scan_chains.txt`` and predicts the polarity. The scan flop has only a QN
+output, so a chain inverts once per flop and its output is inverted when the
+length is odd. The top has 37 chains, of which 29 pass through the
+partitions. The script also writes a copy of each netlist without fill and tap
+cells.
+
+``tb/atc_scan_tb.sv`` then runs the netlist in Verilator with cell models
+made from the kit's slow-corner Liberty and the clock-gate model in
+``sim/cells/``. With ``scan_en`` at 1 and every clock at the 10 ns shift
+period, it shifts a 64-bit prefix (alternating bits, pairs, a walking one and
+a walking zero placed by chain number) followed by a pseudo-random sequence
+into each chain, and compares ``scan_out`` bit by bit once the chain length
+has passed. A chain passes when every compared bit matches.
+
+Limits: the simulation is two-state with no delays, so it shows connectivity,
+order and polarity but no shift timing, which the ``shift`` mode of the flat
+timing covers. Verilator takes about ten minutes to build the top.
+
+Four-state reset check
+----------------------
+
+``tb/atc_xcheck_tb.sv`` runs ``atc_top`` in the simulator in four states,
+first as RTL and then as its final netlist with the kit's own cell models.
+All inputs are idle and both resets are held for 20 ``clk`` cycles. From the
+fourth edge of each clock onward (the sixth for ``irq``) no control output may
+be unknown: ``lk_req_ready``, ``lk_rsp_valid``, ``tl_tx_valid``,
+``tl_rx_ready``, ``hreadyout``, ``hresp`` and ``irq``. A payload must also be
+known in every cycle where its valid is high. After the resets the testbench
+writes a context, enables the block, sends five lookups (one without a
+context), completes two translation requests, sends an invalidation and
+retires every handle, for 600 ``clk`` cycles in all. The run fails if that
+traffic does not produce at least five responses, one fault, two translation
+requests and one invalidation completion.
+
+Limits: the traffic is short and fixed, so an unknown that only a rare state
+reaches is not seen. The netlist run has no delays (the cell timing is off).
+
+Flat timing
+-----------
+
+``flow/flat_timing.tcl`` reads the hand-off netlists of the three levels,
+links the top and reads each level's parasitics, the partitions at their
+instance paths (``u_slice0`` to ``u_slice3``, ``u_tracker``). It then reads the
+top's constraints for one mode and reports setup and hold WNS and TNS. One
+session runs for each of the modes ``func`` and ``shift`` at each corner SS,
+TT and FF. A driver whose net has loads but no parasitics fails the session.
+Drivers whose net has no load (spare gate outputs, unused carries) are
+counted and left out.
+
+In ``func`` mode the session also measures the insertion delay from the
+clock port to every flop and memory clock pin, partitions included, and the
+skew between the earliest and the latest of them. The limits are 600 ps and
+100 ps. These figures are taken with the derates removed, because the limits
+are nominal and a 5% derate would add its own spread to the skew.
+
+Limits: clock gates are not counted as sinks, and the skew is global per
+clock rather than between launching and capturing pairs, so it is the
+stricter of the two.
+
+Targets
+-------
+
+The ``targets`` target copies each level's final layout, removes its fill
+cells and runs the floorplan check (``flow/check_floorplan.tcl``) on the
+result, so that utilization, threshold mix and spares are measured on the
+cells as routed. ``flow/check_targets.tcl`` then judges these figures and
+measures the rest on the top's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Outline of the top, width over height
+     - 1.8 to 2.2
+   * - Channel between stacked partitions
+     - at most 10 um
+   * - Utilization, slice and tracker
+     - 53% and 48%, within 2 points
+   * - SLVT share of the logic cells, every level
+     - at most 35%
+   * - Spare cells, every level
+     - at least 3% of the cell area, every cell within 25 um of a cluster
+   * - Static IR drop, worst partition plus top
+     - at most 2% per rail
+
+The IR drop is read from the figure ``ir_drop_pct`` in each level's sign-off
+report (``build/signoff/LEVEL/report.json``). A report gives only its worst
+rail, so the sum is taken over the worst rails and can only overstate the
+drop on one rail.
+
+Limits: the spine between the two slice columns holds top-level logic and is
+not judged as a channel. Utilization at the top has no target and is not
+judged.
+
+How each script was seen to fail
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Result
+   * - Scan shift
+     - Chain 29 of the top given a length one longer than recorded
+     - ``scan: chain 29 FAIL, 1047 flops, 96 of 192 bits wrong``
+   * - Scan shift
+     - Chain 0 of the top given the wrong polarity
+     - ``scan: chain 0 FAIL, 1031 flops, 207 of 207 bits wrong``
+   * - Scan shift
+     - An empty length file
+     - ``SCAN FAIL: chain 0 has no usable length or polarity`` for every chain
+   * - Four-state check
+     - RTL copy in which ``tl_tx_valid`` keeps its value in reset
+     - ``XCHECK: tl_tx_valid unknown at clk edge 4`` and exit 1
+   * - Flat timing
+     - Tracker parasitics cut to their first 100 nets
+     - ``fail flat_unannotated_func_SS 20529``, and setup WNS -44.8 ps
+   * - Flat timing
+     - Slice parasitics at SS missing
+     - ``fail flat_inputs_func_SS missing``
+   * - Targets
+     - No sign-off report with ``ir_drop_pct`` yet
+     - ``fail ir_drop_total_pct missing``
