@@ -62,7 +62,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[36]}]
 
 # A partition's scan inputs feed only the scan inputs of its first flops, which scan_en selects in shift alone,
 # so the wires to them from the top's chains carry no data in this mode. The shift mode times them, hold too.
-set_false_path -setup -to [get_pins {u_slice*/scan_in[*] u_tracker/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_slice*/scan_in[*] u_tracker/scan_in[*]}]
 
 # Both resets are asynchronous and enter two-flop synchronizers, so bound them to one core period and skip hold.
 # The zero input delays only give the bounded paths a start in their own domains.

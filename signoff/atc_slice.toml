@@ -23,6 +23,11 @@ model = ["sim/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["sim/models/fakeregfile_64x64.v"]
 
+# Memories of the other levels, which the top's testbench simulates around this one
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/models/fakeram_32x46.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -20,6 +20,11 @@ sdc = ["constraints/atc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/atc_top.shift.sdc"]
 
+# Bump sites on the M9 straps, one per rail every 43.2 um in each direction
+[power]
+sources.VDD = [["M9", 4.16, 15.92], ["M9", 4.16, 59.12], ["M9", 4.16, 102.32], ["M9", 4.16, 145.52], ["M9", 4.16, 188.72], ["M9", 47.36, 15.92], ["M9", 47.36, 59.12], ["M9", 47.36, 102.32], ["M9", 47.36, 145.52], ["M9", 47.36, 188.72], ["M9", 90.56, 15.92], ["M9", 90.56, 59.12], ["M9", 90.56, 102.32], ["M9", 90.56, 145.52], ["M9", 90.56, 188.72], ["M9", 133.76, 15.92], ["M9", 133.76, 59.12], ["M9", 133.76, 102.32], ["M9", 133.76, 145.52], ["M9", 133.76, 188.72], ["M9", 176.96, 15.92], ["M9", 176.96, 59.12], ["M9", 176.96, 102.32], ["M9", 176.96, 145.52], ["M9", 176.96, 188.72], ["M9", 220.16, 15.92], ["M9", 220.16, 59.12], ["M9", 220.16, 102.32], ["M9", 220.16, 145.52], ["M9", 220.16, 188.72], ["M9", 263.36, 15.92], ["M9", 263.36, 59.12], ["M9", 263.36, 102.32], ["M9", 263.36, 145.52], ["M9", 263.36, 188.72], ["M9", 306.56, 15.92], ["M9", 306.56, 59.12], ["M9", 306.56, 102.32], ["M9", 306.56, 145.52], ["M9", 306.56, 188.72], ["M9", 349.76, 15.92], ["M9", 349.76, 59.12], ["M9", 349.76, 102.32], ["M9", 349.76, 145.52], ["M9", 349.76, 188.72], ["M9", 392.96, 15.92], ["M9", 392.96, 59.12], ["M9", 392.96, 102.32], ["M9", 392.96, 145.52], ["M9", 392.96, 188.72]]
+sources.VSS = [["M9", 6.76, 15.92], ["M9", 6.76, 59.12], ["M9", 6.76, 102.32], ["M9", 6.76, 145.52], ["M9", 6.76, 188.72], ["M9", 49.96, 15.92], ["M9", 49.96, 59.12], ["M9", 49.96, 102.32], ["M9", 49.96, 145.52], ["M9", 49.96, 188.72], ["M9", 93.16, 15.92], ["M9", 93.16, 59.12], ["M9", 93.16, 102.32], ["M9", 93.16, 145.52], ["M9", 93.16, 188.72], ["M9", 136.36, 15.92], ["M9", 136.36, 59.12], ["M9", 136.36, 102.32], ["M9", 136.36, 145.52], ["M9", 136.36, 188.72], ["M9", 179.56, 15.92], ["M9", 179.56, 59.12], ["M9", 179.56, 102.32], ["M9", 179.56, 145.52], ["M9", 179.56, 188.72], ["M9", 222.76, 15.92], ["M9", 222.76, 59.12], ["M9", 222.76, 102.32], ["M9", 222.76, 145.52], ["M9", 222.76, 188.72], ["M9", 265.96, 15.92], ["M9", 265.96, 59.12], ["M9", 265.96, 102.32], ["M9", 265.96, 145.52], ["M9", 265.96, 188.72], ["M9", 309.16, 15.92], ["M9", 309.16, 59.12], ["M9", 309.16, 102.32], ["M9", 309.16, 145.52], ["M9", 309.16, 188.72], ["M9", 352.36, 15.92], ["M9", 352.36, 59.12], ["M9", 352.36, 102.32], ["M9", 352.36, 145.52], ["M9", 352.36, 188.72], ["M9", 395.56, 15.92], ["M9", 395.56, 59.12], ["M9", 395.56, 102.32], ["M9", 395.56, 145.52], ["M9", 395.56, 188.72]]
+
 [[macro]]
 name = "atc_slice"
 lef = "$slice_views/atc_slice.lef"

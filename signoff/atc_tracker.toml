@@ -19,6 +19,15 @@ sdc = ["constraints/atc_tracker.shift.sdc"]
 name = "fakeram_32x46"
 model = ["sim/models/fakeram_32x46.v"]
 
+# Memories of the other levels, which the top's testbench simulates around this one
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
