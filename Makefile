@@ -2,7 +2,7 @@
 
 LEVELS := slice tracker top
 
-.PHONY: all ci ci-signoff ci-flow ci-early check-lock handoff clean
+.PHONY: all ci ci-signoff ci-flow ci-early check-lock handoff doc-picture clean
 
 all: handoff
 
@@ -35,6 +35,10 @@ ci-early: ci-flow
 	signoff run signoff/atc_slice.toml --early build/slice/8_detail_place.def
 	signoff run signoff/atc_tracker.toml --early build/tracker/8_detail_place.def
 	signoff run signoff/atc_top.toml --early build/top/synth.v -D slice_views=build/slice -D tracker_views=build/tracker
+
+# Shrink the routed top's picture for the README
+doc-picture: build/top/routed.png
+	convert build/top/routed.png -resize 900x doc/atc_top.png
 
 # Compare the locked limits
 check-lock:

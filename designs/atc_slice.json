@@ -69,7 +69,18 @@
   "seconds": 8,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random",
+   "+test=stress",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=registers",
+   "+test=directed_fill",
+   "+test=directed_storm",
+   "+test=directed_completion",
+   "+test=directed_retire",
+   "+test=directed_link",
+   "+test=directed_context"
   ]
  },
  "spec": "doc/interface.rst",

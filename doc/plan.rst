@@ -426,3 +426,78 @@ Tracker rules
   ITag (or, for the flush vector, ``flush_done``).
 * Free handles go to the four lanes' three-entry FIFOs, one per lane per
   cycle. The twelve handles in the lanes count against ``TRACKER_ENTRIES``.
+
+Floorplan
+---------
+
+The top is about 2:1, with a spine of top-level logic running north to south
+between two columns of slices. ``u_slice0`` sits north-west, ``u_slice1``
+south-west, ``u_slice2`` north-east and ``u_slice3`` south-east, and the east
+pair is mirrored (MY) so that every slice's pin edge faces the spine. The
+tracker sits in the middle of the spine, the transaction-layer formatter and
+parser at its north end, and the port registers, context match, crossbar and
+response arbiters at its south end.
+
+.. list-table:: Sizes from the flow (floorplan of commit ef695d4)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Top die
+     - 418.6 x 203.0 um (core 414.3 x 198.7 um, ratio 2.06)
+   * - Spine
+     - 109.3 um wide
+   * - Channel between the slices of a column
+     - 8.64 um
+   * - Slice core
+     - 150.3 x 92.9 um, four ways in two mirrored pairs, park SRAM by the
+       spine-facing edge
+   * - Tracker core
+     - 64.8 x 102.9 um, queue SRAMs on the north side
+
+The slice height follows from its 84 um way SRAMs, which keep R0 or MY so that
+each pin edge (M4, on the left side of the macro) faces the compare and
+way-select logic in the channel of its pair. The slice width then follows from
+its cell area at the utilization target, and the spine width from the top's
+own cell area.
+
+Pins
+~~~~
+
+The lookup and retirement pins sit on the south edge under the spine, in port
+order from west to east. The transaction-layer pins, ``clk``, ``rst_n`` and
+the scan pins sit on the north edge over the spine. The AHB-Lite pins,
+``hclk``, ``hresetn`` and ``irq`` sit on the west edge at the channel between
+``u_slice0`` and ``u_slice1``. North and south pins use M5 and M7, and west
+pins M4 and M6. A partition's signal pins are on M4 along its spine-facing
+edge, every third track.
+
+Clock
+~~~~~
+
+The ``clk`` tree is rooted at a buffer beside the ``clk`` pin at the north end
+of the spine. The budget is 250 ps from the port to each partition's clock pin
+and 230 to 300 ps inside a partition, at most 600 ps to any flop or macro and
+at most 100 ps of skew. SRAM clock pins are taken off before the tree is built
+and then hang on a copy of the nearest register's leaf buffer, so the SRAMs
+are balanced with the flops. Clock wires are estimated on M5.
+
+Power
+~~~~~
+
+A partition's grid ends in M6 straps, and its supply pins are only the M6
+segments under the top's M7 straps (every 10.8 um, VDD and VSS alternating by
+half a pitch so that a mirrored slice still meets straps of its own nets). The
+top adds M7, M8 and M9, and is fed at bump sites on the M9 straps, one per
+rail every 43.2 um in each direction. The 2% static drop budget per rail is
+1.4% at the top and 0.6% inside each partition, because the drops add.
+
+Test
+~~~~
+
+Every register is a scan flop on a chain of its own clock domain, stitched by
+placement and balanced. Each slice has six chains, the tracker five, and the
+top seven on ``clk`` and one on ``hclk``, 37 in all, so no chain holds more
+than about 1,100 flops. Spare gates and scan flops are placed in clusters at
+3% of the cell area of each level, so that every cell lies within 25 um of
+one, and the spare flops sit on chains and clock leaves from the start.
