@@ -1,0 +1,98 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the slow
+corner for setup and at the fast corner for hold; the figures are the flow's
+own unless the run is a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First top placement
+     - 2e3c3f0
+     - top
+     - detailed placement
+     - -378.9
+     - -35,343.6
+     - 14.2 (ideal clock)
+     - 
+     - 
+     - 
+     - top-context-table
+   * - Top with the context table split
+     - 9a100a1
+     - top
+     - detailed placement
+     - +7.8
+     - 0
+     - 12.5 (ideal clock)
+     - 
+     - 
+     - 
+     - top-context-table
+   * - First routing
+     - ef695d4
+     - slice
+     - GDS
+     - +16.9
+     - 0
+     - +12.3
+     - 1
+     - 0
+     - 56.6% utilization
+     - first-routing
+   * - First routing
+     - ef695d4
+     - tracker
+     - GDS
+     - +10.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 51.2% utilization
+     - first-routing
+   * - First routing
+     - ef695d4
+     - top
+     - GDS
+     - +15.6
+     - 0
+     - +12.2
+     - 5
+     - 0
+     - 57,629 cells
+     - first-routing
+   * - Sign-off of the slice
+     - ef695d4
+     - slice
+     - full sign-off
+     - +19.7
+     - 0
+     - +11.9
+     - 
+     - pass
+     - 14,493 um2 die
+     - first-routing
+   * - Sign-off of the tracker
+     - ef695d4
+     - tracker
+     - full sign-off
+     - +40.8
+     - 0
+     - +9.9
+     - 
+     - pass
+     - 7,033 um2 die
+     - first-routing
