@@ -5,8 +5,8 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,\
     $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(foreach group,SIMPLE AO OA,$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
     $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-EQUIV_MEMORIES_slice := fakeram_256x128 fakeregfile_64x64
-EQUIV_MEMORIES_tracker := fakeram_32x46
+EQUIV_MEMORY_LIBS_slice := $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+EQUIV_MEMORY_LIBS_tracker := $(EQUIV_LIB_DIR)/fakeram_32x46.lib
 EQUIV_STAGE ?= 6_global_place
 
 .PHONY: equiv-slice equiv-tracker
@@ -20,7 +20,7 @@ equiv-$(1): build/$(1)/$(EQUIV_STAGE).odb
 	@mkdir -p build/$(1)/equiv/in build/$(1)/equiv/out
 	LEVEL=atc_$(1) BUILD=build/$(1) STAGE=$(EQUIV_STAGE) $(LAYPNR) -log build/$(1)/equiv/netlist.log flow/write_netlist.tcl > /dev/null
 	cp build/$(1)/$(EQUIV_STAGE).v build/$(1)/equiv/in/net.v
-	gatesyn ref --top atc_$(1) --threads $(FLOW_THREADS) $$(addprefix --lib ,$(EQUIV_LIBS) $$(foreach m,$(EQUIV_MEMORIES_$(1)),$(EQUIV_LIB_DIR)/$$(m).lib)) \
+	gatesyn ref --top atc_$(1) --threads $(FLOW_THREADS) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MEMORY_LIBS_$(1))) \
 	    -o build/$(1)/equiv/in/ref.v --findings build/$(1)/equiv/in/findings.txt \
 	    $$$$(python3 -c "import json; print(' '.join(json.load(open('designs/atc_$(1).json'))['files']))") > build/$(1)/equiv/ref.log 2>&1
 	@{ echo "input_paths:"; \
@@ -28,7 +28,7 @@ equiv-$(1): build/$(1)/$(EQUIV_STAGE).odb
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	   echo "verilog_design1_top: 'atc_$(1)'"; \
 	   echo "verilog_design2_top: 'atc_$(1)'"; \
-	   echo "liberty_files: [$$(echo $(EQUIV_LIBS) $$(foreach m,$(EQUIV_MEMORIES_$(1)),$(EQUIV_LIB_DIR)/$$(m).lib) | sed 's/ /, /g')]"; \
+	   echo "liberty_files: [$$$$(echo $(EQUIV_LIBS) $(EQUIV_MEMORY_LIBS_$(1)) | sed 's/ /, /g')]"; \
 	   echo "mode: replace"; \
 	   echo "reset: {rst_n: 0}"; \
 	   echo "reset_cycles: 3"; \
