@@ -186,3 +186,13 @@ How each script was seen to fail
    * - Targets
      - No sign-off report with ``ir_drop_pct`` yet
      - ``fail ir_drop_total_pct missing``
+
+Equivalence of the placed slice
+-------------------------------
+
+``make equiv-slice`` (and ``equiv-tracker``) writes the netlist of the global
+placement, builds a reference from the level's RTL files, and proves the two
+equal with ``scan_en`` held at 0 and the reset applied for three cycles. CI
+runs it on the slice. On the slice of commit ef695d4 the proof took 6 s. It
+was seen to fail once: with one AND2 cell of the netlist changed into an OR2,
+the checker answered NOT-EQUIVALENT and the target stopped with exit 1.
