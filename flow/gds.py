@@ -37,6 +37,36 @@ for source in sources:
     layout.read(source, merge)
     print("gds: merged %s" % source)
 
+# Place the partitions again from the DEF. Their cells were empty while the DEF was read, so a flipped
+# partition was placed as if it had no size; its origin must move by its width or height.
+orientations = {"N": (0, False), "FN": (180, True), "FS": (0, True), "S": (180, False)}
+partition_names = [os.path.basename(partition) for partition in partitions]
+placements = {}
+with open(os.path.join(build, "11_finish.def")) as definition:
+    for line in definition:
+        words = line.split()
+        if len(words) >= 10 and words[0] == "-" and words[2] in partition_names and words[4] in ("FIXED", "PLACED"):
+            x = float(words[6]) / 1000.0
+            y = float(words[7]) / 1000.0
+            placements[(words[2], round(x, 3), round(y, 3))] = words[9]
+for instance in list(top.each_inst()):
+    cell = instance.cell
+    if cell.name not in partition_names:
+        continue
+    x = instance.dcplx_trans.disp.x
+    y = instance.dcplx_trans.disp.y
+    orientation = placements.get((cell.name, round(x, 3), round(y, 3)))
+    if orientation is None:
+        print("gds: %s at %.3f %.3f is not a placement of the DEF" % (cell.name, x, y))
+        sys.exit(1)
+    angle, mirror = orientations[orientation]
+    width = cell.dbbox().width()
+    height = cell.dbbox().height()
+    shift_x = width if orientation in ("FN", "S") else 0.0
+    shift_y = height if orientation in ("FS", "S") else 0.0
+    instance.dcplx_trans = pya.DCplxTrans(1.0, angle, mirror, x + shift_x, y + shift_y)
+    print("gds: %s placed %s at %.3f %.3f" % (cell.name, orientation, x, y))
+
 # Drop the library cells that the design does not use
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
