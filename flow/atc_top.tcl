@@ -26,12 +26,15 @@ set pin_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
 
 # Power grid
 set strap_pitch 10.8
+set m6_pitch 10.8
+set m6_width 0.288
 set strap_width 0.544
 
 # Spares and scan
 set spare_share 0.03
 set spare_reach 25.0
-set repair_growth 0.35
+# Hold repair at the top adds about half the cell area again after the spares are placed
+set repair_growth 0.6
 set chain_count {clk 7 hclk 1}
 set max_chain_length 1100
 
@@ -39,7 +42,9 @@ set max_chain_length 1100
 set clock_bottom_layer M4
 set root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set delay_buffer BUFx2_ASAP7_75t_L
 set clock_skew 40
+set gates_to_registers 1
 set setup_margin 10
 set hold_margin 10
 

@@ -5,6 +5,7 @@ set utilization 0.48
 set core_margin 1.08
 set macro_halo 1.0
 set place_density 0.70
+set layout_growth 1.14
 set queue_macro fakeram_32x46
 # A tall, narrow core leaves the top's spine room on both sides for its north-south wires
 set aspect 1.6
@@ -15,14 +16,17 @@ set south_pins {lane_ack* alloc_* hpush_* rt_*}
 set pin_layers {hor {M4 M6} ver {M5}}
 
 # Power grid
-set strap_pitch 5.4
+set strap_pitch 2.7
+set m6_pitch 2.16
+set m6_width 0.416
+set memory_strap_pitch 0.54
 set top_strap_pitch 10.8
 set top_strap_width 0.544
 
 # Spares and scan
 set spare_share 0.03
 set spare_reach 25.0
-set repair_growth 0.2
+set repair_growth 0.25
 set chain_count {clk 5}
 set max_chain_length 1100
 
@@ -31,6 +35,7 @@ set clock_bottom_layer M4
 set root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew 40
+set gates_to_registers 0
 set setup_margin 10
 set hold_margin 10
 

@@ -27,6 +27,39 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $memory_clocks] memory clock pins held back"
 
+# Move each clock gate to the middle of its registers where the level asks for it. The placer keeps a gate
+# beside its enable logic, which at the top can lie 120 um from the registers, and the gated branch then
+# starts with a long wire that the routed tree does not keep in balance.
+if {$gates_to_registers} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach term [$net getITerms] {
+            if {[$term getInst] ne $inst} {
+                lassign [[$term getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    puts "clock tree: $moved clock gates moved to their registers"
+}
+
 # Put a root buffer beside the clock pin, so that the tree starts at the pin's edge
 set port [$block findBTerm clk]
 set root_net [$port getNet]
@@ -105,25 +138,103 @@ dict for {key pin_names} $memory_pins {
         }
     }
 
-    # Copy the leaf buffer beside the memory, or join the leaf where no buffer drives it
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set buffer [odb::dbInst_create $block [$driver getMaster] memory_clock_$index]
-        set output [odb::dbNet_create $block memory_clock_${index}_out]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr index
-    } else {
-        set output $leaf
-    }
+    # Copy the leaf buffer beside the memory, once for each clock pin, or join the leaf where no buffer drives it.
+    # A memory clock pin loads a buffer about as much as a leaf of registers, so the park memory's two pins on
+    # one copy came out some 50 ps behind the registers.
     foreach pin_name $pin_names {
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set buffer [odb::dbInst_create $block [$driver getMaster] memory_clock_$index]
+            set output [odb::dbNet_create $block memory_clock_${index}_out]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+            [$buffer findITerm Y] connect $output
+            lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr index
+        } else {
+            set output $leaf
+        }
         [$inst findITerm $pin_name] connect $output
+        puts "clock tree: $name/$pin_name on [$output getName], beside the leaf of [[$nearest getInst] getName]"
     }
-    puts "clock tree: $name on [$output getName], beside the leaf of [[$nearest getInst] getName]"
 }
 detailed_placement
+
+# Balance each partition against the top's registers. The tree builder lines a partition up by the latest
+# clock delay in its view, so a partition with a late straggler comes out ahead of the top's registers, and
+# hold repair then pads the paths between the levels. Delay each partition's clock pin by whole buffers until
+# the middle of its spread, as its view gives it, reaches the middle of the top's. Placement wires overstate
+# the top's latency, so a buffer goes in only while the gap is at least one buffer's delay.
+proc late_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return ""
+    }
+    return $late
+}
+# Read a partition's earliest and latest register clock delay at 20 ps of slew on its clock pin
+proc view_insertion {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set range {}
+    foreach type {min max} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"\)}]
+        if {![regexp $pattern $text -> values]} {
+            error "no ${type}_clock_tree_path in $path"
+        }
+        lappend range [lindex [split $values ,] 3]
+    }
+    return $range
+}
+if {[llength $partitions]} {
+    unset_timing_derate
+    estimate_parasitics -placement
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Find the middle of the top's own registers, the earliest hundredth left out
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set arrival [late_arrival $pin]
+        if {$arrival ne "" && [string match */CLK [get_full_name $pin]]} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set low [lindex $arrivals [expr {[llength $arrivals] / 100}]]
+    set high [lindex $arrivals end]
+    set target [expr {($low + $high) / 2.0}]
+    puts "clock tree: top registers at [format %.1f $low] to [format %.1f $high] ps"
+
+    # Add delay buffers in front of each partition's clock pin
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $partitions $master]} {
+            continue
+        }
+        lassign [view_insertion build/[dict get $partitions $master]/views/$master.SS.lib] inside_min inside_max
+        set pin [get_pins [$inst getName]/clk]
+        set before [late_arrival $pin]
+        set arrival $before
+        set step 20.0
+        set count 0
+        while {$target - $arrival - ($inside_min + $inside_max) / 2.0 >= $step && $count < 6} {
+            lassign [[$inst findITerm clk] getAvgXY] found x y
+            set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay]
+            set_dont_touch $buffer
+            estimate_parasitics -placement
+            set previous $arrival
+            set arrival [late_arrival $pin]
+            set step [expr {max(10.0, $arrival - $previous)}]
+            incr count
+        }
+        puts "clock tree: [$inst getName] clock pin at [format %.1f $before] ps, [format %.1f $arrival] behind $count delay buffers, registers at [format %.1f [expr {$arrival + $inside_min}]] to [format %.1f [expr {$arrival + $inside_max}]] ps"
+    }
+    detailed_placement
+}
 
 # Time with the tree: port budgets move to the mean clock arrival
 set ::clock_tree_built 1

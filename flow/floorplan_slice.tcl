@@ -39,7 +39,8 @@ set way_height [expr {[[[lindex $ways 0] getMaster] getHeight] / double($dbu)}]
 set park_width [expr {[[$park getMaster] getWidth] / double($dbu)}]
 set park_height [expr {[[$park getMaster] getHeight] / double($dbu)}]
 
-# Add up the cell area, with scan flops in place of plain ones, the spares, and 7% for taps, port buffers and repair
+# Add up the cell area, with scan flops in place of plain ones and the spares, and the growth that taps,
+# port buffers, the clock tree and timing repair bring by the final layout
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -54,7 +55,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set cell_area [expr {$cell_area * (1.0 + $spare_share) * 1.07}]
+set cell_area [expr {$cell_area * (1.0 + $spare_share) * $layout_growth}]
 
 # Size the core so that the way row has rows of logic above and below it and the rest meets the utilization.
 # The die snaps to the top's 2.16 um partition grid, and the core width to 0.432 um so that the mirrored

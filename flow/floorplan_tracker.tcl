@@ -34,7 +34,8 @@ if {[llength $queue] != 2} {
 set queue_width [expr {[[[lindex $queue 0] getMaster] getWidth] / double($dbu)}]
 set queue_height [expr {[[[lindex $queue 0] getMaster] getHeight] / double($dbu)}]
 
-# Add up the cell area, with scan flops in place of plain ones, the spares, and 7% for taps, port buffers and repair
+# Add up the cell area, with scan flops in place of plain ones and the spares, and the growth that taps,
+# port buffers, the clock tree and timing repair bring by the final layout
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set cell_area [expr {$cell_area * (1.0 + $spare_share) * 1.07}]
+set cell_area [expr {$cell_area * (1.0 + $spare_share) * $layout_growth}]
 
 # Size a core of the set aspect that meets the utilization, its width on the 0.432 um step along the rows at
 # which the top places partitions

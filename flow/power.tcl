@@ -9,7 +9,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps; a partition ends in M6 straps and the top in M9, where the bumps land
+# Rails and straps; a partition ends in M6 straps and the top in M9, where the bumps land. A partition's M6
+# straps are dense and wide because its supply enters only under the top's M7 straps, 10.8 um apart, and a
+# memory between two of them draws its current about 5 um along M6. Its M5 straps are dense as well, so
+# that the short rows beside a memory, which end in the memory's clock buffers, are fed close to their ends.
 if {$level eq "atc_top"} {
     define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 } else {
@@ -18,7 +21,7 @@ if {$level eq "atc_top"} {
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -47,11 +50,14 @@ if {$level eq "atc_top"} {
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 }
 
-# Join the memories' M4 supply pins to the M5 straps
+# Strap the memories densely on M5 and join their M4 supply pins to it. With the core straps alone, the
+# 8.4 um park memory met one strap of each net, and its whole current went down that strap.
 if {[llength $memories]} {
     define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
         -halo [lrepeat 4 $macro_halo]
+    add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.3
     add_pdn_connect -grid memories -layers {M4 M5}
+    add_pdn_connect -grid memories -layers {M5 M6}
 }
 
 # Join the partitions' M6 supply pins to the M7 straps
