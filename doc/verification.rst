@@ -164,8 +164,9 @@ The other checks cover the descriptors, registers and resets.
      - Rule
    * - Translation request
      - Kind 2'b01 and zero low bits. At most one request is outstanding for
-       each miss tag. The PASID belongs to a valid or flushing context, and
-       the slice in the tag is the slice hash of that context and the page.
+       each miss tag. The PASID belongs to a valid or flushing context, the
+       slice in the tag is the slice hash of that context and the page, and a
+       lookup of that PASID and page is still waiting for its response.
    * - Invalidation completion
      - Kind 2'b10, one ITag bit, the requester ID of an outstanding request,
        and zero low bits. No access of a covered PASID and page may be
@@ -175,10 +176,24 @@ The other checks cover the descriptors, registers and resets.
    * - Flush
      - ``FLUSH_BUSY`` shows the context's bit until every access of the old
        PASID has retired.
+   * - Replacement
+     - In ``directed_fill`` and ``core_reset`` the bench keeps the ways and
+       pseudo-LRU bits of every set, by the rule of the interface
+       specification (Capacity and replacement). It looks up at most one page
+       of each set at a time, and each lookup must hit or miss as that model
+       says. A miss shows as exactly one translation request for the page.
+   * - Invalidation time
+     - A one-page invalidation with nothing to wait for completes within 64
+       cycles of the edge that accepts its request. The bound is provisional
+       until the specification states one.
    * - Core reset
      - From the fourth ``clk`` edge after ``rst_n`` falls until its release,
        ``lk_req_ready``, ``tl_rx_ready``, ``lk_rsp_valid`` and ``tl_tx_valid``
        are 0 and a register transfer gets an ERROR response.
+   * - AHB-Lite idle
+     - ``hreadyout`` is high whenever no transfer is in progress, and from the
+       fourth ``hclk`` edge of a fabric reset, as the AHB-Lite protocol
+       requires of a slave.
    * - Registers
      - Read values follow the register map. ``STATUS`` holds exactly the
        events that the run caused. ``irq`` is checked 3 ``clk`` cycles after
@@ -227,7 +242,11 @@ Runs
    * - ``core_reset``
      - Two core resets alone in random traffic, with stray retirements and a
        register write during the reset, and lookups, a descriptor, a
-       retirement and a register read in the first cycle after it.
+       retirement and a register read in the first cycle after it. Then a page
+       cached in each set of every slice must miss again after a quiet core
+       reset.
+       After one more, all 32 contexts take the inverse of the PASIDs that
+       ``registers`` uses, and each context misses once.
      - R4, R5, R6
      -
    * - ``fabric_reset``
@@ -239,7 +258,9 @@ Runs
    * - ``registers``
      - Every register, addresses outside the map, a byte transfer, every
        ``STATUS`` event with ``irq``, each mask bit alone, write-one-to-clear,
-       ``CTRL.ENABLE`` and a refused ``CONTEXT`` write.
+       ``CTRL.ENABLE`` and a refused ``CONTEXT`` write. Each of the 32
+       contexts misses once, so that every PASID bit of every context is seen
+       in a translation request.
      -
      -
    * - ``directed_fill``
@@ -249,8 +270,11 @@ Runs
        with the invalidation long before the completion and then with the
        invalidation arriving 1 to 12 cycles ahead of it, so that the probe
        meets the fill between its two passes. Read and write completions of
-       one page in consecutive cycles, in both orders, followed by a write
-       that must hit.
+       one page, in both orders and 1 or 24 cycles apart, in every slice,
+       followed by a write that must hit. After a quiet core reset, all four
+       ways of every set of every slice are filled, the sets are given four
+       pseudo-LRU states, each takes a fifth page, and exactly the victim
+       must miss afterwards.
      - R1, R8, S3 and S5
      -
    * - ``directed_storm``
@@ -268,15 +292,20 @@ Runs
    * - ``directed_retire``
      - Four accesses of one page are held while it is invalidated. One is
        retired, then retired again, and two handles that nobody holds are
-       retired. The invalidation must wait for the other three.
+       retired. The invalidation must wait for the other three. Then ITag 31
+       completes alone, and ITags 27 and 29 wait for one access, so that a
+       single retirement releases both.
      - R5
      -
    * - ``directed_link``
-     - ``tl_tx_np_ready`` stays low for 500 cycles with translation requests
-       waiting, while three invalidation completions, one of them waiting for
-       a retirement, must leave.
+     - A one-page and a 16-page invalidation with nothing to wait for are
+       timed. Then ``tl_tx_np_ready`` stays low for 500 cycles with
+       translation requests waiting, while three invalidation completions, one
+       of them waiting for a retirement, must leave. Last, six misses in every
+       slice wait 400 cycles for credit, the second context is flushed
+       meanwhile, and every lookup must be answered.
      - S6
-     -
+     - ``invalidation_page_cycles``, ``invalidation_range_cycles``
    * - ``directed_context``
      - A context is rewritten from PASID A to B with translations cached,
        accesses unretired and misses outstanding. An invalidation of A, a
@@ -294,7 +323,7 @@ Results
 -------
 
 The runs below were measured in Verilator 5.046 on the current RTL, one
-thread each. ``TRACKER_ENTRIES`` is 64.
+thread each. ``TRACKER_ENTRIES`` is 56.
 
 .. list-table::
    :header-rows: 1
@@ -305,65 +334,70 @@ thread each. ``TRACKER_ENTRIES`` is 64.
      - Time (s)
      - Result
    * - ``workload``
-     - 7,627
-     - 1.04
-     - pass, ``lookups_per_kcycle`` 3,753 against the limit of 3,600
+     - 7,619
+     - 1.22
+     - pass, ``lookups_per_kcycle`` 3,620 against the limit of 3,600
    * - ``random``
-     - 6,631
-     - 0.80
-     - pass, ``lookups_per_kcycle_random`` 2,968
+     - 6,607
+     - 0.95
+     - pass, ``lookups_per_kcycle_random`` 2,911
    * - ``stress``
-     - 8,223
-     - 0.94
+     - 9,127
+     - 1.13
      - pass
    * - ``core_reset``
-     - 2,683
-     - 0.35
+     - 8,559
+     - 1.19
      - pass
    * - ``fabric_reset``
-     - 1,585
-     - 0.22
+     - 1,573
+     - 0.18
      - pass
    * - ``registers``
-     - 3,513
-     - 0.46
+     - 5,285
+     - 0.71
      - pass
    * - ``directed_fill``
-     - 4,567
-     - 0.58
+     - 21,513
+     - 2.51
      - pass
    * - ``directed_storm``
      - 867
-     - 0.11
+     - 0.10
      - pass
    * - ``directed_completion``
      - 621
-     - 0.08
+     - 0.10
      - pass
    * - ``directed_retire``
-     - 677
-     - 0.09
+     - 907
+     - 0.17
      - pass
    * - ``directed_link``
-     - 961
-     - 0.12
-     - pass
+     - 2,009
+     - 0.28
+     - pass, ``invalidation_page_cycles`` 21, ``invalidation_range_cycles`` 276
    * - ``directed_context``
      - 1,221
-     - 0.15
+     - 0.16
      - pass
 
-Together the twelve runs take about 5 s in Verilator and 12 s in the
+Together the twelve runs take about 9 s in Verilator and 11 s in the
 simulator, where every run passes as well.
 
-The workload keeps a lookup waiting for every slice in about 99.5% of the
-measured cycles, and 98% of its lookups hit. In the other cycles all sixteen
-tags of the slice's two ports are waiting, mostly behind misses. Retiring one
-cycle after the response instead of eight leaves the figure unchanged
-(3,764), so handles do not limit it. Range invalidations do limit it, because
-each walk takes 256 slots of every slice. With 20% of the background
-invalidations covering a range (``+range_pct=20``), the figure falls to
-3,016, so the workload invalidates single pages only.
+The workload keeps a lookup waiting for every slice in about 94% of the
+measured cycles, and 97% of its lookups hit. In the other cycles all sixteen
+tags of the slice's two ports are waiting, behind misses or handles. Retiring
+one cycle after the response instead of eight raises the figure to 3,764, so
+with 56 tracker entries the handles start to limit it. Range invalidations
+limit it more, because each walk takes 256 slots of every slice. With 20% of
+the background invalidations covering a range (``+range_pct=20``), the
+figure falls to 2,956, so the workload invalidates single pages only.
+
+An invalidation with nothing to wait for takes 21 cycles from the edge that
+accepts its request to the edge that passes its completion when it covers one
+page, and 276 cycles when it covers a range, because every slice then probes
+all 256 sets. Every range size takes the same walk.
 
 Checking the checks
 -------------------
@@ -398,13 +432,142 @@ register write takes effect in the core domain, only the span of its AHB
 transfer. A lookup that passes either point during that span may legally
 get a translation or a fault.
 
+Mutation check
+~~~~~~~~~~~~~~
+
+The sign-off command's mutation check draws 30 mutants over all modules and
+20 more in control logic, and a mutant counts as caught when a run fails. The
+first draw on ``atc_top`` left fourteen survivors. The ten below now have a
+check that follows from the interface specification, and each catch was
+confirmed by planting the same change in a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 47 20 25
+
+   * - Draw
+     - Change
+     - Run that fails
+     - Check
+   * - 3
+     - Slice 3's fill takes way 1 for invalid while it is valid
+     - ``directed_fill``
+     - Replacement
+   * - 13
+     - ``hreadyout`` resets low
+     - all twelve
+     - AHB-Lite idle
+   * - 18
+     - Slice 3 walks from the page's set to set 255 for a one-page
+       invalidation
+     - ``directed_link``
+     - Invalidation time (271 cycles)
+   * - 19
+     - Slice 0 reads pseudo-LRU bit *b1* inverted
+     - ``directed_fill``
+     - Replacement
+   * - 26
+     - The tracker's 32-input lowest-first picker loses ITags 27 and 28 at
+       one node, so ITags 27 and 29 are granted together
+     - ``directed_retire``
+     - Invalidation completion
+   * - 27
+     - PASID bit 19 of context 8 reads 0 in the copy used for translation
+       requests and invalidation matching
+     - ``registers``
+     - Translation request
+   * - 91
+     - Slice 2 writes the valid and pseudo-LRU bits of set 0xC9 whenever it
+       writes any set
+     - ``directed_fill``
+     - Replacement
+   * - 93
+     - Slice 3 never writes the pseudo-LRU bits of set 0xE3
+     - ``directed_fill``
+     - Replacement
+   * - 102
+     - Slice 1 drops the kept permissions whenever its fill waits between
+       the passes
+     - ``directed_fill``
+     - Translation (a later write faults)
+   * - 109
+     - Slice 3 does not reset the valid bits of set 0xE0
+     - ``core_reset``
+     - A cached page must miss after a reset
+
+With these checks a sign-off run of ``atc_top`` caught 28 of the 30 mutants
+over all modules (26 needed) and 18 of the 20 in control logic (14 needed).
+
+Mutant 26 does not depend on ``TRACKER_ENTRIES``, because the picker chooses
+among the 32 ITags whose drain vectors are empty. It needs two ITags on
+either side of the lost node to become ready in one cycle.
+
+Four survivors cannot be reached from the ports, and no test is written for
+them:
+
+* 11: slice 1's miss entry 3 loads its context, page and write flag at the
+  falling edge of its allocation cycle, with the values that the next rising
+  edge would load. Nothing reads the fields of a free entry, so only static
+  timing of that gated clock can find it.
+* 21: slice 1 compares its output-queue count with bit 2 cleared. Admission
+  keeps the count between 0 and 8, and for those values the comparison with
+  8 gives the same result.
+* 92: slice 1 does not reset the pseudo-LRU bits of set 0x40. A victim is
+  chosen only in a set whose four ways are valid, and after a reset that
+  takes a fill of every way, which writes all three bits before they are
+  read.
+* 104: slice 1 takes its translation request as sent while the request
+  formatter cannot accept it. The request stays in the miss table's output
+  register and leaves later, so a transaction layer that answers only the
+  requests it received sees no change. Only a completion naming that entry
+  before its request has left would show it, and the bench sends no such
+  completion, because the RTL accepts one for a request that already waits
+  in the formatter. The interface specification should state from which
+  point a request counts as outstanding before a test can cover this case.
+
+Coverage
+~~~~~~~~
+
+The runs reach 98.5% of the RTL's lines and 97.8% of its branches, against a
+limit of 90% for each. The points that they miss are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Place
+     - Reason
+   * - ``atc_ahb_slave``, core domain leaving in the data phase or the
+       handshake
+     - Needs a core reset whose synchronized edge lands in one particular
+       ``hclk`` cycle of a register transfer. It can be reached by sweeping
+       the reset's offset, which no run does yet.
+   * - ``atc_ahb_slave``, handshake entered with the acknowledge still high
+     - Needs a transfer that starts before the previous one's acknowledge has
+       fallen, which the bench's master, with an idle cycle between single
+       transfers, does not issue.
+   * - ``atc_event_counter``, carries into bytes 2 and 3
+     - Needs 65,536 events of one counter.
+   * - Default arms of the state decodes in ``atc_slice_fill``,
+       ``atc_slice_invalidate`` and ``atc_slice_miss_table``
+     - No input leads to an unused state code.
+   * - ``atc_slice_miss_table``, flush reaching an entry between the passes
+       of its fill
+     - Needs a flush probe in one particular cycle. It can be reached by a
+       sweep like the one that ``directed_fill`` makes for invalidations.
+   * - ``atc_tl_parse``, invalidation held because the tracker's queue
+       refuses it
+     - Not reached. The queue holds 32 requests, and no more than 32 can be
+       outstanding.
+
 Limits of the bench
 -------------------
 
-The bench does not check the choice of victim way, the merge policy beyond
-its effect on requests, or the order of responses, because the specification
-leaves them free. The fault rule allows a fault for 4 cycles before a
-lookup's acceptance around any register write that touches its PASID, so a
+The bench checks the choice of victim way only in ``directed_fill``, where
+it starts from empty sets after a reset. It does not check the merge policy
+beyond its effect on requests, or the order of responses, because the
+specification leaves them free. The fault rule allows a fault for 4 cycles
+before a lookup's acceptance around any register write that touches its PASID, so a
 fault that comes a little early there is not caught. The first cycle after a
 core reset is taken as the first cycle with ``lk_req_ready`` high. The first
 register access after a fabric reset starts on the third ``hclk`` edge after
