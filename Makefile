@@ -2,7 +2,7 @@
 
 LEVELS := slice tracker top
 
-.PHONY: all ci ci-signoff ci-flow ci-early check-lock handoff doc-picture clean
+.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture clean
 
 all: handoff
 
@@ -17,11 +17,11 @@ include model/model.mk
 ci: ci-signoff ci-flow ci-early
 	@echo "ci: passed"
 
-# Check the lock, the design descriptions, the testbench and the mutants
+# Check the lock, the design descriptions, the testbench, coverage and the mutants
 ci-signoff:
-	signoff run signoff/atc_top.toml --only lock,design,bench,mutants
-	signoff run signoff/atc_slice.toml --only lock,design,bench
-	signoff run signoff/atc_tracker.toml --only lock,design,bench
+	signoff run signoff/atc_top.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/atc_slice.toml --only lock,design,bench,coverage
+	signoff run signoff/atc_tracker.toml --only lock,design,bench,coverage
 
 # Place the slice, hold it to the floorplan and scan targets, and prove it equal to the RTL
 ci-flow:
@@ -35,6 +35,15 @@ ci-early: ci-flow
 	signoff run signoff/atc_slice.toml --early build/slice/8_detail_place.def
 	signoff run signoff/atc_tracker.toml --early build/tracker/8_detail_place.def
 	signoff run signoff/atc_top.toml --early build/top/synth.v -D slice_views=build/slice -D tracker_views=build/tracker
+
+# Rebuild every level to GDS, sign each off, partitions first, and run the project's own scripts
+signoff: handoff
+	@failed=0; \
+	for level in atc_slice atc_tracker atc_top; do \
+	    signoff run signoff/$$level.toml || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) checks || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of 4 steps failed"; exit 1; fi
 
 # Shrink the routed top's picture for the README
 doc-picture: build/top/routed.png

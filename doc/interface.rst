@@ -274,7 +274,10 @@ descriptors independent of its non-posted credits.
      -
      - 0
 
-At most one translation request is outstanding for each miss tag. The
+At most one translation request is outstanding for each miss tag. A request
+is outstanding from the cycle the request formatter takes it from its slice,
+which can be a few cycles before it reaches ``tl_tx``, until its completion
+arrives. The
 transaction layer answers each request with one translation completion
 carrying the same tag.
 
@@ -382,7 +385,11 @@ anything, in queue order. Every other request completes only when:
 * every access that was answered from a covered translation before that point
   has retired.
 
-Completions may leave in a different order from their requests. Up to 32
+Completions may leave in a different order from their requests. With no
+access to wait for and no other invalidation ahead of it, an invalidation of
+one page completes within 64 cycles of the edge that accepts its descriptor.
+A range invalidation, or one that covers every context, walks every set of
+every slice and takes about 280 cycles. Up to 32
 requests may be outstanding, one for each ITag. The requester must not reuse
 an ITag until its completion has been sent.
 
@@ -394,7 +401,8 @@ The registers are reached through the AHB-Lite slave. Every transfer is a
 decodes ``haddr[11:2]``, so the 4 KiB map repeats through the slave's address
 space. Every
 transfer is held with ``hreadyout`` low while it crosses to the core domain
-and back, which takes a few ``hclk`` and ``clk`` cycles. Addresses outside the
+and back, which takes a few ``hclk`` and ``clk`` cycles. ``hreadyout`` is high
+while the slave is idle, and from the fourth ``hclk`` edge of a fabric reset. Addresses outside the
 map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
 
 .. list-table:: Register map
