@@ -98,8 +98,9 @@ First review
    * - R11
      - Four chains per level exceed the chain length
      - moderate
-     - Five chains in each partition, four core-clock and one ``hclk`` chain
-       at the top, test pins on the north edge
+     - Six chains in each slice, five in the tracker, seven core-clock and
+       one ``hclk`` chain at the top (37 ports), recounted from the register
+       counts of the first synthesis, with the test pins on the north edge
      - scan shift simulation through every chain
    * - R12
      - The clock root planned at the die centre lies inside the tracker
@@ -177,3 +178,12 @@ Second review
        ``tl_tx_np_ready`` non-posted), and a descriptor that is not taken may
        be replaced
      - run ``directed_link``
+
+Changes after the reviews
+-------------------------
+
+Three later changes alter the plan: the scan chain count above, a crossbar
+output register on every slice that takes the ninth cycle of a hit, and the
+second ready on ``tl_tx``. They are recorded in the plan and the run records.
+They have not yet had a review of their own by reviewers outside the work.
+

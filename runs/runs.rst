@@ -96,3 +96,36 @@ own unless the run is a sign-off run.
      - pass
      - 7,033 um2 die
      - first-routing
+   * - Partition grid, growth allowance, skew fixes
+     - 8df5567
+     - slice
+     - full sign-off
+     - +18.2
+     - 0
+     - +9.5
+     - 
+     - pass
+     - 52.5% utilization, drop 0.45%
+     - partition-ir-drop, utilization-and-spares
+   * - Partition grid, growth allowance, skew fixes
+     - 8df5567
+     - tracker
+     - full sign-off
+     - +40.7
+     - 0
+     - +9.0
+     - 
+     - pass
+     - 48.2% utilization, drop 0.41%
+     - partition-ir-drop, utilization-and-spares
+   * - Top tree and clock gates
+     - 8df5567
+     - top
+     - GDS, flat timing
+     - +40.0 (flat)
+     - 0
+     - 
+     - 
+     - 0
+     - 87.3 ps flat skew, 9,124 hold buffers
+     - top-clock-skew

@@ -1,37 +1,71 @@
 name,figure,value
 atc_slice,bench_cycles,7623
+atc_slice,bench_invalidation_page_cycles,21
+atc_slice,bench_invalidation_range_cycles,276
 atc_slice,bench_lookups_per_kcycle,3614
+atc_slice,bench_lookups_per_kcycle_random,2981
+atc_slice,bench_random_hit_pct,97
+atc_slice,bench_random_latency_max,76
 atc_slice,bench_window_end_ns,7455
 atc_slice,bench_window_start_ns,3455
 atc_slice,bench_workload_hit_pct,97
 atc_slice,bench_workload_latency_max,55
-atc_slice,cell_area_um2,4504.68
-atc_slice,core_area_um2,13963.2
-atc_slice,die_area_um2,14493.2
+atc_slice,cell_area_um2,4446.93
+atc_slice,core_area_um2,14484.8
+atc_slice,die_area_um2,15027
 atc_slice,excepted_endpoints,0
 atc_slice,exceptions,2
-atc_slice,hold_slack_ns,0.011895
+atc_slice,hold_slack_ns,0.00953
 atc_slice,period_ns,1
-atc_slice,power_mw,48.2808
-atc_slice,setup_slack_ns,0.019736
+atc_slice,power_mw,48.3724
+atc_slice,setup_slack_ns,0.018173
 atc_slice,synth_cells,22651
-atc_slice,timed_endpoints,25886
-atc_slice,wire_length_um,229921
+atc_slice,timed_endpoints,25898
+atc_slice,wire_length_um,226332
+atc_top,bench_cycles,7623
+atc_top,bench_invalidation_page_cycles,21
+atc_top,bench_invalidation_range_cycles,276
+atc_top,bench_lookups_per_kcycle,3614
+atc_top,bench_lookups_per_kcycle_random,2981
+atc_top,bench_random_hit_pct,97
+atc_top,bench_random_latency_max,76
+atc_top,bench_window_end_ns,7455
+atc_top,bench_window_start_ns,3455
+atc_top,bench_workload_hit_pct,97
+atc_top,bench_workload_latency_max,55
+atc_top,cell_area_um2,7415.05
+atc_top,core_area_um2,82327.3
+atc_top,die_area_um2,84994.2
+atc_top,excepted_endpoints,5645
+atc_top,exceptions,15
+atc_top,hold_slack_ns,0.0111
+atc_top,max_delays_ns,1
+atc_top,period_ns,1
+atc_top,power_mw,223.125
+atc_top,setup_slack_ns,0.026976
+atc_top,synth_cells,27543
+atc_top,timed_endpoints,33003
+atc_top,wire_length_um,493070
 atc_tracker,bench_cycles,7623
+atc_tracker,bench_invalidation_page_cycles,21
+atc_tracker,bench_invalidation_range_cycles,276
 atc_tracker,bench_lookups_per_kcycle,3614
+atc_tracker,bench_lookups_per_kcycle_random,2981
+atc_tracker,bench_random_hit_pct,97
+atc_tracker,bench_random_latency_max,76
 atc_tracker,bench_window_end_ns,7455
 atc_tracker,bench_window_start_ns,3455
 atc_tracker,bench_workload_hit_pct,97
 atc_tracker,bench_workload_latency_max,55
-atc_tracker,cell_area_um2,3306.96
-atc_tracker,core_area_um2,6665.98
-atc_tracker,die_area_um2,7032.81
+atc_tracker,cell_area_um2,3312.36
+atc_tracker,core_area_um2,7095.21
+atc_tracker,die_area_um2,7473.94
 atc_tracker,excepted_endpoints,0
 atc_tracker,exceptions,2
-atc_tracker,hold_slack_ns,0.009893
+atc_tracker,hold_slack_ns,0.00902
 atc_tracker,period_ns,1
-atc_tracker,power_mw,14.0927
-atc_tracker,setup_slack_ns,0.040805
+atc_tracker,power_mw,13.9977
+atc_tracker,setup_slack_ns,0.040724
 atc_tracker,synth_cells,16771
-atc_tracker,timed_endpoints,18000
-atc_tracker,wire_length_um,120946
+atc_tracker,timed_endpoints,18008
+atc_tracker,wire_length_um,118119
