@@ -53,20 +53,17 @@ arrives after the launch share and the wire share, so its input delay is
 350 ps. The partition then has 620 ps for its logic and the setup time of the
 capturing flip-flop.
 
-The crossbar exception
-----------------------
+The crossbar inputs
+-------------------
 
 The lookup inputs of a slice (``lk_valid``, ``lk_ctx``, ``lk_page``,
-``lk_write``, ``lk_tag``, ``lk_port``) are combinational. They leave the P2
-registers of the top through the least-recently-served arbiter and the 8-to-4
-multiplexer, and the slice captures them in its S1 input register in the same
-cycle. The top needs most of the cycle for that stage, so these inputs carry
-an input delay of 650 ps. The slice keeps 320 ps, which must cover the input
-buffer, the enable of the input register and its setup. You must not add
-logic between these pins and the S1 register beyond that enable.
-
-The top's side of this split is checked at the top, where the slice's timing
-view gives the setup time at each ``lk_*`` pin.
+``lk_write``, ``lk_tag``, ``lk_port``) were first planned as combinational
+outputs of the top's arbiter and 8-to-4 multiplexer, with an input delay of
+650 ps. Placed timing at the top then called for the crossbar output register
+(stage X of the pipeline), so they now come straight from a flip-flop like
+the other registered inputs. Their budget stays at 650 ps, which leaves the
+top 650 ps for the wire from the X register across the spine and keeps the
+slice's input logic down to the enable of its input queue.
 
 Minimum delays
 --------------

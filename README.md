@@ -13,33 +13,42 @@ invalidation tracker (`atc_tracker`), 22 SRAMs in all.
 
 The picture is the routed top, with the four slices around the spine and the
 tracker in its middle (`make doc-picture`, from the flow run of commit
-ef695d4).
+8df5567). `doc/atc_slice.png` and `doc/atc_tracker.png` show the routed
+partitions.
 
 ## Status
 
 The design is **not signed off**. Every level has been synthesized, placed,
-clock-tree built, routed and streamed to GDS, and a full `signoff run` has
-been made of each partition. The misses that remain are listed in
-`signoff/pending` with their figures, and the table below gives each target.
-The RTL is not yet frozen.
+given its clock tree, routed and streamed to GDS, and a full `signoff run`
+has been made of each level. The tracker's sign-off is open on one check
+(mutants) and the slice's on the same one; the top misses its static drop.
+The misses stand in `signoff/pending` with their figures. The RTL is frozen
+at commit e08ec50 (its last change was at 9a100a1): from there on an RTL
+change needs a reason from a report, a review or a failing test.
+
+Figures come from commit d4f995e and its layouts, built by `make handoff`,
+unless the table says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | slice +19.7 ps, tracker +40.8 ps | `signoff run` of each partition on the layouts of commit ef695d4 |
-| Hold at every corner | slice +11.9 ps, tracker +9.9 ps | same |
-| Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 | slice sign-off's bench figure |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | slice +18.2 ps, tracker +40.7 ps, top +27.0 ps; flat +40.0 ps | `signoff run` of each level; `make flat-timing` |
+| Hold at every corner | slice +9.5 ps, tracker +9.0 ps, top +11.1 ps; flat +10.2 ps | same |
+| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | 442.0 ps, 87.3 ps at SS | `make flat-timing` |
+| Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random traffic 2,981) | sign-off's bench figures |
 | Hit latency, at most 9 cycles | 9 | testbench, every run |
-| Insertion delay at most 600 ps, skew at most 100 ps (flat) | 464.5 ps, **129.1 ps** at SS | `make flat-timing` on the routed levels of commit ef695d4 |
-| Outline about 2:1, channels at most 10 um | 2.06, 8.64 um | `make targets`, same layouts |
-| Utilization 53% slice, 48% tracker | **56.6%**, **51.2%** | same |
-| SLVT at most 35% of cells | 4.7%, 1.6%, 3.3% (slice, tracker, top) | same |
-| Spare cells 3% of cell area per level | 3.14%, 3.12%, **2.62%** | same |
-| Static IR drop 0.6% per partition, 1.4% at the top | **slice 1.90%**, **tracker 2.39%** | `signoff run` of each partition |
-| About 109,000 cells | 134,927 at synthesis | `TRACKER_ENTRIES` = 56; see the plan's Sizing section |
-| Mutants caught (85% overall, 70% control) | **73%** overall at the top | `signoff run signoff/atc_top.toml --only mutants` |
+| Outline about 2:1, channels at most 10 um | 2.11, 8.64 um | `make targets` |
+| Utilization 53% slice, 48% tracker | 52.5%, 48.2% | `make targets` |
+| SLVT at most 35% of cells | under 5% at every level | `make targets` |
+| Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.20%; at most 11.3 um | `make targets` |
+| Static drop 0.6% in each partition, 1.4% at the top | slice 0.45%, tracker 0.41%, **top 10.6%** | `signoff run` of each level |
+| Mutants caught, 85% overall and 70% in control | top 28 of 30 and 18 of 20; **slice 24 of 30**, **tracker 22 of 30** | same |
+| Coverage, 90% of lines and branches | pass at every level (top 98.5% and 97.8%) | same |
+| About 109,000 cells | **134,927** at synthesis | `TRACKER_ENTRIES` = 56; the plan's Sizing section |
 
-Figures in bold miss their target. `runs/` keeps the table of runs and a
-record of each run that decided something.
+Figures in bold miss their target. The top's drop comes from its M7 to M9
+grid and the bump feed, and the design is 24% above its cell estimate with
+nothing cut or padded. `runs/` keeps the table of runs and a record of each
+run that decided something.
 
 ## Building
 
