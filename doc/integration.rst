@@ -1,0 +1,121 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``atc_top`` beside the
+endpoint's transaction layer and the DMA engines. The ports, descriptors and
+registers are specified in the interface specification. This document gives
+what the surrounding logic must provide and what you receive.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every level to GDS and writes its views. Each level's
+folder under ``build/`` then holds the items below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``build/LEVEL/atc_LEVEL.gds``
+   * - Abstract
+     - ``build/LEVEL/views/atc_LEVEL.lef``
+   * - Timing views, one per corner (SS, TT, FF)
+     - ``build/LEVEL/views/atc_LEVEL.CORNER.lib``
+   * - Netlist
+     - ``build/LEVEL/views/atc_LEVEL.v``
+   * - Parasitics, one per corner
+     - ``build/LEVEL/views/atc_LEVEL.CORNER.spef``
+   * - Constraints
+     - ``build/LEVEL/views/atc_LEVEL.sdc``, and ``constraints/`` for each mode
+
+Each timing view was written in a session with only its own corner loaded,
+from constraints without a driving cell on the clock, so that a fast view
+carries fast clock-to-output delays.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz and is also the transaction layer's clock. ``hclk``
+runs at up to 500 MHz and is asynchronous to ``clk``. In scan shift both run
+at 100 MHz with ``scan_en`` high. Both clocks must run while their reset is
+asserted, for at least four cycles of each.
+
+The insertion delay from ``clk`` to every flop and memory, partitions
+included, is at most 600 ps, and the port budgets count from the mean clock
+arrival at the registers next to the pins. The DMA engines and the
+transaction layer are built to match that arrival.
+
+``rst_n`` is the function's reset. The transaction layer and the DMA engines
+must be reset with it: after a core reset the engines forget their handles
+and the transaction layer discards completions of requests issued before it.
+``hresetn`` resets only the AHB-Lite slave.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay (from the mean clock arrival)
+   * - ``lk_*``, ``rt_*``
+     - 400 ps
+   * - ``tl_*``
+     - 550 ps
+   * - AHB-Lite (``hclk``)
+     - 1.0 ns
+   * - ``irq``, ``scan_*``
+     - 40% of the period
+
+Every port is driven or sampled by a flip-flop next to its pin. The timing
+views assume a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each
+output.
+
+What the transaction layer must do
+----------------------------------
+
+* Keep ``tl_tx_ready`` (posted descriptors: invalidation completions)
+  independent of its non-posted credits, which ``tl_tx_np_ready`` reflects,
+  so that an invalidation completion can always pass a blocked translation
+  request.
+* Answer every translation request with exactly one completion, carrying the
+  request's tag.
+* Never hold a translation completion until an invalidation completes. The
+  block completes a context flush, and every invalidation queued behind it,
+  only after the flushed context's outstanding translation requests have
+  completed, so such a host deadlocks. The protocol model shows this case.
+* Keep a write ahead of any later invalidation completion on the link once it
+  has accepted the write, because the DMA engine retires the write's handle at
+  that point.
+
+What the DMA engines must do
+----------------------------
+
+* Retire every handle of a successful response exactly once: a read when its
+  last completion has been received, a write when the transaction layer has
+  accepted it.
+* Use at most eight outstanding tags per port.
+* Keep retiring handles. The tracker holds 56 handles, twelve of them parked
+  in the response lanes, so accesses that never retire eventually stop every
+  successful lookup.
+
+Software
+--------
+
+After reset, write each ``CONTEXT`` entry with its PASID and ``VALID``, then
+set ``CTRL.ENABLE``. To move a context to another PASID, clear its ``VALID``
+bit (or write the new PASID, which is dropped), wait until its
+``FLUSH_BUSY`` bit reads 0, then write the new PASID with ``VALID``. Unmask
+the ``STATUS`` bits that should raise ``irq`` in ``IRQ_MASK``.
+
+Power and floorplan
+-------------------
+
+The top is about 429 by 203 um and is fed at bump sites on its M9 straps.
+The lookup and retirement pins are on the south edge, the transaction-layer,
+clock and scan pins on the north edge, and the AHB-Lite pins with ``hclk``,
+``hresetn`` and ``irq`` on the west edge. Signals use M2 to M7. The static
+drop inside the block has not yet met its share of the budget; see the
+README.
