@@ -129,3 +129,14 @@ own unless the run is a sign-off run.
      - 0
      - 87.3 ps flat skew, 9,124 hold buffers
      - top-clock-skew
+   * - Full sign-off of the top
+     - 8df5567
+     - top
+     - full sign-off (OPEN)
+     - +42.6
+     - 0
+     - +9.2
+     - 
+     - pass
+     - 87,187 um2 die, drop 10.56%
+     - top-ir-drop

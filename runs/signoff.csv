@@ -33,19 +33,19 @@ atc_top,bench_window_end_ns,7455
 atc_top,bench_window_start_ns,3455
 atc_top,bench_workload_hit_pct,97
 atc_top,bench_workload_latency_max,55
-atc_top,cell_area_um2,7415.05
-atc_top,core_area_um2,82327.3
-atc_top,die_area_um2,84994.2
+atc_top,cell_area_um2,7187.31
+atc_top,core_area_um2,84473.5
+atc_top,die_area_um2,87187
 atc_top,excepted_endpoints,5645
 atc_top,exceptions,15
-atc_top,hold_slack_ns,0.0111
+atc_top,hold_slack_ns,0.009212
 atc_top,max_delays_ns,1
 atc_top,period_ns,1
-atc_top,power_mw,223.125
-atc_top,setup_slack_ns,0.026976
+atc_top,power_mw,223.253
+atc_top,setup_slack_ns,0.042588
 atc_top,synth_cells,27543
-atc_top,timed_endpoints,33003
-atc_top,wire_length_um,493070
+atc_top,timed_endpoints,33079
+atc_top,wire_length_um,470236
 atc_tracker,bench_cycles,7623
 atc_tracker,bench_invalidation_page_cycles,21
 atc_tracker,bench_invalidation_range_cycles,276

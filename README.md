@@ -20,8 +20,10 @@ partitions.
 
 The design is **not signed off**. Every level has been synthesized, placed,
 given its clock tree, routed and streamed to GDS, and a full `signoff run`
-has been made of each level. The tracker's sign-off is open on one check
-(mutants) and the slice's on the same one; the top misses its static drop.
+has been made of each level. The last runs were OPEN at the top (27 checks passed; open on its drop
+and on the partitions), OPEN at the tracker (26 passed; open on mutants) and
+FAIL at the slice only for a pending row its drop no longer needs (25 passed;
+open on mutants). The top passes timing, DRC and LVS.
 The misses stand in `signoff/pending` with their figures. The RTL is frozen
 at commit e08ec50 (its last change was at 9a100a1): from there on an RTL
 change needs a reason from a report, a review or a failing test.
@@ -31,16 +33,16 @@ unless the table says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | slice +18.2 ps, tracker +40.7 ps, top +27.0 ps; flat +40.0 ps | `signoff run` of each level; `make flat-timing` |
-| Hold at every corner | slice +9.5 ps, tracker +9.0 ps, top +11.1 ps; flat +10.2 ps | same |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | slice +18.2 ps, tracker +40.7 ps, top +42.6 ps; flat +40.0 ps | `signoff run` of each level; `make flat-timing` |
+| Hold at every corner | slice +9.5 ps, tracker +9.0 ps, top +9.2 ps; flat +10.2 ps | same |
 | Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | 442.0 ps, 87.3 ps at SS | `make flat-timing` |
 | Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random traffic 2,981) | sign-off's bench figures |
 | Hit latency, at most 9 cycles | 9 | testbench, every run |
 | Outline about 2:1, channels at most 10 um | 2.11, 8.64 um | `make targets` |
 | Utilization 53% slice, 48% tracker | 52.5%, 48.2% | `make targets` |
-| SLVT at most 35% of cells | under 5% at every level | `make targets` |
-| Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.20%; at most 11.3 um | `make targets` |
-| Static drop 0.6% in each partition, 1.4% at the top | slice 0.45%, tracker 0.41%, **top 10.6%** | `signoff run` of each level |
+| SLVT at most 35% of cells | 5.1%, 1.1%, 6.0% (slice, tracker, top) | `make targets` |
+| Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.20%; at most 11.8 um | `make targets` |
+| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | slice 0.45%, tracker 0.41%, **top 10.56%**, **11.01% in all** | `signoff run` of each level; `make targets` |
 | Mutants caught, 85% overall and 70% in control | top 28 of 30 and 18 of 20; **slice 24 of 30**, **tracker 22 of 30** | same |
 | Coverage, 90% of lines and branches | pass at every level (top 98.5% and 97.8%) | same |
 | About 109,000 cells | **134,927** at synthesis | `TRACKER_ENTRIES` = 56; the plan's Sizing section |
