@@ -25,11 +25,12 @@ and on the partitions), OPEN at the tracker (26 passed; open on mutants) and
 FAIL at the slice only for a pending row its drop no longer needs (25 passed;
 open on mutants). The top passes timing, DRC and LVS.
 The misses stand in `signoff/pending` with their figures. The RTL is frozen
-at commit e08ec50 (its last change was at 9a100a1): from there on an RTL
-change needs a reason from a report, a review or a failing test.
+as of commit 9a100a1, its last change: from there on an RTL change needs a
+reason from a report, a review or a failing test.
 
-Figures come from commit d4f995e and its layouts, built by `make handoff`,
-unless the table says otherwise.
+Figures come from the layouts of commit 8df5567, built by `make handoff`,
+and the sign-off runs recorded at commit 83a5614 (`runs/signoff.csv`,
+`runs/signoff-excerpts.rst`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
