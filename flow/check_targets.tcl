@@ -26,17 +26,9 @@ set report_file $folder/targets.txt
 set results {}
 set failures 0
 
-# Record one figure under a key without a colon
-proc judge {key value limit ok} {
-    upvar #0 results results failures failures
-    set verdict [expr {$ok ? "pass" : "fail"}]
-    if {!$ok} {
-        incr failures
-    }
-    set line [format "%-6s %-34s %10s  %s" $verdict $key $value $limit]
-    lappend results $line
-    puts "targets: $line"
-}
+# Record figures as the other sign-off scripts do
+set judge_prefix "targets"
+source flow/judge.tcl
 
 # Read a file, or record it as missing
 proc slurp {key path} {

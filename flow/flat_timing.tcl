@@ -10,17 +10,9 @@ set max_skew 100.0
 set results {}
 set failures 0
 
-# Record one figure under a key without a colon
-proc judge {key value limit ok} {
-    upvar #0 results results failures failures
-    set verdict [expr {$ok ? "pass" : "fail"}]
-    if {!$ok} {
-        incr failures
-    }
-    set line [format "%-6s %-40s %10s  %s" $verdict $key $value $limit]
-    lappend results $line
-    puts "flat timing: $line"
-}
+# Record figures as the other sign-off scripts do
+set judge_prefix "flat timing"
+source flow/judge.tcl
 
 # Stop with a failing result when an input is missing
 proc need {path} {
