@@ -1,7 +1,5 @@
 # ATS translation cache build
 
-LEVELS := slice tracker top
-
 .PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture clean
 
 all: handoff
