@@ -34,7 +34,7 @@ a copy of the script that shifts the DEF's placements by 1 um: it printed
    * - Before (ef695d4)
      - 111.456 to 263.952
      - fail
-     - fail, 17,902 markers in 3 rules
+     - fail, 48 of 50 items
    * - After (cff608b)
      - 263.952 to 416.448
      - pass
