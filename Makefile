@@ -1,6 +1,6 @@
 # ATS translation cache build
 
-.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture clean
+.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions clean
 
 all: handoff
 
@@ -46,6 +46,22 @@ signoff: handoff
 # Shrink the routed top's picture for the README
 doc-picture: build/top/routed.png
 	convert build/top/routed.png -resize 900x doc/atc_top.png
+
+# Count the endpoints under each of the top's timing exceptions, and check that the partitions' scan inputs
+# reach only scan flops enabled by scan_en, which the top's false path on them rests on
+exceptions:
+	@test -f build/top/11_finish.odb || { echo "exceptions: no build/top/11_finish.odb"; exit 1; }
+	@for mode in func shift; do \
+	    echo "exceptions: $$mode mode"; \
+	    MODE=$$mode LEVEL=atc_top BUILD=build/top $(LAYPNR) -log build/top/exceptions.$$mode.log \
+	        flow/count_exceptions.tcl > /dev/null || { grep "exceptions:" build/top/exceptions.$$mode.log; exit 1; }; \
+	done
+	@for level in slice tracker top; do \
+	    LEVEL=atc_$$level BUILD=build/$$level $(LAYPNR) -log build/$$level/scan_inputs.log \
+	        flow/check_scan_inputs.tcl > /dev/null || { grep "scan inputs" build/$$level/scan_inputs.log; exit 1; }; \
+	    grep -h "scan inputs: pass" build/$$level/scan_inputs.log; \
+	done
+	@grep -h "endpoints under" build/top/exceptions.func.txt build/top/exceptions.shift.txt
 
 # Compare the locked limits
 check-lock:
