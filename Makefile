@@ -1,6 +1,6 @@
 # ATS translation cache build
 
-.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions clean
+.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins clean
 
 all: handoff
 
@@ -62,6 +62,27 @@ exceptions:
 	    grep -h "scan inputs: pass" build/$$level/scan_inputs.log; \
 	done
 	@grep -h "endpoints under" build/top/exceptions.func.txt build/top/exceptions.shift.txt
+
+# Break the placed cells of every level down by origin, from the instances that each checkpoint adds
+CELL_ORIGIN_STAGES := 1_floorplan 2_power 3_taps 4_scan_swap 5_spares 6_global_place 7_scan_stitch \
+    8_detail_place 9_clock_tree 10_route
+
+cell-origins:
+	@for level in slice tracker top; do \
+	    test -f build/$$level/11_finish.odb || { echo "cell-origins: no build/$$level/11_finish.odb"; exit 1; }; \
+	    mkdir -p build/$$level/origins; \
+	    echo "cell-origins: $$level"; \
+	    for stage in $(CELL_ORIGIN_STAGES); do \
+	        STAGE=$$stage LEVEL=atc_$$level BUILD=build/$$level $(LAYPNR) -log build/$$level/origins/$$stage.log \
+	            flow/cell_origins.tcl > /dev/null || { tail -3 build/$$level/origins/$$stage.log; exit 1; }; \
+	    done; \
+	    LEVEL=atc_$$level BUILD=build/$$level $(LAYPNR) -log build/$$level/cell_origins.log \
+	        flow/cell_origins.tcl > /dev/null || { tail -3 build/$$level/cell_origins.log; exit 1; }; \
+	done
+	@awk '$$1 == "placed" { split(FILENAME, part, "/"); placed[part[2]] = $$2 } \
+	    END { printf "cell-origins: slice %d, tracker %d, top %d, %d placed with four slices\n", \
+	        placed["slice"], placed["tracker"], placed["top"], 4 * placed["slice"] + placed["tracker"] + placed["top"] }' \
+	    build/slice/cell_origins.txt build/tracker/cell_origins.txt build/top/cell_origins.txt
 
 # Compare the locked limits
 check-lock:
