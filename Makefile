@@ -1,6 +1,6 @@
 # ATS translation cache build
 
-.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins clean
+.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins hold-buffers clean
 
 all: handoff
 
@@ -83,6 +83,15 @@ cell-origins:
 	    END { printf "cell-origins: slice %d, tracker %d, top %d, %d placed with four slices\n", \
 	        placed["slice"], placed["tracker"], placed["top"], 4 * placed["slice"] + placed["tracker"] + placed["top"] }' \
 	    build/slice/cell_origins.txt build/tracker/cell_origins.txt build/top/cell_origins.txt
+
+# Sort the top's hold buffers by the paths they sit on, at the fast and the slow corner, after make cell-origins
+hold-buffers:
+	@test -f build/top/origins/10_route.txt || { echo "hold-buffers: run make cell-origins first"; exit 1; }
+	@for corner in FF SS; do \
+	    CORNER=$$corner LEVEL=atc_top BUILD=build/top $(LAYPNR) -log build/top/hold_buffers.$$corner.log \
+	        flow/hold_buffers.tcl > /dev/null || { tail -3 build/top/hold_buffers.$$corner.log; exit 1; }; \
+	    grep -h "hold buffers:" build/top/hold_buffers.$$corner.log | tail -1; \
+	done
 
 # Compare the locked limits
 check-lock:
