@@ -1,5 +1,5 @@
-Partition port budgets
-======================
+Port budgets and timing exceptions
+==================================
 
 The slices and the tracker are hardened apart from the top, so each one is
 timed against budgets at its own pins. The budgets follow from the pipeline of
@@ -117,3 +117,103 @@ partition's registers, and every port is driven by a ``BUFx2_ASAP7_75t_R`` and
 loaded with 4 fF. The timing views that the top reads are written from the
 same constraints without the driving cell, because the top's own drivers take
 its place.
+
+Timing exceptions at the top
+----------------------------
+
+The partitions' constraints hold no path exception. Each of them only sets
+``scan_en`` by case analysis to select the mode. The top's constraints add the
+exceptions below, and every one of them has its reason written above it in the
+constraints. The endpoint counts come from ``make exceptions``
+(``flow/count_exceptions.tcl``), which reads the routed top of the layouts
+built from commit 8df5567 (``build/top/11_finish.odb``) with each mode's
+constraints and counts the endpoints of the paths that each exception covers.
+A false path on one side is counted on the other side, which stays timed. The
+counts add up to 2,837 in ``func`` and 2,808 in ``shift``, 5,645 in all, which
+is the sign-off's ``excepted_endpoints`` figure for the same layout. Case
+analysis is counted apart and is not part of that sum. In ``func`` the
+exceptions cover 1,433 distinct endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 40 24
+
+   * - Exception
+     - Endpoints (``func``, ``shift``)
+     - Reason
+     - Proof or assertion
+   * - ``set_case_analysis`` on ``scan_en``, 0 in ``func`` and 1 in
+       ``shift``
+     - 7,560, 7,560
+     - Selects the mode. The endpoints are the scan enable pins of the top's
+       7,431 scan flops (246 of them spares) and 129 clock gates, which hold
+       one value in each mode.
+     - A mode setting, not a path exception. The transition of ``scan_en``
+       itself is timed in neither mode.
+   * - ``set_false_path -setup -through`` the partitions' ``scan_in`` pins
+     - 29, none
+     - Inside each partition a ``scan_in`` pin reaches only the SI pins of
+       scan flops whose SE follows ``scan_en``, so in ``func``, where
+       ``scan_en`` is 0, nothing on these wires is ever captured. The
+       partitions' timing views still carry a setup check on these pins,
+       because the scan flop's check on SI does not depend on SE. Hold stays
+       timed in ``func``, and ``shift`` times both sides.
+     - Structural proof, ``flow/check_scan_inputs.tcl`` in
+       ``make exceptions``: every ``scan_in`` of the routed slice (6) and
+       tracker (5) reaches one scan flop's SI pin through buffers, with SE on
+       ``scan_en``, and the top drives all five partitions' ``scan_en`` from
+       the port through buffers.
+   * - ``set_max_delay 1000 -ignore_clock_latency -from`` ``rst_n`` and
+       ``hresetn``
+     - 2, 2
+     - Both resets are asynchronous and end at the first flop of their
+       two-flop synchronizers (``u_core_reset_sync``,
+       ``u_fabric_reset_sync``). The bound keeps the wire from the pin within
+       one core period.
+     - Between a port and a clock, so no proof is required. The sign-off's
+       crossing check finds the synchronizer structure, and the testbench's
+       ``core_reset`` and ``fabric_reset`` runs apply each reset alone.
+   * - ``set_false_path -hold -from`` ``rst_n`` and ``hresetn``
+     - 2, 2
+     - The same two flops. An asynchronous input has no hold relation to the
+       clock, and the second flop of the synchronizer resolves a metastable
+       first flop.
+     - As above.
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``hclk`` to ``clk``
+     - 1,368, 1,368
+     - The register handshake. The endpoints are the context table and its
+       north copy (640 each), ``ctx_valid`` and ``flush_busy`` (32 each),
+       ``enable``, ``flush_started``, the mask and status bits, the bridge's
+       address and write flag (11) and the first flop of the request
+       synchronizer. The fabric side writes ``held_addr``, ``held_write``
+       and ``held_wdata`` at least one ``hclk`` period before it raises
+       ``request`` and keeps them until the synchronized acknowledge
+       returns. The core side loads them no earlier than the second core
+       edge after ``request`` rises, at least 4 ns after they last changed,
+       so a bound of one core period leaves them settled.
+     - Between clocks, so no proof is required. The sign-off's crossing check
+       finds the held words captured only under the synchronized request
+       (scheme ``qualified``, 2,667 crossings). That the held words stay
+       stable while ``request`` is high rests on the RTL of
+       ``atc_ahb_slave`` and ``atc_reg_bridge`` and on the testbench's
+       ``registers`` and ``fabric_reset`` runs, with no assertion or proof
+       of its own.
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``hclk``
+     - 34, 34
+     - The read data ``hrdata`` (32), the first flop of the acknowledge
+       synchronizer and the first flop of the fabric side's copy of the core
+       reset. The core side writes ``held_rdata`` in the cycle in which it
+       raises ``acknowledge``, and the fabric side loads ``hrdata`` only once
+       the acknowledge has passed its synchronizer.
+     - As above, scheme ``qualified`` with 32 crossings.
+   * - ``set_false_path -hold`` from ``hclk`` to ``clk`` and from ``clk`` to
+       ``hclk``
+     - 1,368 and 34, the same in ``shift``
+     - The two clocks are unrelated, so there is no hold relation between
+       them. The held words stay stable across the capture by the handshake
+       above.
+     - As for the two bounds.
+
+You rerun the count with ``make exceptions`` once the top is rebuilt. It fails
+when an exception covers no endpoint, or has a form that it cannot count, such
+as a path cut on both sides.

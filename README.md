@@ -79,7 +79,7 @@ result and is never committed.
 - `doc/plan.rst`: the design plan, with sizing, clocks, partition interfaces,
   pipeline and floorplan.
 - `doc/interface.rst`: everything seen at the ports and in the registers.
-- `doc/budgets.rst`: the partitions' port budgets.
+- `doc/budgets.rst`: the partitions' port budgets and the top's timing exceptions.
 - `doc/design_review.rst`: the review findings and the test or run for each.
 - `doc/model.rst`: the protocol models.
 - `doc/verification.rst`: the testbench and its runs.
