@@ -82,6 +82,102 @@ size that does is the one nearest the estimate.
 cells (4 x 22,656 in the slices, 16,773 in the tracker, 27,530 in the top),
 24% over the estimate.
 
+Placed cells
+~~~~~~~~~~~~
+
+The requirements' estimate of about 109,000 cells is a placed count, so it is
+compared here with the layouts built from commit 8df5567. They hold 190,822
+placed cells with four slices, 75% over the estimate, from 134,918 synthesized
+cells (the 22 SRAMs not counted, and the top's netlist 13 cells larger than the
+one counted above). ``make cell-origins`` finds the stage that added each
+placed cell of a level, by comparing the instances of each stage's checkpoint
+with those of the one before it, and names its origin from that stage and the
+cell's instance name. It writes ``build/LEVEL/cell_origins.txt`` and fails on a
+cell of no known origin. Taps, fill and macros are not placed cells and are
+listed apart.
+
+.. list-table:: Placed cells by origin (layouts of commit 8df5567)
+   :header-rows: 1
+
+   * - Origin
+     - Slice
+     - Tracker
+     - Top
+     - All, four slices
+   * - Synthesis, scan flops swapped in place included
+     - 22,522
+     - 16,349
+     - 27,479
+     - 133,916
+   * - Spare clusters
+     - 1,106
+     - 798
+     - 1,722
+     - 6,944
+   * - Buffers of timing-driven global placement
+     - 2,081
+     - 1,017
+     - 3,950
+     - 13,291
+   * - Port buffers
+     - 340
+     - 459
+     - 1,480
+     - 3,299
+   * - Slew, capacitance and length repair
+     - 11
+     - 1
+     - 10,165
+     - 10,210
+   * - Tie cells split by repair
+     - 177
+     - 13
+     - 0
+     - 721
+   * - Clock tree, partition delay buffers included
+     - 470
+     - 290
+     - 926
+     - 3,096
+   * - Setup repair
+     - 501
+     - 570
+     - 182
+     - 2,756
+   * - Hold buffers
+     - 1,407
+     - 1,837
+     - 9,124
+     - 16,589
+   * - Placed
+     - 28,615
+     - 21,334
+     - 55,028
+     - 190,822
+   * - Synthesized, of which later stages took out
+     - 22,651, 129
+     - 16,771, 422
+     - 27,543, 64
+     - 134,918, 1,002
+   * - Taps (not placed cells)
+     - 3,018
+     - 1,337
+     - 3,121
+     - 16,530
+   * - Fill (not placed cells)
+     - 115,465
+     - 123,573
+     - 286,164
+     - 871,597
+
+Scan stitching adds no cell, because every flop is swapped for a scan flop
+of the same drive in place (6,038, 4,286 and 7,185) and the chains are wired
+flop to flop. The placed counts equal the sign-off's ``placed_cells`` figures
+of each level. The top's own count doubles between synthesis and routing. Of the
+27,549 cells added to it after synthesis, 9,124 are hold buffers (see the run
+record *Hold buffers at the top*) and 10,165 are slew repair buffers, 10,049 of
+them added once the wires are globally routed.
+
 Clocks, modes and resets
 ------------------------
 

@@ -46,11 +46,13 @@ and the sign-off runs recorded at commit 83a5614 (`runs/signoff.csv`,
 | Static drop 0.6% in each partition, 1.4% at the top, 2% in all | slice 0.45%, tracker 0.41%, **top 10.56%**, **11.01% in all** | `signoff run` of each level; `make targets` |
 | Mutants caught, 85% overall and 70% in control | top 28 of 30 and 18 of 20; **slice 24 of 30**, **tracker 22 of 30** | same |
 | Coverage, 90% of lines and branches | pass at every level (top 98.5% and 97.8%) | same |
-| About 109,000 cells | **134,927** at synthesis | `TRACKER_ENTRIES` = 56; the plan's Sizing section |
+| About 109,000 placed cells | **190,822** placed with four slices, from 134,918 synthesized | `make cell-origins`; the plan's Sizing section |
 
 Figures in bold miss their target. The top's drop comes from its M7 to M9
-grid and the bump feed, and the design is 24% above its cell estimate with
-nothing cut or padded. `runs/` keeps the table of runs and a record of each
+grid and the bump feed. The design is 24% above its cell estimate at
+synthesis, with nothing cut or padded, and 75% above it once placed, routed
+and repaired. Hold and slew repair buffers at the top make up 19,289 of the
+difference. `runs/` keeps the table of runs and a record of each
 run that decided something.
 
 ## Building
@@ -69,6 +71,9 @@ everything that names those tools.
 | `make model` | The two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make handoff` | Every level to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make checks` | The project's own sign-off scripts: scan shift, four-state reset check, flat timing, targets |
+| `make cell-origins` | Each level's placed cells by origin, from the stage checkpoints, into `build/LEVEL/cell_origins.txt` |
+| `make exceptions` | The endpoints under each of the top's timing exceptions, and the structural check behind its scan false path |
+| `make hold-buffers` | The top's hold buffers by path, after `make cell-origins` |
 | `signoff run signoff/LEVEL.toml` | Full sign-off of a level, after `make handoff` |
 
 Stages rerun when the content of their inputs changes. `build/` holds every
