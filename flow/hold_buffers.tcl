@@ -50,11 +50,13 @@ proc pin_kind {pin} {
 
 # Group the hold buffers into chains, each from its first buffer through every hold buffer behind it
 set output [open $build/hold_buffers.$corner.tsv w]
-puts $output [join {class buffers stage start end launch_ps capture_ps slack_ps} \t]
+puts $output [join {class buffers stage start end launch_ps capture_ps slack_ps same_leaf} \t]
 set buffers {}
 set launches {}
 set captures {}
 set slacks {}
+set same_leaf {}
+set longest {}
 set chains 0
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} {
@@ -102,6 +104,16 @@ foreach inst [$block getInsts] {
         set launch [get_property [lindex [get_property $end points] 0] arrival]
     }
     set capture [expr {[$end target_clk_arrival] * 1e12}]
+
+    # Tell whether the start and end registers hang on the same clock leaf
+    set leaf no
+    if {$start_type eq "cell" && $end_type eq "cell"} {
+        set launch_net [[[$block findInst [get_full_name [get_property $start_pin instance]]] findITerm CLK] getNet]
+        set capture_net [[[$block findInst [get_full_name [get_property $end_pin instance]]] findITerm CLK] getNet]
+        if {$launch_net eq $capture_net} {
+            set leaf yes
+        }
+    }
     set slack [expr {[$end slack] * 1e12}]
 
     # Name the class by where the path starts and ends
@@ -122,7 +134,13 @@ foreach inst [$block getInsts] {
         set class register_data
     }
     puts $output [join [list $class [llength $members] $stage [get_full_name $start_pin] [get_full_name $end_pin] \
-        [format %.1f $launch] [format %.1f $capture] [format %.1f $slack]] \t]
+        [format %.1f $launch] [format %.1f $capture] [format %.1f $slack] $leaf] \t]
+    if {$leaf} {
+        dict incr same_leaf $class [llength $members]
+    }
+    if {![dict exists $longest $class] || [llength $members] > [lindex [dict get $longest $class] 1]} {
+        dict set longest $class [list $name [llength $members]]
+    }
     dict incr buffers "$class $stage" [llength $members]
     dict lappend launches $class $launch
     dict lappend captures $class $capture
@@ -138,8 +156,8 @@ proc median {values} {
 }
 set report [open $build/hold_buffers.$corner.txt w]
 puts $report "Hold buffers of $level at $corner, from $build/$checkpoint.odb, $chains chains"
-puts $report [format "%-15s %7s %7s %7s %7s %7s %9s %9s %9s" class chains cts route finish total \
-    launch_ps capture_ps slack_ps]
+puts $report [format "%-15s %7s %7s %7s %7s %7s %9s %9s %9s %9s" class chains cts route finish total \
+    launch_ps capture_ps slack_ps same_leaf]
 set total 0
 foreach class [lsort [dict keys $launches]] {
     set counts {}
@@ -148,10 +166,24 @@ foreach class [lsort [dict keys $launches]] {
     }
     set sum [tcl::mathop::+ {*}$counts]
     incr total $sum
-    puts $report [format "%-15s %7d %7d %7d %7d %7d %9.1f %9.1f %9.1f" $class [llength [dict get $launches $class]] \
+    set shared [expr {[dict exists $same_leaf $class] ? [dict get $same_leaf $class] : 0}]
+    puts $report [format "%-15s %7d %7d %7d %7d %7d %9.1f %9.1f %9.1f %9d" $class [llength [dict get $launches $class]] \
         {*}$counts $sum [median [dict get $launches $class]] [median [dict get $captures $class]] \
-        [tcl::mathfunc::min {*}[dict get $slacks $class]]]
+        [tcl::mathfunc::min {*}[dict get $slacks $class]] $shared]
 }
-puts $report "total $total hold buffers; launch and capture are the middle clock arrivals of each class, slack the least"
+puts $report "total $total hold buffers; launch and capture are the middle clock arrivals of each class, slack the least,"
+puts $report "same_leaf the buffers on paths whose start and end registers share a clock net"
 close $report
+# Report the hold path through the longest chain of each class
+set paths $build/hold_buffers.$corner.paths.txt
+file delete $paths
+dict for {class chain} $longest {
+    with_output_to_variable text {
+        report_checks -path_delay min -through [get_pins [lindex $chain 0]/Y] -format full_clock_expanded -digits 1
+    }
+    set handle [open $paths a]
+    puts $handle "Class $class, [lindex $chain 1] buffers from [lindex $chain 0]\n$text"
+    close $handle
+}
+
 puts "hold buffers: $total in $chains chains, written to $build/hold_buffers.$corner.txt and $build/hold_buffers.$corner.tsv"
