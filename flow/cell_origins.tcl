@@ -7,8 +7,8 @@ file mkdir $folder
 set stages {1_floorplan 2_power 3_taps 4_scan_swap 5_spares 6_global_place 7_scan_stitch 8_detail_place
             9_clock_tree 10_route 11_finish}
 
-# Write the instances of one checkpoint and stop. A session holds one database, so every checkpoint
-# before the last is listed in a session of its own.
+# Write the instances of one checkpoint and stop. One run of the tool holds one database, so every
+# checkpoint before the last is listed by a run of its own.
 if {[info exists ::env(STAGE)]} {
     set stage $::env(STAGE)
     read_db $build/$stage.odb
