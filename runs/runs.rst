@@ -140,3 +140,14 @@ own unless the run is a sign-off run.
      - pass
      - 87,187 um2 die, drop 10.56%
      - top-ir-drop
+   * - Hold buffers of the handed-off top, timed again
+     - 8df5567
+     - top
+     - routed layout
+     - 
+     - 
+     - +10.2 (least on a hold buffer's path)
+     - 
+     - 
+     - 9,124 hold buffers in 4,478 chains
+     - top-hold-buffers
