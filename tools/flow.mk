@@ -8,6 +8,9 @@ GATESYN := gatesyn
 LAYPNR := laypnr -threads $(FLOW_THREADS) -no_splash -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_splash -exit
 
+# Run one of the project's layout scripts with its log; $(1) is the log and $(2) the script
+layout_script = $(LAYPNR) -log $(1) $(2) > /dev/null
+
 .PHONY: FORCE $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) gplace-$(level) place-$(level) abstract-$(level) picture-$(level) check-$(level) cts-$(level) route-$(level) gds-$(level) views-$(level))
 
 FORCE:
