@@ -53,12 +53,14 @@ exceptions:
 	@test -f build/top/11_finish.odb || { echo "exceptions: no build/top/11_finish.odb"; exit 1; }
 	@for mode in func shift; do \
 	    echo "exceptions: $$mode mode"; \
-	    MODE=$$mode LEVEL=atc_top BUILD=build/top $(LAYPNR) -log build/top/exceptions.$$mode.log \
-	        flow/count_exceptions.tcl > /dev/null || { grep "exceptions:" build/top/exceptions.$$mode.log; exit 1; }; \
+	    MODE=$$mode LEVEL=atc_top BUILD=build/top \
+	        $(call layout_script,build/top/exceptions.$$mode.log,flow/count_exceptions.tcl) \
+	            || { grep "exceptions:" build/top/exceptions.$$mode.log; exit 1; }; \
 	done
 	@for level in slice tracker top; do \
-	    LEVEL=atc_$$level BUILD=build/$$level $(LAYPNR) -log build/$$level/scan_inputs.log \
-	        flow/check_scan_inputs.tcl > /dev/null || { grep "scan inputs" build/$$level/scan_inputs.log; exit 1; }; \
+	    LEVEL=atc_$$level BUILD=build/$$level \
+	        $(call layout_script,build/$$level/scan_inputs.log,flow/check_scan_inputs.tcl) \
+	            || { grep "scan inputs" build/$$level/scan_inputs.log; exit 1; }; \
 	    grep -h "scan inputs: pass" build/$$level/scan_inputs.log; \
 	done
 	@grep -h "endpoints under" build/top/exceptions.func.txt build/top/exceptions.shift.txt
@@ -73,11 +75,13 @@ cell-origins:
 	    mkdir -p build/$$level/origins; \
 	    echo "cell-origins: $$level"; \
 	    for stage in $(CELL_ORIGIN_STAGES); do \
-	        STAGE=$$stage LEVEL=atc_$$level BUILD=build/$$level $(LAYPNR) -log build/$$level/origins/$$stage.log \
-	            flow/cell_origins.tcl > /dev/null || { tail -3 build/$$level/origins/$$stage.log; exit 1; }; \
+	        STAGE=$$stage LEVEL=atc_$$level BUILD=build/$$level \
+	            $(call layout_script,build/$$level/origins/$$stage.log,flow/cell_origins.tcl) \
+	            || { tail -3 build/$$level/origins/$$stage.log; exit 1; }; \
 	    done; \
-	    LEVEL=atc_$$level BUILD=build/$$level $(LAYPNR) -log build/$$level/cell_origins.log \
-	        flow/cell_origins.tcl > /dev/null || { tail -3 build/$$level/cell_origins.log; exit 1; }; \
+	    LEVEL=atc_$$level BUILD=build/$$level \
+	        $(call layout_script,build/$$level/cell_origins.log,flow/cell_origins.tcl) \
+	            || { tail -3 build/$$level/cell_origins.log; exit 1; }; \
 	done
 	@awk '$$1 == "placed" { split(FILENAME, part, "/"); placed[part[2]] = $$2 } \
 	    END { printf "cell-origins: slice %d, tracker %d, top %d, %d placed with four slices\n", \
@@ -88,8 +92,9 @@ cell-origins:
 hold-buffers:
 	@test -f build/top/origins/10_route.txt || { echo "hold-buffers: run make cell-origins first"; exit 1; }
 	@for corner in FF SS; do \
-	    CORNER=$$corner LEVEL=atc_top BUILD=build/top $(LAYPNR) -log build/top/hold_buffers.$$corner.log \
-	        flow/hold_buffers.tcl > /dev/null || { tail -3 build/top/hold_buffers.$$corner.log; exit 1; }; \
+	    CORNER=$$corner LEVEL=atc_top BUILD=build/top \
+	        $(call layout_script,build/top/hold_buffers.$$corner.log,flow/hold_buffers.tcl) \
+	            || { tail -3 build/top/hold_buffers.$$corner.log; exit 1; }; \
 	    grep -h "hold buffers:" build/top/hold_buffers.$$corner.log | tail -1; \
 	done
 
