@@ -188,7 +188,7 @@ exceptions cover 1,433 distinct endpoints.
        synchronizer. The fabric side writes ``held_addr``, ``held_write``
        and ``held_wdata`` at least one ``hclk`` period before it raises
        ``request`` and keeps them until the synchronized acknowledge
-       returns. The core side loads them no earlier than the second core
+       returns. The core side loads them no earlier than the third core
        edge after ``request`` rises, at least 4 ns after they last changed,
        so a bound of one core period leaves them settled.
      - Between clocks, so no proof is required. The sign-off's crossing check
