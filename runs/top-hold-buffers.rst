@@ -98,9 +98,10 @@ Paths from slice and tracker outputs into the top's registers take 786
 buffers, all added in the routing stage, and have at least 61.5 ps of hold
 slack at the fast corner and 121.3 ps at the slow one in the final layout.
 The routing stage's log gives -17.6 ps as the worst hold slack at global
-route. A run that repeats the routing stage's script up to its global route
-and timing, on ``build/top/9_clock_tree.odb``, shows that this worst path, at
-the slow corner, is one of them (that script is not kept in the repository):
+route. A run that repeats the routing stage's script on
+``build/top/9_clock_tree.odb`` up to the end of its hold repair (that script is
+not kept in the repository) shows that this worst path, at the slow corner, is
+one of them:
 
 .. code-block:: text
 
@@ -110,9 +111,16 @@ the slow corner, is one of them (that script is not kept in the repository):
    496.3 ^ g_lane[0].u_lane.g_item[1].entry[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
    -17.6   slack (VIOLATED)
 
-That gap of about 28 ps, with the 10 ps margin, was closed with up to eight
-buffers an output, which leave 127.6 ps on this path at the fast corner now.
-Why the repair put in so many was not found, so this class stays open.
+The same run repeats the stage's counts exactly: after slew and setup repair,
+543 endpoints stand below the 10 ps hold margin (433 of them SI pins), and the
+hold repair puts in 3,689 buffers, almost seven an endpoint. At global
+route, 31 endpoints fed from partition outputs had negative hold slack at the
+slow corner and 27 at the fast one. Yet at the end of
+that repair, in its own timing, the path from ``u_slice0/rsp_page_lo[13]``
+through five hold buffers already has 128.1 ps of slack at the slow corner
+and 61.8 ps at the fast one. The excess is therefore the repair's own and not
+a difference between estimated and extracted wires. Why it put in so many was
+not found, so this class stays open.
 
 What is open
 ------------
