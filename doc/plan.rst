@@ -88,8 +88,9 @@ Placed cells
 The requirements' estimate of about 109,000 cells is a placed count, so it is
 compared here with the layouts built from commit 8df5567. They hold 190,822
 placed cells with four slices, 75% over the estimate, from 134,918 synthesized
-cells (the 22 SRAMs not counted, and the top's netlist 13 cells larger than the
-one counted above). ``make cell-origins`` finds the stage that added each
+cells. That count leaves out the 22 SRAMs and the five partition instances,
+and the top's netlist in these layouts has 27,548 instances where the count
+above took 27,530. ``make cell-origins`` finds the stage that added each
 placed cell of a level, by comparing the instances of each stage's checkpoint
 with those of the one before it, and names its origin from that stage and the
 cell's instance name. It writes ``build/LEVEL/cell_origins.txt`` and fails on a
