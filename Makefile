@@ -1,6 +1,6 @@
 # ATS translation cache build
 
-.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins hold-buffers clean
+.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins hold-buffers bump-sources clean
 
 all: handoff
 
@@ -34,8 +34,13 @@ ci-early: ci-flow
 	signoff run signoff/atc_tracker.toml --early build/tracker/8_detail_place.def
 	signoff run signoff/atc_top.toml --early build/top/synth.v -D slice_views=build/slice -D tracker_views=build/tracker
 
+# Copy the top's bump sites from its power grid stage into its sign-off configuration
+bump-sources: build/top/2_power.odb
+	python3 flow/bump_sources.py build/top/bump_sources.toml signoff/atc_top.toml
+
 # Rebuild every level to GDS, sign each off, partitions first, and run the project's own scripts
 signoff: handoff
+	python3 flow/bump_sources.py build/top/bump_sources.toml signoff/atc_top.toml --check
 	@failed=0; \
 	for level in atc_slice atc_tracker atc_top; do \
 	    signoff run signoff/$$level.toml || failed=$$((failed + 1)); \

@@ -585,9 +585,34 @@ Power
 A partition's grid ends in M6 straps, and its supply pins are only the M6
 segments under the top's M7 straps (every 10.8 um, VDD and VSS alternating by
 half a pitch so that a mirrored slice still meets straps of its own nets). The
-top adds M7, M8 and M9, and is fed at bump sites on the M9 straps, one per
-rail every 43.2 um in each direction. The 2% static drop budget per rail is
-1.4% at the top and 0.6% inside each partition, because the drops add.
+top adds M7, M8 and M9, and is fed at bumps that land on pads drawn in M9. The
+2% static drop budget per rail is 1.4% at the top and 0.6% inside each
+partition, because the drops add.
+
+The top's grid above M6 is sized from the current it carries. At the workload
+the block draws 223 mW, so each rail carries 0.32 A, and the top's share of
+the drop is 1.4% of 0.7 V, or 9.8 mV. M7, M8 and M9 have a sheet resistance of
+0.40 ohm a square, and the design rules allow M8 and M9 straps at most 2 um wide
+with 1 um between long edges. No signal uses M8 or M9 at the top, so both are
+filled with 1.6 um straps, VDD and VSS alternating every 2.7 um. Each net then
+covers 30% of each layer, a sheet of 1.35 ohm a square in each direction, and a
+V8 array joins the two layers at every crossing of one net, every 5.4 um. The
+M8 straps cross each M7 strap of their net every 5.4 um, so the 0.544 um M7
+straps (0.74 ohm/um) carry current no further than 2.7 um.
+
+The bumps sit on a checkerboard of 21.6 um slots, VDD and VSS on alternate
+diagonals, so each rail has a bump for every 1,866 um2 (the area of a 43.2 um
+square) and no two bumps stand closer than 30.5 um. That gives 43 bumps a rail
+and 7.4 mA a bump. A landing pad is seven 16 um M9 fingers across 17.8 um: its
+net's own straps and, where they pass the pad, the other net's straps, cut
+1.1 um short of it and replaced by fingers of the pad's net. Spreading from a
+pad of about 9 um radius into a cell of 24.4 um equivalent radius drops
+I R / 2 pi (ln(24.4 / 9) - 0.5), about 1 mV, against 32 mV for the earlier
+grid (1.6 um straps every 43.2 um a net, 10.8 ohm a square, fed at a single
+1.6 um point). The rest of the budget is spent below M7, where the top's own
+rows are fed by 0.12 um M5 straps (3.9 ohm/um). These straps stand every
+5.4 um, and the M6 straps that feed them every 5.4 um, so that a row end beside
+a partition is never more than about 5 um from a strap.
 
 Test
 ~~~~

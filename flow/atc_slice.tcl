@@ -28,7 +28,7 @@ set pin_bands {
 }
 
 # Power grid
-set strap_pitch 2.7
+set m5_pitch 2.7
 set m6_pitch 2.16
 set m6_width 0.416
 set memory_strap_pitch 1.08

@@ -16,7 +16,7 @@ set south_pins {lane_ack* alloc_* hpush_* rt_*}
 set pin_layers {hor {M4 M6} ver {M5}}
 
 # Power grid
-set strap_pitch 2.7
+set m5_pitch 2.7
 set m6_pitch 2.16
 set m6_width 0.416
 set memory_strap_pitch 0.54

@@ -20,15 +20,68 @@ if {$level eq "atc_top"} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+
+# Place the top's M5 straps so that no row that ends beside a partition runs far past the last strap. Rows end
+# at each partition's halo, and the strongest clock buffers of the top sit at those row ends along the spine.
+set m5_offset 0.3
+if {$level eq "atc_top"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box xMax] / double($dbu) + $macro_halo}] \
+                [$box yMin] [$box yMax]]
+        }
+    }
+    set gaps {}
+    foreach left $boxes {
+        foreach right $boxes {
+            lassign $left - left_x left_low left_high
+            lassign $right right_x - right_low right_high
+            if {$right_x > $left_x && $left_low < $right_high && $right_low < $left_high} {
+                set between 0
+                foreach other $boxes {
+                    lassign $other other_west other_east other_low other_high
+                    if {$other_west >= $left_x && $other_east <= $right_x && $other_low < $left_high && $left_low < $other_high} {
+                        set between 1
+                    }
+                }
+                if {!$between} {
+                    lappend gaps [list $left_x $right_x]
+                }
+            }
+        }
+    }
+    set best 1e9
+    for {set step 0} {$step < round($m5_pitch * 100)} {incr step} {
+        set offset [expr {$step / 100.0}]
+        set worst 0.0
+        foreach gap $gaps {
+            lassign $gap west east
+            set first [expr {$core_x + $offset + ceil(($west - $core_x - $offset) / $m5_pitch) * $m5_pitch}]
+            set last [expr {$core_x + $offset + floor(($east - 0.312 - $core_x - $offset) / $m5_pitch) * $m5_pitch}]
+            set worst [expr {max($worst, $first - $west, $east - $last - 0.312)}]
+        }
+        if {$worst < $best - 1e-6} {
+            set best $worst
+            set m5_offset $offset
+        }
+    }
+    puts "M5 straps every $m5_pitch um from [format %.2f $m5_offset] um: rows run at most [format %.2f $best] um past a strap in [llength $gaps] columns between partitions"
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Add M7 to M9 at the top, with via pitches that keep the cut spacing rules. VDD and VSS alternate every half
-# pitch on M7, so that a mirrored partition still has each supply pin under a strap of its own net.
-# The straps line up with the supply pins of u_slice0.
+# pitch on M7, so that a mirrored partition still has each supply pin under a strap of its own net. The straps
+# line up with the supply pins of u_slice0. The M8 and M9 straps here only let the grid generator join the
+# partitions, and are replaced once it is done.
 if {$level eq "atc_top"} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -68,6 +121,14 @@ if {$level eq "atc_top"} {
 }
 
 pdngen
+
+# Replace M8 and M9 with the top's own grid and bump pads, and write the bumps as the sign-off's feed points
+if {$level eq "atc_top"} {
+    source flow/upper_grid.tcl
+    atc_clear_upper_grid
+    set sites [atc_upper_grid]
+    atc_write_bump_sources $sites $build/bump_sources.toml
+}
 
 # Check that an M7 strap of the same net covers every supply pin of every partition
 if {$level eq "atc_top"} {
