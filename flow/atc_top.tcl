@@ -40,6 +40,8 @@ set spare_reach 25.0
 # Hold repair at the top adds about half the cell area again after the spares are placed
 set repair_growth 0.6
 set chain_count {clk 7 hclk 1}
+# Reorder each chain by leaf clock net once the tree is built (flow/clock_tree.tcl)
+set restitch_by_leaf 1
 set max_chain_length 1100
 
 # Clock tree and repair
@@ -49,8 +51,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set delay_buffer BUFx2_ASAP7_75t_L
 set clock_skew 40
 set gates_to_registers 1
+set strap_buffers {BUFx24_ASAP7_75t_L}
+# Core-clock data inputs, whose capturing registers are clocked ahead of the mean (flow/clock_tree.tcl)
+set input_ports {lk_req_valid* lk_req_data* rt_valid* rt_handle* tl_rx_valid tl_rx_data* tl_tx_ready tl_tx_np_ready}
+set input_lead 15
 set setup_margin 10
 set hold_margin 10
+# Repair hold from global routing on, where the clock wires have their routes. Estimated at the tree, the skew
+# between the top's branches came out different enough that the tree stage and the routing stage each padded
+# about 4,500 paths, many of them twice.
+set hold_after_routing 1
 
 # Routing
 set bottom_layer M2

@@ -236,6 +236,231 @@ if {[llength $partitions]} {
     detailed_placement
 }
 
+# Clock the registers that capture input ports ahead of the mean arrival where the level asks for it. Their
+# inputs may change right at the mean arrival (a minimum input delay of 0 ps), so every picosecond by which such
+# a register is clocked after the mean, plus the late derate on its clock, is padded with hold buffers on every
+# bit. A register more than input_lead ps behind its leaf's driver input is moved up onto that net, which skips
+# one buffer and its wire; the sign-off allows port registers 50 ps either side of the mean.
+if {[info exists input_lead]} {
+    unset_timing_derate
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [late_arrival $pin]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set inputs [get_ports $input_ports]
+    set moved 0
+    set seen 0
+    foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
+            continue
+        }
+        incr seen
+        set clock_term [$inst findITerm CLK]
+        set arrival [late_arrival [get_pins [$inst getName]/CLK]]
+        if {$arrival eq "" || $arrival <= $mean - $input_lead} {
+            continue
+        }
+        set driver ""
+        foreach term [[$clock_term getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set parent [[$driver findITerm A] getNet]
+        $clock_term disconnect
+        $clock_term connect $parent
+        incr moved
+    }
+    estimate_parasitics -placement
+    puts "clock tree: mean arrival [format %.1f $mean] ps, $moved of $seen input port registers moved up one buffer"
+}
+
+# Centre the strongest clock buffers on an M5 strap of the level's grid where the level asks for it. Each draws
+# as much current as a row of logic, and the tree builder put the root at a row end beside the tracker, 9 um
+# past the last strap, where it read 13 mV of static drop through the rails alone.
+if {[info exists strap_buffers]} {
+    set m5 [[ord::get_db_tech] findLayer M5]
+    set straps {}
+    foreach wire [[$block findNet VDD] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} {
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set centred 0
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {[[$inst getMaster] getName] ni $strap_buffers || $output eq "NULL" || [$output getNet] eq "NULL"
+            || ([[$output getNet] getSigType] ne "CLOCK" && $inst ne $root)} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        foreach strap $straps {
+            lassign $strap strap_x low high
+            if {$y >= $low && $y <= $high && ($best eq "" || abs($strap_x - $x - $width / 2) < abs($best - $x - $width / 2))} {
+                set best $strap_x
+            }
+        }
+        if {$best ne ""} {
+            $inst setLocation [expr {$best - $width / 2}] $y
+            incr centred
+        }
+    }
+    detailed_placement
+    puts "clock tree: $centred clock buffers centred on an M5 strap"
+}
+
+# Restitch each of the level's chains so that the flops of one leaf clock net follow each other, where the level
+# asks for it. The chains were cut by location before the tree existed, so most links joined two leaves and
+# carried their skew into a hold check. Chain membership and lengths stay; a synchronizer pair stays together.
+proc scan_successor {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} {
+                return [list port $bterm]
+            }
+        }
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[[$term getMTerm] getName] eq "SI"} {
+                return [list flop $inst]
+            }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return {}
+}
+proc drop_floating {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            return
+        }
+        set driver [$term getInst]
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    drop_floating $input
+}
+if {[info exists restitch_by_leaf]} {
+    set handle [open $build/scan_chains.txt]
+    set chains [split [string trim [read $handle]] \n]
+    close $handle
+    foreach line $chains {
+        lassign $line - bit clock length
+
+        # Trace the chain from its port
+        set port_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+        lassign [scan_successor $port_net] kind first
+        set head_net [[$first findITerm SI] getNet]
+        set flops {}
+        while {$kind eq "flop"} {
+            lappend flops $first
+            lassign [scan_successor [[$first findITerm QN] getNet]] kind first
+        }
+        if {$kind ne "port" || [$first getName] ne "scan_out\[$bit\]" || [llength $flops] != $length} {
+            error "scan chain $bit does not trace from scan_in to scan_out over $length flops"
+        }
+        set tail_net [[[lindex $flops end] findITerm QN] getNet]
+
+        # Group the flops by leaf clock net, keeping synchronizer pairs and the order of first appearance
+        set groups {}
+        set before 0
+        set previous_leaf ""
+        for {set index 0} {$index < [llength $flops]} {incr index} {
+            set flop [lindex $flops $index]
+            set unit [list $flop]
+            set next [lindex $flops [expr {$index + 1}]]
+            if {[string match *u_first [$flop getName]] && $next ne ""
+                && [string range [$next getName] 0 end-6] eq [string range [$flop getName] 0 end-5]} {
+                lappend unit $next
+                incr index
+            }
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            if {$leaf ne $previous_leaf} {
+                incr before
+            }
+            set previous_leaf $leaf
+            dict lappend groups $leaf {*}$unit
+        }
+
+        # Relink the chain in the new order
+        set ordered [concat {*}[dict values $groups]]
+        set link $head_net
+        foreach flop $ordered {
+            set term [$flop findITerm SI]
+            set old [$term getNet]
+            $term disconnect
+            $term connect $link
+            if {$old ne $link} {
+                drop_floating $old
+            }
+            set link [[$flop findITerm QN] getNet]
+        }
+        if {$link ne $tail_net} {
+            set moved 0
+            foreach bterm [$tail_net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$bit\]"} {
+                    $bterm disconnect
+                    $bterm connect $link
+                    incr moved
+                }
+            }
+            foreach term [$tail_net getITerms] {
+                set inst [$term getInst]
+                if {$moved == 0 && [$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                    && [lindex [scan_successor [[$inst findITerm Y] getNet]] 0] eq "port"} {
+                    $term disconnect
+                    $term connect $link
+                    incr moved
+                }
+            }
+            if {$moved != 1} {
+                error "scan chain $bit: the end toward scan_out\[$bit\] was not found"
+            }
+        }
+
+        # Trace the chain again and check the new order
+        lassign [scan_successor $port_net] kind first
+        set traced {}
+        while {$kind eq "flop"} {
+            lappend traced $first
+            lassign [scan_successor [[$first findITerm QN] getNet]] kind first
+        }
+        if {$kind ne "port" || $traced ne $ordered} {
+            error "scan chain $bit does not trace in its new order"
+        }
+        puts "scan chain $bit: [llength $ordered] flops, $before leaf changes before, [dict size $groups] after"
+    }
+}
+
 # Time with the tree: port budgets move to the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $constraints
@@ -250,7 +475,9 @@ report_worst_slack -min -digits 1 >> $report
 # Repair setup, then hold with a margin for the top's flat timing, and legalize
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists hold_after_routing]} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 
