@@ -610,9 +610,12 @@ pad of about 9 um radius into a cell of 24.4 um equivalent radius drops
 I R / 2 pi (ln(24.4 / 9) - 0.5), about 1 mV, against 32 mV for the earlier
 grid (1.6 um straps every 43.2 um a net, 10.8 ohm a square, fed at a single
 1.6 um point). The rest of the budget is spent below M7, where the top's own
-rows are fed by 0.12 um M5 straps (3.9 ohm/um). These straps stand every
-5.4 um, and the M6 straps that feed them every 5.4 um, so that a row end beside
-a partition is never more than about 5 um from a strap.
+rows are fed by 0.12 um M5 straps (3.9 ohm/um). The M6 straps that feed them
+stand every 5.4 um. The M5 straps stand every 8.64 um, and the power grid
+stage places them so that every row that ends beside a partition ends within
+3.4 um of a strap, because the spine's strongest clock buffers sit at those
+row ends. A pitch of 5.4 um would have done the same, but it takes so many of
+the spine's vertical tracks that setup fell to -53 ps at global routing.
 
 Test
 ~~~~
