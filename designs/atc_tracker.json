@@ -80,7 +80,9 @@
    "+test=directed_completion",
    "+test=directed_retire",
    "+test=directed_link",
-   "+test=directed_context"
+   "+test=directed_context",
+   "+test=directed_input_flush",
+   "+test=directed_hits"
   ]
  },
  "spec": "doc/interface.rst",
