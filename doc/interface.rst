@@ -197,6 +197,40 @@ way 1 when *b0* is 0 and *b1* is 1, and way 0 otherwise. An invalidation
 clears ways and leaves the bits alone. A fill that is found stale writes its
 way but leaves it invalid.
 
+Lookup rate
+-----------
+
+A slice takes up to one lookup per cycle. Because any lookup it takes may
+miss, the slice keeps a miss entry free for every lookup that it has
+neither queued for an answer nor parked. Such a lookup is counted from the
+cycle in which the slice accepts it until the cycle in which it is queued or
+parked, five cycles in all, and the slice takes a lookup only while the counted lookups
+and the miss entries in use stay within the 16 miss entries. A miss entry is
+in use from the miss until the last lookup waiting on it has been answered.
+With *m* entries in use, a slice therefore takes at most 16 - *m* lookups in
+any five cycles, even when every lookup hits.
+
+.. list-table:: Lookups taken by one slice when every lookup hits
+   :header-rows: 1
+
+   * - Miss entries in use
+     - Lookups per 1,000 cycles
+   * - 0 to 11
+     - 1,000
+   * - 12
+     - 800
+   * - 13
+     - 600
+   * - 14
+     - 400
+   * - 15
+     - 200
+   * - 16
+     - 0, until an entry is freed
+
+The park buffer follows the same rule with its 64 places, so it limits the
+rate only while more than 59 lookups wait on misses in one slice.
+
 Retirement ports
 ----------------
 

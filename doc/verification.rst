@@ -22,7 +22,7 @@ override.
    * - Command
      - Action
    * - ``make bench``
-     - Builds the bench in Verilator and runs all twelve runs, with their
+     - Builds the bench in Verilator and runs all fourteen runs, with their
        figures and run times
    * - ``make bench-NAME``
      - Runs one run, for example ``make bench-directed_fill``
@@ -80,6 +80,10 @@ Structure
    * - Tests
      - ``tb/atc_tb_tests.svh``
      - One task for each run, included in ``atc_tb``
+   * - Slice tests
+     - ``tb/atc_tb_tests_slice.svh``
+     - The tasks of ``directed_hits`` and ``directed_input_flush``, included
+       beside the other tests
    * - Reference model
      - ``tb/atc_tb_pkg.sv``
      - Page tables, grants, contexts, outstanding lookups, accesses and
@@ -182,6 +186,16 @@ The other checks cover the descriptors, registers and resets.
        specification (Capacity and replacement). It looks up at most one page
        of each set at a time, and each lookup must hit or miss as that model
        says. A miss shows as exactly one translation request for the page.
+   * - Merge
+     - In ``directed_hits``, reads of a page whose request is outstanding, or
+       whose completion waits for the fill, send no second request. A write
+       behind a read's request sends its own, and later lookups of either
+       kind send none.
+   * - Lookup rate
+     - In ``directed_hits``, the lookups that one slice takes in 1,000 cycles
+       of hits, with a number of misses held, must not exceed the figure of
+       the interface specification (Lookup rate) and must come within 5% of
+       it.
    * - Invalidation time
      - A one-page invalidation with nothing to wait for completes within 64
        cycles of the edge that accepts its request. The bound is provisional
@@ -314,6 +328,35 @@ Runs
        again with the same PASID.
      - R9, S1 and S2
      -
+   * - ``directed_input_flush``
+     - In seven rounds, 40 lookups of another context are parked on five
+       misses in slice 0, and their replays are released from 20 cycles
+       before to 4 cycles after a write that flushes the first context.
+       Lookups of both contexts queue behind the replays in the slice's input
+       queue while the flush arrives. Lookups of the other context must be
+       translated, and lookups of the flushed context sent after the write
+       must fault. A new PASID in the flushed context must then miss on every
+       page. Last, misses of both contexts are held across a flush, first at
+       the link and then for request credit. ``FLUSH_BUSY`` must stay set
+       while they wait, the flushed context's lookups must fault and the
+       other context's must be translated.
+     - S1
+     -
+   * - ``directed_hits``
+     - Every set of every slice takes four fills and eight rounds of random
+       hits and fills against the replacement model. After a quiet core
+       reset, a full set in each slice is read and written in every way, with
+       read-only, write-only, read-write and untranslated pages rotated over
+       the ways. In every miss entry of one slice, reads arrive while the
+       entry's completion waits for the fill, and an invalidation lands
+       between a fill and its four replays. A write behind a read must send
+       its own request. Last, one slice gets only hits from all eight ports
+       while 0, 4, 8 and 11 to 15 of its misses are held.
+     - L4
+     - ``hits_per_kcycle_misses_N`` for each number N of held misses
+
+The sign-off command accepts at most twelve runs in a bench, so its design
+check fails on these fourteen (``bench/runs``) until runs are combined.
 
 S4 of the second review (when a read or write counts as retired) is a
 rule for the DMA engines. The engine model retires each access a fixed time
@@ -381,9 +424,27 @@ thread each. ``TRACKER_ENTRIES`` is 56.
      - 1,221
      - 0.16
      - pass
+   * - ``directed_input_flush``
+     - 10,445
+     - 1.15
+     - pass
+   * - ``directed_hits``
+     - 26,463
+     - 2.90
+     - pass, ``hits_per_kcycle_misses_N`` 1,000 for N of 0, 4, 8 and 11,
+       then 800, 600, 400 and 200 for 12 to 15
 
-Together the twelve runs take about 9 s in Verilator and 11 s in the
-simulator, where every run passes as well.
+Together the first twelve runs take about 9 s in Verilator and 11 s in the
+simulator, where every run passes as well. The two slice runs were measured
+in the slice's ``signoff run signoff/atc_slice.toml --only bench`` on the
+bench of commit 9da1dea, which passed all fourteen runs, as did the same
+check of ``atc_top``. They add about 4 s in Verilator and pass in the
+simulator too.
+
+The hit rate of one slice follows the interface specification (Lookup rate)
+exactly. Every lookup holds its place for five cycles, so with 15 misses held
+the slice takes one lookup in five cycles, and up to 11 held misses cost
+nothing.
 
 The workload keeps a lookup waiting for every slice in about 94% of the
 measured cycles, and 97% of its lookups hit. In the other cycles all sixteen
@@ -431,6 +492,17 @@ The last two survive because the bench cannot see the cycle in which a
 register write takes effect in the core domain, only the span of its AHB
 transfer. A lookup that passes either point during that span may legally
 get a translation or a fault.
+
+The slice's input stage has a second reason. In ``directed_input_flush``,
+lookups of the flushed context wait in slice 0's input queue when the flush
+arrives, in six of the seven rounds (counted by a monitor bound into the
+slice for this purpose, which is not part of the bench). Each of them enters
+S1 after the flush's first probe and before its acknowledge, where the slice
+faults it for the active flush anyway, so ``directed_input_flush`` still
+passes with this fault planted. The queue's mark decides an outcome only for
+a lookup that stays queued through the whole walk of 256 probes, and no mix
+of fills and replays holds the head of the queue that long, because a probe
+takes every other cycle.
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -524,6 +596,71 @@ them:
   completion, because the RTL accepts one for a request that already waits
   in the formatter. The interface specification should state from which
   point a request counts as outstanding before a test can cover this case.
+
+The slice's own configuration runs this bench with ``dut.u_slice0`` as its
+instance, and every copy of the slice carries the mutant. Its first draw
+caught 24 of 30 mutants over all modules and 15 of 20 in control logic.
+``directed_hits`` and ``directed_input_flush`` catch the five below. Each
+catch is the mutation check's own run of the mutant. None of them was
+planted by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 47 20 25
+
+   * - Draw
+     - Change
+     - Run that fails
+     - Check
+   * - 1
+     - S3 takes read permission as given for every hit
+     - ``directed_hits``
+     - A read of a page with R = 0 must fault
+   * - 18
+     - Miss entry 10 cannot be merged into while its completion waits for
+       the fill
+     - ``directed_hits``
+     - Merge (a second request)
+   * - 23
+     - The reset of set 0x40's pseudo-LRU bits acts in every cycle, so the
+       set keeps 3'b000 except in the cycle of an update
+     - ``directed_hits``
+     - Replacement
+   * - 29
+     - Miss entry 10 frees itself in the first cycle of its replays
+     - ``directed_hits``
+     - Tag (a replay that misses again is never answered)
+   * - 91
+     - The slice acknowledges a flush while a miss entry of the context is
+       left
+     - ``directed_input_flush``
+     - Flush (``FLUSH_BUSY`` falls while a miss of the context waits at the
+       link)
+
+With these checks the mutation check of ``atc_slice`` caught 28 of the 30
+mutants over all modules and 16 of the 20 in control logic (``signoff run
+signoff/atc_slice.toml --only mutants`` on the bench of commit 9da1dea).
+Mutants 18 and 29 name entry 10, so the two checks go through every entry:
+held misses take the lower entries, and each round moves to the next.
+
+Two survivors over all modules remain, and no test is written for them:
+
+* 12: the reset of set 0x45's pseudo-LRU bits writes set 0x41 instead. Set
+  0x45 then keeps whatever bits it held, and, as for mutant 92 of the top's
+  draw, all three are written before a victim is chosen.
+* 19: miss entry 2, when a flush reaches it while it fills, passes through
+  the request state for one cycle before it answers with faults. Its stale
+  mark is set as well, and a flushed entry neither merges nor sends a
+  request, so its lookups fault one cycle later. No rule bounds that delay.
+
+Four survivors in control logic remain. Mutant 94 moves the round-robin
+pointer of translation requests while the request register is held, which
+changes only which waiting entry sends next. Mutant 106 drops the reset of
+one set's pseudo-LRU bits, as mutant 12 does. Mutants 104 and 110 change
+when a fill's write pass waits for a probe of its set, 104 less often and
+110 more often. Every probe after an invalidation's first one finds the
+entries of that invalidation already marked stale, so no case was found in
+which the changed wait alters an outcome, and no test is written for them.
 
 Coverage
 ~~~~~~~~
