@@ -333,13 +333,16 @@ Runs
        misses in slice 0, and their replays are released from 20 cycles
        before to 4 cycles after a write that flushes the first context.
        Lookups of both contexts queue behind the replays in the slice's input
-       queue while the flush arrives. Lookups of the other context must be
-       translated, and lookups of the flushed context sent after the write
-       must fault. A new PASID in the flushed context must then miss on every
-       page. Last, misses of both contexts are held across a flush, first at
-       the link and then for request credit. ``FLUSH_BUSY`` must stay set
-       while they wait, the flushed context's lookups must fault and the
-       other context's must be translated.
+       queue while the flush arrives. Each round also holds a miss of the
+       flushed context and answers it two cycles later than the round
+       before, so that in some rounds the flush reaches it between the passes
+       of its fill. Lookups of the other context must be translated, and
+       lookups of the flushed context sent after the write must fault. A new
+       PASID in the flushed context must then miss on every page. Last,
+       misses of both contexts are held across a flush, first at the link
+       and then for request credit. ``FLUSH_BUSY`` must stay set while they
+       wait, the flushed context's lookups must fault and the other
+       context's must be translated.
      - S1
      -
    * - ``directed_hits``
@@ -425,21 +428,21 @@ thread each. ``TRACKER_ENTRIES`` is 56.
      - 0.16
      - pass
    * - ``directed_input_flush``
-     - 10,445
-     - 1.15
+     - 10,557
+     - 0.80
      - pass
    * - ``directed_hits``
      - 26,463
-     - 2.90
+     - 2.60
      - pass, ``hits_per_kcycle_misses_N`` 1,000 for N of 0, 4, 8 and 11,
        then 800, 600, 400 and 200 for 12 to 15
 
 Together the first twelve runs take about 9 s in Verilator and 11 s in the
 simulator, where every run passes as well. The two slice runs were measured
-in the slice's ``signoff run signoff/atc_slice.toml --only bench`` on the
-bench of commit 9da1dea, which passed all fourteen runs, as did the same
-check of ``atc_top``. They add about 4 s in Verilator and pass in the
-simulator too.
+in the bench check of ``signoff run signoff/atc_slice.toml`` on the bench of
+commit 514ab6d, which passed all fourteen runs, as did the same check of
+``atc_top``. They add about 3.5 s in Verilator and pass in the simulator
+too.
 
 The hit rate of one slice follows the interface specification (Lookup rate)
 exactly. Every lookup holds its place for five cycles, so with 15 misses held
@@ -503,6 +506,13 @@ passes with this fault planted. The queue's mark decides an outcome only for
 a lookup that stays queued through the whole walk of 256 probes, and no mix
 of fills and replays holds the head of the queue that long, because a probe
 takes every other cycle.
+
+Two more faults were planted for the checks of the slice runs, and only
+those runs were repeated with them. With a slice that keeps one miss entry
+more in reserve than it needs, ``directed_hits`` fails its hit-rate check
+with 12 to 15 misses held (667, 501, 334 and 0 lookups per 1,000 cycles).
+With a flush that probes the wrong context, ``directed_input_flush`` fails
+because a new PASID in the flushed context gets the old translations.
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -639,9 +649,9 @@ planted by hand.
 
 With these checks the mutation check of ``atc_slice`` caught 28 of the 30
 mutants over all modules and 16 of the 20 in control logic (``signoff run
-signoff/atc_slice.toml --only mutants`` on the bench of commit 9da1dea).
-Mutants 18 and 29 name entry 10, so the two checks go through every entry:
-held misses take the lower entries, and each round moves to the next.
+signoff/atc_slice.toml`` with that check, on the bench of commit 514ab6d).
+Mutants 18 and 29 name entry 10, so both checks go through every entry.
+Held misses take the lower entries, and each round moves to the next.
 
 Two survivors over all modules remain, and no test is written for them:
 
@@ -665,8 +675,12 @@ which the changed wait alters an outcome, and no test is written for them.
 Coverage
 ~~~~~~~~
 
-The runs reach 98.5% of the RTL's lines and 97.8% of its branches, against a
-limit of 90% for each. The points that they miss are listed below.
+The runs reach 98.5% of the RTL's lines and 98.0% of its branches, against a
+limit of 90% for each (the coverage check of ``signoff run
+signoff/atc_top.toml`` on the bench of commit 514ab6d). The points that they
+miss are listed below. A flush that reaches a miss entry between the passes
+of its fill is no longer among them, because ``directed_input_flush`` sweeps
+its completion past the flush.
 
 .. list-table::
    :header-rows: 1
@@ -688,10 +702,6 @@ limit of 90% for each. The points that they miss are listed below.
    * - Default arms of the state decodes in ``atc_slice_fill``,
        ``atc_slice_invalidate`` and ``atc_slice_miss_table``
      - No input leads to an unused state code.
-   * - ``atc_slice_miss_table``, flush reaching an entry between the passes
-       of its fill
-     - Needs a flush probe in one particular cycle. It can be reached by a
-       sweep like the one that ``directed_fill`` makes for invalidations.
    * - ``atc_tl_parse``, invalidation held because the tracker's queue
        refuses it
      - Not reached. The queue holds 32 requests, and no more than 32 can be

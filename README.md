@@ -44,8 +44,8 @@ and the sign-off runs recorded at commit 83a5614 (`runs/signoff.csv`,
 | SLVT at most 35% of cells | 5.1%, 1.1%, 6.0% (slice, tracker, top) | `make targets` |
 | Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.20%; at most 11.8 um | `make targets` |
 | Static drop 0.6% in each partition, 1.4% at the top, 2% in all | slice 0.45%, tracker 0.41%, **top 10.56%**, **11.01% in all** | `signoff run` of each level; `make targets` |
-| Mutants caught, 85% overall and 70% in control | top 28 of 30 and 18 of 20; slice 28 of 30 and 16 of 20; **tracker 22 of 30** | same; the slice's from its mutation check alone on the bench of commit 9da1dea |
-| Coverage, 90% of lines and branches | pass at every level (top 98.5% and 97.8%) | same |
+| Mutants caught, 85% overall and 70% in control | top 28 of 30 and 18 of 20; slice 28 of 30 and 16 of 20; **tracker 22 of 30** | same; the slice's from its mutation check alone on the bench of commit 514ab6d |
+| Coverage, 90% of lines and branches | pass at every level (top 98.5% and 98.0%) | same; the top's from its coverage check alone on the bench of commit 514ab6d |
 | About 109,000 cells | **134,927** at synthesis | `TRACKER_ENTRIES` = 56; the plan's Sizing section |
 
 Figures in bold miss their target. The top's drop comes from its M7 to M9
