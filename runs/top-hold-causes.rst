@@ -1,0 +1,83 @@
+Causes of the top's hold padding
+================================
+
+Runs: ``make views-top`` from floorplan to GDS for each row below, with the
+flow's own hold repair counts (``RSZ-0032`` in the stage logs) and the cells
+of each final database counted by name. The classes are those of the hold
+buffer record, taken on the layouts of commit 8df5567.
+
+Three causes were found there. The input ports' data may change at the mean
+clock arrival, while the registers that capture them were clocked up to 40 ps
+after it. The scan chains were cut by location before the tree existed, so
+that no scan link joined two flops of one leaf. And the clock tree stage
+repaired hold on estimated clock wires, after which the routing stage, on
+routed clock wires, found a different skew and padded about as many paths
+again (4,513 buffers at the tree and 4,739 at routing in the second row below).
+
+Each is now removed at its cause in the clock tree stage:
+
+* Every register that captures a core-clock input port is moved from its leaf
+  net to the net that feeds the leaf buffer, one buffer earlier
+  (``clock tree: mean arrival 417.4 ps, 1682 of 1682 input port registers
+  moved up one buffer``). The sign-off allows port registers 50 ps either
+  side of the mean.
+* Once the tree is built, each chain of the top is relinked so that the flops
+  of one leaf follow each other, keeping its members, its length and each
+  synchronizer pair. Over the eight chains the links between two leaves fell
+  from 4,558 to 904. The scan shift simulation passes through every chain.
+* Hold is repaired from global routing on, so that a path is padded once,
+  against routed clock wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top layout
+     - Hold buffers at the tree
+     - at routing
+     - at the final repair
+     - Hold buffers
+     - Cells without fill
+     - Flow setup, hold (ps)
+   * - Commit 8df5567
+     - 
+     - 
+     - 
+     - 9,124
+     - 55,028
+     - +42.6, +9.2 (sign-off)
+   * - New power grid, old tree stage
+     - 4,513
+     - 4,739
+     - 31
+     - 9,282
+     - 54,658
+     - +13.0, +10.3
+   * - And input port registers one buffer ahead
+     - 4,741
+     - 4,184
+     - 5
+     - 8,930
+     - 54,266
+     - +11.3, +10.1
+   * - And chains by leaf, hold from routing on
+     - 5
+     - 6,091
+     - 0
+     - 6,096
+     - 51,707
+     - +64.3, +10.4
+   * - Commit 6208db1 (M5 every 8.64 um, ``BUFx24`` on straps)
+     - 0
+     - 6,000
+     - 185
+     - 6,185
+     - 51,684
+     - +11.3, +10.1
+
+Moving the input port registers ahead alone saved only 352 buffers, because
+the paths that those registers launch into the next stage lost the same time.
+The tree stage's repair and the scan order were the larger causes. The hold
+margin of 10 ps that flat timing needs is kept at every stage. What is left
+is mostly the input ports' share of the derates (5% of the clock path on each
+side with no common-path credit against the port's reference), which the
+locked 0 ps minimum input delay fixes.
