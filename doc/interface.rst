@@ -177,7 +177,9 @@ A lookup is answered with a fault when any of the following holds:
 A lookup that hits in the cache returns in at most 9 cycles from the edge
 that accepts the request, when no other lookup contends for its slice, its
 response port or its handle lane. In the A stepping a write that finds a
-cached translation without write permission is answered with a fault.
+cached translation without write permission is answered with a fault. The B
+stepping fetches a writable translation for it instead, as described under
+B stepping.
 
 Capacity and replacement
 ------------------------
@@ -416,8 +418,8 @@ map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4154_4301
-     - Block identity and stepping
+     - 0x4154_4301 (A), 0x4154_4302 (B)
+     - [31:8] block identity, [7:0] stepping
    * - 0x004
      - ``CTRL``
      - RW
@@ -483,8 +485,9 @@ map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
      - ``CONTEXT_WRITE_REFUSED``
      - A ``CONTEXT`` write arrives while that context's flush is busy
    * - 4
-     - reserved
-     - Reads 0; kept for the B stepping's invalidation-without-context flag
+     - ``NO_CONTEXT_INVALIDATION``
+     - B stepping only: an invalidation request names a PASID that has no
+       context. Reserved in the A stepping (see B stepping)
    * - 5
      - ``BAD_DESCRIPTOR``
      - A ``tl_rx`` descriptor of an unknown kind arrives
@@ -595,3 +598,140 @@ domain leaves reset (the first cycle with ``lk_req_ready`` high) is handled
 normally, and so is the first register access after the slave leaves reset.
 The slave sees the core domain leave reset two ``clk`` and two or three
 ``hclk`` cycles after the core does, and answers ERROR until then.
+
+B stepping
+----------
+
+The B stepping is a metal-only respin of the A stepping with two changes. A
+write that finds a read-only translation in the cache fetches a writable one
+before it faults, and an invalidation request whose PASID has no context sets
+a status bit that can raise ``irq``. Everything else in this document holds
+for both steppings. Software tells them apart by ``ID[7:0]``, which reads
+0x01 in the A stepping and 0x02 in the B stepping.
+
+Write to a read-only translation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write lookup that hits a cached translation with W = 0 is handled as a
+miss, unless it is a replay (see below) or is already answered with a fault by
+an earlier rule of the fault list (``CTRL.ENABLE``, no context, or a flush).
+The R and U bits of the entry play no part in this choice. The lookup then
+follows the rules of any write miss:
+
+* It merges into a miss entry of the same context and page that asked for
+  write permission, or else takes a free entry, which sends a translation
+  request with ``no_write`` = 0. ``MISSES`` counts the request.
+* The cached entry stays valid while the request is outstanding, and reads of
+  the page keep hitting it. The write updates the pseudo-LRU bits as a hit of
+  that way.
+* The completion fills the way that holds the page, with the union of the
+  cached and the returned permissions and the returned ``ppn``. If the entry
+  was evicted or invalidated in the meantime, the fill chooses its way by the
+  usual rules.
+* The parked write then replays. A replay is checked against the entry as it
+  then stands, and never becomes a miss for want of write permission. With
+  W = 1, R = 1 and U = 0 the write gets a translation with the filled
+  ``ppn``, and with W = 0 or U = 1 it is answered with a fault.
+
+A host that answers a write request with W = 0 therefore gets exactly one
+request for each such write lookup, and the write faults. It cannot make a
+lookup loop. A later write lookup of the page hits the read-only entry again
+and sends one more request. A replay that misses, because its entry was
+evicted or invalidated between the fill and the replay, sends its request
+again as in the A stepping, so every request that is sent again is caused by
+an eviction or an invalidation.
+
+A completion without success answers the parked write with a fault and sets
+``STATUS.FAILED_TRANSLATION``. The read-only entry stays cached.
+
+If an invalidation that covers the page reaches the slice after the write's
+request was sent and before its fill is written, the completion is not
+cached and the request is sent again, with the write still parked. The write
+then sees the translation that the host returns after the invalidation. If
+the invalidation clears the read-only entry before the write reaches the
+slice, the write is an ordinary miss. In every case the write is never
+answered from a translation that the invalidation removed, and the
+invalidation waits for the write only if the write was answered before the
+invalidation's compare, like any other access.
+
+A write lookup that takes this path is answered as a miss, with no latency
+bound. A fault reached this way counts in ``FAULTS`` once, like any other.
+
+Invalidation without a context
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.NO_CONTEXT_INVALIDATION`` (bit 4) is set by every invalidation request
+that completes by the rule for a PASID that matches no context, that is, a
+request with ``pasid_present`` = 1 and ``global`` = 0 whose PASID matches no
+context that is valid or whose flush is busy. A request that covers every
+context never sets it. The bit is set before the request's completion
+transfers on ``tl_tx``, and it is set exactly for the requests that complete
+by that rule, even when a ``CONTEXT`` write of the same PASID arrives in the
+same cycles. The request still completes as in the A stepping.
+
+The bit is sticky and cleared by writing 1 to it. ``IRQ_MASK[4]`` enables it
+onto ``irq`` like the other mask bits. A core reset clears both, and a fabric
+reset leaves them unchanged.
+
+.. list-table:: Reserved bits of the A stepping used by the B stepping
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - A stepping
+     - B stepping
+   * - ``ID``
+     - 7:0
+     - 0x01
+     - 0x02
+   * - ``STATUS``
+     - 4
+     - Reads 0, writes ignored
+     - ``NO_CONTEXT_INVALIDATION``, W1C, reset 0
+   * - ``IRQ_MASK``
+     - 4
+     - Reads 0, writes ignored, never raises ``irq``
+     - RW, reset 0
+
+Software written for the B stepping can run on the A stepping. It reads 0 in
+both bits 4, so it sees no invalidation without a context, and a write to
+``IRQ_MASK[4]`` has no effect.
+
+Outcomes of the B stepping where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A write and a read of one read-only page
+     - The read hits the cached entry. The write sends a request with
+       ``no_write`` = 0 and waits for it. The order between the two
+       responses is free.
+   * - Two writes of one read-only page
+     - The second merges into the first's request if the first has taken a
+       miss entry by the time the second searches the table, otherwise it
+       sends a second request. Each write is answered from the fill that it
+       waits on, by the replay rule.
+   * - A write of a read-only page and a read miss of the same page, after
+       the entry was evicted
+     - The read merges into the write's request, because a read merges into
+       any entry, and is answered from its fill.
+   * - A write of a read-only page against an invalidation of the page
+     - If the probe reaches the slice before the write's fill is written,
+       the fill is stale, nothing is cached and the request is sent again.
+       Otherwise the probe clears the filled entry, and the replay either
+       comes first and is answered from the fill, or comes after and sends
+       its request again. The invalidation waits for the write only if the
+       write was answered before its compare.
+   * - The host answers a write request with W = 0 again
+     - The replayed write faults. No further request is sent for it.
+   * - An invalidation without a context against a ``CONTEXT`` write of its
+       PASID
+     - The order is free. ``STATUS.NO_CONTEXT_INVALIDATION`` is set exactly
+       when the request completes without waiting.
+   * - The event of ``NO_CONTEXT_INVALIDATION`` against a write that clears
+       it
+     - The bit stays set, as for every ``STATUS`` bit.

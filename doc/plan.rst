@@ -501,3 +501,45 @@ top seven on ``clk`` and one on ``hclk``, 37 in all, so no chain holds more
 than about 1,100 flops. Spare gates and scan flops are placed in clusters at
 3% of the cell area of each level, so that every cell lies within 25 um of
 one, and the spare flops sit on chains and clock leaves from the start.
+
+B stepping
+----------
+
+The B stepping is built from the signed-off A database by a change of metal
+and vias from V1 up. Placement, the clock tree and every layer below V1 stay
+as they are, and the A stepping's RTL, constraints and scripts are kept
+unchanged, so the B netlist is the A netlist with spare cells connected. Each
+of the two changes below uses at most 30 gates, counted on the changed
+netlist against the A netlist, and every new flop is a spare scan flop already
+on a clock leaf and a scan chain. Both steppings ship. The behaviour is given
+in the interface specification, section B stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Change
+     - Where
+     - Logic
+   * - Write to a read-only translation
+     - ``atc_slice``, S3
+     - A write lookup (not a replay) that hits with W = 0 is turned from a
+       fault into a miss. This changes the S3 decision terms (``answer``,
+       ``answer_fault`` and ``s3_miss``), about six gates from the spare
+       cluster between the way pairs. S4, the miss table, the fill's
+       permission union and the replay path are used as the A stepping
+       built them
+   * - Invalidation without a context
+     - ``atc_top``, register file
+     - A status flop and a mask flop from the spares next to ``atc_regs``,
+       set by the invalidation queue push of a request without a context
+       (``iq_valid`` and ``iq_none`` of the completion parser), cleared by a
+       ``STATUS`` write, read back on bit 4 of ``STATUS`` and ``IRQ_MASK``,
+       and added to the ``irq`` term. ``ID[1:0]`` changes from 01 to 10
+
+The slice change adds its gates to the S3 decision path, which is why the A
+stepping keeps at least 150 ps of setup slack on the S3 decision endpoints
+(design review, finding R7). The top change crosses the spine from the
+completion parser to the register file, and that wire may take spare buffers,
+which count against its 30 gates. Neither change needs a new clock or reset
+connection.
