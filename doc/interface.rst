@@ -630,8 +630,8 @@ follows the rules of any write miss:
   usual rules.
 * The parked write then replays. A replay is checked against the entry as it
   then stands, and never becomes a miss for want of write permission. With
-  W = 1, R = 1 and U = 0 the write gets a translation with the filled
-  ``ppn``, and with W = 0 or U = 1 it is answered with a fault.
+  W = 1 and U = 0 the write gets a translation with the filled ``ppn``, and
+  with W = 0 or U = 1 it is answered with a fault.
 
 A host that answers a write request with W = 0 therefore gets exactly one
 request for each such write lookup, and the write faults. It cannot make a
