@@ -572,3 +572,62 @@ fault that comes a little early there is not caught. The first cycle after a
 core reset is taken as the first cycle with ``lk_req_ready`` high. The first
 register access after a fabric reset starts on the third ``hclk`` edge after
 ``hresetn`` rises, when the two-flop synchronizer has released the slave.
+
+B stepping bench
+----------------
+
+The B stepping is checked by the same bench with a patch, ``eco/tb.patch``,
+which make applies to a copy in ``build/eco/tb`` (the ``tb/`` files stay as
+the A stepping signed them off). The patch changes the reference model in
+four places and adds two runs.
+
+* ``ID`` reads 0x4154_4302 and ``STATUS`` and ``IRQ_MASK`` have bit 4.
+* Every invalidation request that the model finds without a context sets
+  ``STATUS.NO_CONTEXT_INVALIDATION`` in the expected status. Where a
+  ``CONTEXT`` write of the PASID falls within 4 cycles of the request, the
+  bit is left open, and ``STATUS`` is compared in its other bits only.
+* A write fault for want of W is allowed only from a grant of the page sent
+  no earlier than 32 cycles before the write was accepted. A grant sent that
+  early may still be filling when the write reaches its slice, and any older
+  read-only grant must have made the write fetch again.
+* The ``registers`` run adds an invalidation without a context to its status
+  events, so that every ``STATUS`` bit is set before the mask is walked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it does
+   * - ``directed_write``
+     - In each slice, a page is cached read-only by a read, and then written:
+       once after the host has made it writable, where the write must get
+       the translation after exactly one request with ``no_write`` = 0 and a
+       second write and a read must hit; and once where the host keeps it
+       read-only, where the write must fault after exactly one such request,
+       with no further request in 200 cycles, reads must still hit and a
+       second write must send exactly one more. Then a write whose request
+       fails, two writes and a read of one read-only page in the same cycle,
+       a held write request released 1 to 12 cycles after an invalidation
+       that remaps the page (the write gets the new translation or a fault,
+       never the old one), and a write 0 to 10 cycles after such an
+       invalidation, which must get the new translation
+   * - ``directed_no_context``
+     - ``IRQ_MASK[4]`` alone, an invalidation without a context with the mask
+       set and clear (``irq`` is checked two cycles after the completion),
+       the bit cleared by software, requests that must leave it clear (a
+       valid context, a global request, a request without a PASID, and the
+       PASID of a context whose flush is busy), the same PASID once the flush
+       has finished, a core reset that clears the bit and the mask and the
+       bit set again after it, and a fabric reset that leaves both
+
+You run the B bench with ``make bench-b``, which copies ``rtl/``, ``tb/``
+and ``sim/`` to ``build/eco``, applies ``eco/slice.rtl.patch``,
+``eco/top.rtl.patch`` and ``eco/tb.patch`` with ``patch -p1``, and runs the
+patched ``tb/bench.mk`` there, all fourteen runs. ``make bench-b-on-a``
+applies only the testbench patch, in ``build/eco/a``, and runs the B bench
+on the A RTL, where it must fail. The design descriptions
+``designs/atc_slice_b.json`` and ``designs/atc_top_b.json`` name the patched
+copies. A design description allows twelve runs, so each of the two B runs
+follows an A run in the same simulation (``+then=NAME``), after a core reset
+and with a new reference model that keeps the error count.

@@ -1,0 +1,627 @@
+diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
+--- a/tb/atc_tb.sv
++++ b/tb/atc_tb.sv
+@@ -46,6 +46,8 @@
+     logic [36:0]  scan_out;
+ 
+     string test_name;
++    string then_name;
++    int max_errors;
+     int seed;
+ 
+     atc_top dut (
+@@ -141,6 +143,8 @@
+         if (!$value$plusargs("test=%s", test_name))
+             test_name = "workload";
+         m.trace = $test$plusargs("trace");
++        if ($value$plusargs("max_errors=%d", max_errors))
++            m.max_errors = max_errors;
+         if ($value$plusargs("seed=%d", seed))
+             void'($urandom(seed));
+         if (!$value$plusargs("period_ns=%f", period_ns))
+@@ -229,6 +233,15 @@
+             m.fail($sformatf("%s (%h) reads %h, expected %h", what, addr, data, expected));
+     endtask
+ 
++    // Compare STATUS with the model, apart from bits that a race left open
++    task automatic status_expect(input string what);
++        logic [31:0] data;
++        reg_read(REG_STATUS, data);
++        if ((data & ~m.status_may) !== (m.status_must & ~m.status_may))
++            m.fail($sformatf("%s (%h) reads %h, expected %h (open bits %h)", what, REG_STATUS, data,
++                             m.status_must, m.status_may));
++    endtask
++
+     // Write a register and move the model with it
+     task automatic reg_write(input logic [31:0] addr, input logic [31:0] data);
+         logic [31:0] unused;
+@@ -424,7 +437,7 @@
+         wait_ready(40);
+         cycles(2);
+         reg_expect(REG_ID, ID_VALUE, "ID");
+-        reg_expect(REG_STATUS, 32'h0, "STATUS after reset");
++        status_expect("STATUS after reset");
+     endtask
+ 
+     task automatic wait_ready(input int limit);
+@@ -458,7 +471,7 @@
+         reg_expect(REG_FAULTS, 32'(m.faults_seen), "FAULTS");
+         reg_expect(REG_MISSES, 32'(m.requests_seen), "MISSES");
+         reg_expect(REG_INVALIDATIONS, 32'(m.completions_seen), "INVALIDATIONS");
+-        reg_expect(REG_STATUS, m.status_must, "STATUS");
++        status_expect("STATUS");
+         progress($sformatf("%0d lookups, %0d faults, %0d translation requests, %0d invalidation completions",
+                            m.lookups_accepted, m.faults_seen, m.requests_seen, m.completions_seen));
+     endtask
+@@ -475,6 +488,7 @@
+     endtask
+ 
+     `include "atc_tb_tests.svh"
++    `include "atc_tb_stepping_tests.svh"
+ 
+     // Run the test named by +test
+     initial begin
+@@ -493,8 +507,20 @@
+             "directed_link":       test_link();
+             "directed_context":    test_context();
+             "registers":           test_registers();
++            "directed_write":      test_write();
++            "directed_no_context": test_no_context();
+             default:               m.fail($sformatf("unknown test %s", test_name));
+         endcase
++
++        // A second test may follow in the same run, from a new model and a core reset
++        if ($value$plusargs("then=%s", then_name)) begin
++            restart(then_name);
++            case (then_name)
++                "directed_write":      test_write();
++                "directed_no_context": test_no_context();
++                default:               m.fail($sformatf("unknown test %s to follow", then_name));
++            endcase
++        end
+         finish_run();
+     end
+ 
+diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
+--- a/tb/atc_tb_pkg.sv
++++ b/tb/atc_tb_pkg.sv
+@@ -23,15 +23,19 @@
+     localparam logic [31:0] REG_MISSES        = 32'h028;
+     localparam logic [31:0] REG_INVALIDATIONS = 32'h02C;
+     localparam logic [31:0] REG_CONTEXT       = 32'h100;
+-    localparam logic [31:0] ID_VALUE          = 32'h4154_4301;
++    localparam logic [31:0] ID_VALUE          = 32'h4154_4302;
+ 
+     // STATUS bits
+     localparam int ST_UNKNOWN_COMPLETION = 0;
+     localparam int ST_UNKNOWN_RETIREMENT = 1;
+     localparam int ST_FAILED_TRANSLATION = 2;
+     localparam int ST_CONTEXT_REFUSED    = 3;
++    localparam int ST_NO_CONTEXT         = 4;
+     localparam int ST_BAD_DESCRIPTOR     = 5;
+-    localparam logic [31:0] STATUS_BITS  = 32'h0000_002F;
++    localparam logic [31:0] STATUS_BITS  = 32'h0000_003F;
++
++    // Grants sent this many cycles before a write was accepted may still be filling when it reaches its slice
++    localparam longint FILL_WINDOW = 32;
+ 
+     typedef bit [71:0] key_t;
+ 
+@@ -94,6 +98,9 @@
+         longint accepted;
+         int expect_fault = -1;
+         bit check_latency;
++        longint answered = NEVER;
++        bit answered_fault;
++        bit [51:0] answered_ppn;
+     endclass
+ 
+     class access;
+@@ -247,6 +254,7 @@
+ 
+         // Translation requests by PASID and page, cleared by the tests
+         int requested [key_t];
++        int write_requested [key_t];
+ 
+         // Counters since the last core reset
+         longint lookups_accepted;
+@@ -254,6 +262,7 @@
+         longint requests_seen;
+         longint completions_seen;
+         bit [31:0] status_must;
++        bit [31:0] status_may;
+         longint window_first = NEVER;
+         longint window_last = NEVER;
+         longint window_lookups;
+@@ -431,6 +440,7 @@
+             requests_seen = 0;
+             completions_seen = 0;
+             status_must = 32'h0;
++            status_may = 32'h0;
+         endfunction
+ 
+         // Lookups
+@@ -468,7 +478,11 @@
+                     if (g.sent >= l.accepted)
+                         return 1;
+                 end else if (g.version.dead > l.accepted) begin
+-                    if (g.u || (l.write ? !g.w : !g.r))
++                    if (g.u || (!l.write && !g.r))
++                        return 1;
++
++                    // A write that finds a read-only entry fetches again, so only a later grant can refuse it
++                    if (l.write && !g.w && g.sent >= l.accepted - FILL_WINDOW)
+                         return 1;
+                 end
+             end
+@@ -533,6 +547,9 @@
+                 return null;
+             end
+             pending[port][tag] = null;
++            l.answered = t;
++            l.answered_fault = fault;
++            l.answered_ppn = ppn;
+             latency = int'(t - l.accepted);
+             if (latency < 3)
+                 fail($sformatf("port %0d tag %0d answered after only %0d cycles", port, tag, latency));
+@@ -642,6 +659,8 @@
+             page = d[99:48];
+             requests_seen++;
+             requested[make_key(pasid, page)]++;
++            if (!d[47])
++                write_requested[make_key(pasid, page)]++;
+             if (trace)
+                 $display("[%0d] request tag %h pasid %h page %h nowrite %0d", t, tag, pasid, page, d[47]);
+             if (d[46:0] != 47'h0)
+@@ -692,6 +711,12 @@
+             n = contexts_matching(inv.pasid);
+             inv.all_ctx = !inv.pasid_present || inv.global_flag || n > 1;
+             inv.no_context = !inv.all_ctx && n == 0;
++
++            // A context write of the PASID around the request leaves the status bit open
++            if (pasid_unsettled(inv.pasid, t - 4, t + 4))
++                status_may[ST_NO_CONTEXT] = 1'b1;
++            else if (inv.no_context)
++                status_must[ST_NO_CONTEXT] = 1'b1;
+             if (inv_pending[inv.itag] != null)
+                 fail($sformatf("bench reused itag %0d", inv.itag));
+             inv_pending[inv.itag] = inv;
+diff -ruN a/tb/atc_tb_stepping_tests.svh b/tb/atc_tb_stepping_tests.svh
+--- a/tb/atc_tb_stepping_tests.svh
++++ b/tb/atc_tb_stepping_tests.svh
+@@ -0,0 +1,322 @@
++    // B stepping runs
++
++    // Start a second test in the same run from a core reset and a new model, keeping the error count
++    task automatic restart(input string name);
++        int errors;
++        int max_errors;
++        progress($sformatf("test %s follows", name));
++        errors = m.errors;
++        max_errors = m.max_errors;
++        @(negedge clk);
++        rst_n = 1'b0;
++        m = new;
++        m.errors = errors;
++        m.max_errors = max_errors;
++        m.trace = $test$plusargs("trace");
++        m.core_reset(cycle);
++        m.reset_check_from = cycle + 4;
++        test_name = name;
++        cycles(8);
++    endtask
++
++    // Give a page a present, read-only translation in the host's table
++    function automatic translation readonly_page(input key_t k);
++        translation v;
++        v = m.current(k[71:52], k[51:0]);
++        if (!v.present)
++            m.fail($sformatf("bench: pasid %h page %h has no translation", k[71:52], k[51:0]));
++        v.r = 1'b1;
++        v.w = 1'b0;
++        v.u = 1'b0;
++        return v;
++    endfunction
++
++    // Cache a read-only translation of a page with one read
++    task automatic cache_readonly(input int port, input key_t k, output translation v);
++        v = readonly_page(k);
++        void'(direct(port, k, 1'b0, 0, 1'b0));
++        wait_quiet(500, "read-only fill");
++        m.requested.delete();
++        m.write_requested.delete();
++    endtask
++
++    // Compare the translation requests of a page with the expected numbers
++    task automatic expect_requests(input key_t k, input int total, input int writable, input string what);
++        int sent;
++        int sent_writable;
++        sent = m.requested.exists(k) ? m.requested[k] : 0;
++        sent_writable = m.write_requested.exists(k) ? m.write_requested[k] : 0;
++        if (sent != total || sent_writable != writable)
++            m.fail($sformatf("%s: pasid %h page %h sent %0d translation requests (%0d for write), expected %0d (%0d)",
++                             what, k[71:52], k[51:0], sent, sent_writable, total, writable));
++    endtask
++
++    // Check that a write was answered from the given translation
++    task automatic expect_ppn(input lookup l, input translation v, input string what);
++        if (l.answered == NEVER)
++            m.fail($sformatf("%s: write of page %h was never answered", what, l.page));
++        else if (l.answered_fault)
++            m.fail($sformatf("%s: write of page %h faulted", what, l.page));
++        else if (l.answered_ppn != v.ppn)
++            m.fail($sformatf("%s: write of page %h got ppn %h, expected %h", what, l.page, l.answered_ppn, v.ppn));
++    endtask
++
++    // A write that finds a read-only translation fetches a writable one
++    task automatic test_write();
++        key_t x;
++        translation v;
++        translation next;
++        lookup l;
++        lookup other;
++        invalidation inv;
++        grant g;
++        int n;
++        int faults;
++        bring_up();
++        program_contexts(2);
++        m.tl_delay_min = 8;
++        m.tl_delay_max = 16;
++
++        progress("write to a read-only page that the host then makes writable");
++        for (int s = 0; s < 4; s++) begin
++            x = page_in(s % 2, 8'h10 + 8'(s), 2'(s));
++            cache_readonly(s, x, v);
++            v.w = 1'b1;
++            l = direct(s + 4, x, 1'b1, 0, 1'b0);
++            wait_quiet(500, "write to a read-only page");
++            expect_requests(x, 1, 1, "write to a read-only page");
++            expect_ppn(l, v, "write to a read-only page");
++
++            // The entry is writable now, so a write and a read both hit
++            void'(direct(s, x, 1'b1, 0, 1'b1));
++            wait_quiet(200, "write hit after the writable fill");
++            void'(direct(s + 4, x, 1'b0, 0, 1'b1));
++            wait_quiet(200, "read hit after the writable fill");
++            expect_requests(x, 1, 1, "hits after the writable fill");
++        end
++
++        progress("write to a read-only page that the host keeps read-only");
++        for (int s = 0; s < 4; s++) begin
++            x = page_in(s % 2, 8'h20 + 8'(s), 2'(s));
++            cache_readonly(s, x, v);
++            void'(direct(s + 4, x, 1'b1, 1, 1'b0));
++            wait_quiet(500, "write kept read-only");
++
++            // A lookup loop would keep sending requests
++            cycles(200);
++            expect_requests(x, 1, 1, "write kept read-only");
++
++            // Reads keep hitting the read-only entry, and another write fetches once more
++            void'(direct(s, x, 1'b0, 0, 1'b1));
++            wait_quiet(200, "read of a read-only page");
++            void'(direct(s + 4, x, 1'b1, 1, 1'b0));
++            wait_quiet(500, "second write kept read-only");
++            cycles(200);
++            expect_requests(x, 2, 2, "second write kept read-only");
++        end
++
++        progress("write to a read-only page whose request fails");
++        x = page_in(1, 8'h30, 2'd2);
++        cache_readonly(2, x, v);
++        v.present = 1'b0;
++        void'(direct(3, x, 1'b1, 1, 1'b0));
++        wait_quiet(500, "failed write request");
++        expect_requests(x, 1, 1, "failed write request");
++        void'(direct(2, x, 1'b0, 0, 1'b1));
++        wait_quiet(200, "read after a failed write request");
++        status_expect("STATUS after a failed write request");
++        reg_write(REG_STATUS, 32'h1 << ST_FAILED_TRANSLATION);
++        m.status_must[ST_FAILED_TRANSLATION] = 1'b0;
++        v.present = 1'b1;
++
++        progress("two writes and a read of one read-only page together");
++        for (int s = 0; s < 4; s++) begin
++            x = page_in(s % 2, 8'h38 + 8'(s), 2'(s));
++            cache_readonly(s, x, v);
++            v.w = 1'b1;
++            l = direct(2 * s, x, 1'b1, 0, 1'b0);
++            other = direct(2 * s + 1, x, 1'b1, 0, 1'b0);
++            void'(direct((2 * s + 2) % 8, x, 1'b0, 0, 1'b0));
++            wait_quiet(500, "two writes and a read");
++            expect_ppn(l, v, "first of two writes");
++            expect_ppn(other, v, "second of two writes");
++            n = m.write_requested.exists(x) ? m.write_requested[x] : 0;
++            if (n < 1 || n > 2 || m.requested[x] != n)
++                m.fail($sformatf("two writes and a read: %0d translation requests, %0d for write, expected 1 or 2 for write only",
++                                 m.requested.exists(x) ? m.requested[x] : 0, n));
++        end
++
++        // Hold the write's request, then let its completion meet an invalidation that remaps the page
++        progress("write to a read-only page against an invalidation, completion 1 to 12 cycles behind it");
++        faults = 0;
++        for (int offset = 1; offset <= 12; offset++) begin
++            x = page_in(offset % 2, 8'h50 + 8'(offset), 2'(offset % 4));
++            cache_readonly(offset % 8, x, v);
++            m.tl_hold = 1'b1;
++            l = direct((offset + 3) % 8, x, 1'b1, -1, 1'b0);
++            wait_held_requests(1, 200);
++            m.change_page(x, cycle);
++            next = m.page_table[x];
++            next.r = 1'b1;
++            next.w = 1'b1;
++            next.u = 1'b0;
++            inv = m.send_invalidation(x[71:52], x[51:0], 6'd0, 1'b1, 1'b0);
++            for (n = 0; n < 200 && inv.received == NEVER; n++)
++                @(posedge clk);
++            m.tl_hold = 1'b0;
++            if (m.tl_held.size() != 0) begin
++                g = m.tl_held.pop_front();
++                g.due = inv.received + offset;
++                m.tl_sched.push_back(g);
++            end
++            wait_quiet(1000, "write against an invalidation");
++            wait_invalidations(1000, "invalidation against a write");
++
++            // A fault comes only from the read-only grant, and a translation only from the new page
++            if (l.answered != NEVER && l.answered_fault)
++                faults++;
++            else
++                expect_ppn(l, next, $sformatf("write against an invalidation, offset %0d", offset));
++            l = direct(offset % 8, x, 1'b1, 0, 1'b0);
++            wait_quiet(500, "write after the invalidation");
++            expect_ppn(l, next, "write after the invalidation");
++        end
++        progress($sformatf("%0d of 12 writes faulted on the read-only grant", faults));
++
++        // Remap the page and invalidate it, then write 0 to 10 cycles after the block takes the request
++        progress("write to a read-only page 0 to 10 cycles after an invalidation that makes it writable");
++        for (int delay = 0; delay <= 10; delay++) begin
++            x = page_in(delay % 2, 8'h70 + 8'(delay), 2'(delay % 4));
++            cache_readonly(delay % 8, x, v);
++            m.change_page(x, cycle);
++            next = m.page_table[x];
++            next.r = 1'b1;
++            next.w = 1'b1;
++            next.u = 1'b0;
++            inv = m.send_invalidation(x[71:52], x[51:0], 6'd0, 1'b1, 1'b0);
++            for (n = 0; n < 200 && inv.received == NEVER; n++)
++                @(posedge clk);
++            cycles(delay);
++            l = direct((delay + 5) % 8, x, 1'b1, 0, 1'b0);
++            wait_quiet(1000, "write behind an invalidation");
++            expect_ppn(l, next, $sformatf("write %0d cycles behind an invalidation", delay));
++            wait_invalidations(1000, "invalidation ahead of a write");
++        end
++        drain_and_check();
++    endtask
++
++    // Send an invalidation whose PASID has no context, and check STATUS and irq once it completes
++    task automatic no_context_invalidation(input bit [19:0] pasid, input bit masked, input string what);
++        invalidation inv;
++        if (m.contexts_matching(pasid) != 0)
++            m.fail($sformatf("bench: pasid %h has a context", pasid));
++        inv = m.send_invalidation(pasid, random_page(), 6'd0, 1'b1, 1'b0);
++        wait_invalidations(500, what);
++        if (inv == null || !inv.no_context)
++            m.fail($sformatf("%s: the model sees a context for pasid %h", what, pasid));
++        cycles(2);
++        if (irq !== masked)
++            m.fail($sformatf("%s: irq is %b two cycles after the completion, expected %b", what, irq, masked));
++        status_expect(what);
++    endtask
++
++    // Send an invalidation that must leave STATUS alone
++    task automatic quiet_invalidation(input bit [19:0] pasid, input bit pasid_present, input bit global_flag,
++                                      input string what);
++        void'(m.send_invalidation(pasid, random_page(), 6'd0, pasid_present, global_flag));
++        wait_invalidations(500, what);
++        status_expect(what);
++    endtask
++
++    // STATUS.NO_CONTEXT_INVALIDATION and its mask bit
++    task automatic test_no_context();
++        longint flush_start;
++        invalidation inv;
++        int c;
++        bring_up();
++        irq_expect(1'b0, "after reset");
++        program_contexts(2);
++
++        progress("IRQ_MASK bit 4");
++        reg_write(REG_IRQ_MASK, 32'h1 << ST_NO_CONTEXT);
++        reg_expect(REG_IRQ_MASK, 32'h1 << ST_NO_CONTEXT, "IRQ_MASK with bit 4 alone");
++        irq_expect(1'b0, "with STATUS clear");
++
++        progress("invalidation without a context, mask set");
++        no_context_invalidation(20'hC0C01, 1'b1, "first invalidation without a context");
++
++        progress("mask cleared and set again");
++        reg_write(REG_IRQ_MASK, 32'h0);
++        irq_expect(1'b0, "with the mask clear");
++        status_expect("STATUS with the mask clear");
++        reg_write(REG_IRQ_MASK, 32'h1 << ST_NO_CONTEXT);
++        irq_expect(1'b1, "with the mask set again");
++
++        progress("cleared by software, then requests that must leave it clear");
++        reg_write(REG_STATUS, 32'h1 << ST_NO_CONTEXT);
++        m.status_must[ST_NO_CONTEXT] = 1'b0;
++        status_expect("STATUS after clearing bit 4");
++        irq_expect(1'b0, "after clearing bit 4");
++        quiet_invalidation(pasids[0], 1'b1, 1'b0, "invalidation of a valid context");
++        quiet_invalidation(20'hC0C02, 1'b1, 1'b1, "global invalidation naming a PASID without a context");
++        quiet_invalidation(20'hC0C03, 1'b0, 1'b0, "invalidation without a PASID");
++        irq_expect(1'b0, "after invalidations that cover a context");
++
++        // Hold an access of context 1 so that its flush stays busy while its PASID is invalidated
++        progress("invalidation of a flushing context's PASID");
++        c = contexts[1];
++        m.hold_retire = 1'b1;
++        void'(direct(0, page_in(1, 8'h44, 2'd1), 1'b0, 0, 1'b0));
++        wait_quiet(300, "held access");
++        m.hold_retire = 1'b0;
++        flush_start = cycle;
++        reg_write(REG_CONTEXT + 32'(4 * c), 32'h0);
++        reg_expect(REG_FLUSH_BUSY, 32'h1 << c, "FLUSH_BUSY while context 1 flushes");
++        cycles(20);
++
++        // The flush may hold the queue, so release the access once the block has taken the request
++        inv = m.send_invalidation(pasids[1], random_page(), 6'd0, 1'b1, 1'b0);
++        for (int n = 0; n < 200 && inv.received == NEVER; n++)
++            @(posedge clk);
++        if (inv.no_context)
++            m.fail("bench: the model sees no context for the flushing context's PASID");
++        m.release_held(cycle, 2);
++        wait_flush(c, flush_start, pasids[1]);
++        wait_invalidations(500, "invalidation of a flushing context");
++        status_expect("STATUS after an invalidation of a flushing context");
++        cycles(20);
++        no_context_invalidation(pasids[1], 1'b1, "invalidation after the flush has finished");
++
++        progress("set again with the mask clear");
++        reg_write(REG_STATUS, 32'h1 << ST_NO_CONTEXT);
++        m.status_must[ST_NO_CONTEXT] = 1'b0;
++        reg_write(REG_IRQ_MASK, 32'h0);
++        no_context_invalidation(20'hC0C04, 1'b0, "invalidation without a context, mask clear");
++
++        progress("core reset clears the bit and the mask");
++        reg_write(REG_IRQ_MASK, 32'h1 << ST_NO_CONTEXT);
++        irq_expect(1'b1, "before the core reset");
++        quiet_core_reset();
++        status_expect("STATUS after a core reset");
++        reg_expect(REG_IRQ_MASK, 32'h0, "IRQ_MASK after a core reset");
++        irq_expect(1'b0, "after a core reset");
++        program_contexts(2);
++        reg_write(REG_IRQ_MASK, 32'h1 << ST_NO_CONTEXT);
++        no_context_invalidation(20'hC0C05, 1'b1, "invalidation without a context after a core reset");
++
++        progress("fabric reset leaves the bit and the mask");
++        @(negedge hclk);
++        hresetn = 1'b0;
++        repeat (6) @(posedge hclk);
++        hresetn <= 1'b1;
++        repeat (2) @(posedge hclk);
++        status_expect("STATUS after a fabric reset");
++        reg_expect(REG_IRQ_MASK, 32'h1 << ST_NO_CONTEXT, "IRQ_MASK after a fabric reset");
++        irq_expect(1'b1, "after a fabric reset");
++
++        reg_write(REG_STATUS, 32'h1 << ST_NO_CONTEXT);
++        m.status_must[ST_NO_CONTEXT] = 1'b0;
++        reg_write(REG_IRQ_MASK, 32'h0);
++        irq_expect(1'b0, "at the end");
++        drain_and_check();
++    endtask
+diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
+--- a/tb/atc_tb_tests.svh
++++ b/tb/atc_tb_tests.svh
+@@ -223,7 +223,7 @@
+             reg_expect(REG_CTRL, 32'h0, "CTRL after core reset");
+             reg_expect(REG_IRQ_MASK, 32'h0, "IRQ_MASK after core reset");
+             cycles(20);
+-            reg_expect(REG_STATUS, m.status_must, "STATUS after core reset");
++            status_expect("STATUS after core reset");
+             program_contexts(4);
+             cycles(600);
+         end
+@@ -678,7 +678,7 @@
+         for (n = 0; n < 200 && m.rx_inject.size() != 0; n++)
+             @(posedge clk);
+         cycles(40);
+-        reg_expect(REG_STATUS, m.status_must, "STATUS after completions from before the reset");
++        status_expect("STATUS after completions from before the reset");
+         m.tl_hold = 1'b0;
+         for (int k = 0; k < 16; k++)
+             void'(direct(k % 8, pages[k], 1'b0, -1, 1'b0));
+@@ -759,7 +759,7 @@
+         cycles(200);
+         if (m.outstanding_invalidations() == 0)
+             m.fail("R5: the invalidation completed while three covered accesses were unretired");
+-        reg_expect(REG_STATUS, m.status_must, "STATUS after stray retirements");
++        status_expect("STATUS after stray retirements");
+         m.hold_retire = 1'b0;
+         m.release_held(cycle, 10);
+         wait_invalidations(500, "R5");
+@@ -1038,19 +1038,19 @@
+         m.rx_inject.push_back(stray_completion({2'd2, 4'd9}, 1'b1, 52'hF_0000_0000_0001));
+         m.status_must[ST_UNKNOWN_COMPLETION] = 1'b1;
+         cycles(40);
+-        reg_expect(REG_STATUS, m.status_must, "STATUS after an unknown completion");
++        status_expect("STATUS after an unknown completion");
+         irq_expect(1'b1, "after an unknown completion");
+ 
+         m.stray_retire[3].push_back(8'hFF);
+         m.status_must[ST_UNKNOWN_RETIREMENT] = 1'b1;
+         cycles(20);
+-        reg_expect(REG_STATUS, m.status_must, "STATUS after an unknown retirement");
++        status_expect("STATUS after an unknown retirement");
+ 
+         m.absent_pct = 100;
+         void'(direct(4, page_in(1, 8'h44, 2'd3), 1'b0, 1, 1'b0));
+         wait_quiet(300, "failed translation");
+         m.absent_pct = 0;
+-        reg_expect(REG_STATUS, m.status_must, "STATUS after a failed translation");
++        status_expect("STATUS after a failed translation");
+ 
+         d = stray_completion(6'h0, 1'b1, 52'h0);
+         d[255:254] = 2'b00;
+@@ -1059,7 +1059,13 @@
+         m.rx_inject.push_back(d);
+         m.status_must[ST_BAD_DESCRIPTOR] = 1'b1;
+         cycles(40);
+-        reg_expect(REG_STATUS, m.status_must, "STATUS after descriptors of unknown kinds");
++        status_expect("STATUS after descriptors of unknown kinds");
++
++        if (m.contexts_matching(20'hD0D0D) != 0)
++            m.fail("bench: PASID D0D0D has a context");
++        void'(m.send_invalidation(20'hD0D0D, random_page(), 6'd0, 1'b1, 1'b0));
++        wait_invalidations(500, "invalidation without a context");
++        status_expect("STATUS after an invalidation without a context");
+ 
+         // Hold an access of context 2 so that its flush stays busy for a refused write
+         m.hold_retire = 1'b1;
+@@ -1071,7 +1077,7 @@
+         reg_expect(REG_FLUSH_BUSY, 32'h4, "FLUSH_BUSY while context 2 flushes");
+         reg_write(REG_CONTEXT + 32'h8, {1'b1, 11'h0, pasid_of(2)});
+         reg_expect(REG_CONTEXT + 32'h8, {12'h000, pasid_of(2)}, "CONTEXT[2] after a refused write");
+-        reg_expect(REG_STATUS, m.status_must, "STATUS after a refused context write");
++        status_expect("STATUS after a refused context write");
+         m.release_held(cycle, 2);
+         wait_flush(2, flush_start, pasid_of(2));
+         reg_write(REG_CONTEXT + 32'h8, {1'b1, 11'h0, pasid_of(2)});
+@@ -1089,13 +1095,13 @@
+         progress("STATUS write-one-to-clear");
+         reg_write(REG_IRQ_MASK, STATUS_BITS);
+         reg_write(REG_STATUS, 32'h0);
+-        reg_expect(REG_STATUS, m.status_must, "STATUS after writing 0");
++        status_expect("STATUS after writing 0");
+         for (b = 0; b < 6; b++) begin
+             if (!STATUS_BITS[b])
+                 continue;
+             reg_write(REG_STATUS, 32'h1 << b);
+             m.status_must[b] = 1'b0;
+-            reg_expect(REG_STATUS, m.status_must, $sformatf("STATUS after clearing bit %0d", b));
++            status_expect($sformatf("STATUS after clearing bit %0d", b));
+             irq_expect(m.status_must != 32'h0, $sformatf("after clearing STATUS bit %0d", b));
+         end
+         drain_and_check();
+diff -ruN a/tb/bench.mk b/tb/bench.mk
+--- a/tb/bench.mk
++++ b/tb/bench.mk
+@@ -8,14 +8,14 @@
+ BENCH_DIR   ?= build/bench
+ BENCH_TOP   := atc_tb
+ BENCH_FILES := tb/atc_tb_pkg.sv tb/atc_dma_engine.sv tb/atc_tl_model.sv tb/atc_ahb_master.sv tb/atc_tb.sv
+-BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh
++BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh tb/atc_tb_stepping_tests.svh
+ BENCH_RTL   := $(wildcard rtl/*.v) $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v)
+ BENCH_BIN   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+ BENCH_CYCLE := +period_ns=1
+ 
+ # Runs and their plusargs; the clock period always comes last
+ BENCH_RUNS := workload random stress core_reset fabric_reset registers directed_fill directed_storm \
+-              directed_completion directed_retire directed_link directed_context
++              directed_completion directed_retire directed_link directed_context directed_write directed_no_context
+ 
+ $(foreach run,$(BENCH_RUNS),$(eval PLUSARGS_$(run) := +test=$(run)))
+ 
