@@ -633,9 +633,9 @@ follows the rules of any write miss:
   W = 1 and U = 0 the write gets a translation with the filled ``ppn``, and
   with W = 0 or U = 1 it is answered with a fault.
 
-A host that answers a write request with W = 0 therefore gets exactly one
-request for each such write lookup, and the write faults. It cannot make a
-lookup loop. A later write lookup of the page hits the read-only entry again
+A host that answers a write request with W = 0 therefore gets at most one
+request for each such write lookup (none when it merges into another
+write's request), and the write faults. It cannot make a lookup loop. A later write lookup of the page hits the read-only entry again
 and sends one more request. A replay that misses, because its entry was
 evicted or invalidated between the fill and the replay, sends its request
 again as in the A stepping, so every request that is sent again is caused by
