@@ -578,8 +578,10 @@ B stepping bench
 
 The B stepping is checked by the same bench with a patch, ``eco/tb.patch``,
 which make applies to a copy in ``build/eco/tb`` (the ``tb/`` files stay as
-the A stepping signed them off). The patch changes the reference model in
-four places and adds two runs.
+the A stepping signed them off). The patch makes four changes to the
+reference model and the ``registers`` run, and adds two runs and two
+plusargs, ``+then=NAME`` (described below) and ``+max_errors=N``, the number
+of errors printed (20 when absent).
 
 * ``ID`` reads 0x4154_4302 and ``STATUS`` and ``IRQ_MASK`` have bit 4.
 * Every invalidation request that the model finds without a context sets
