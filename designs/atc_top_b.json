@@ -91,7 +91,7 @@
    "+test=directed_completion",
    "+test=directed_retire +then=directed_no_context",
    "+test=directed_link +then=directed_write",
-   "+test=directed_context"
+   "+test=directed_context +then=directed_write_refill_race"
   ]
  },
  "spec": "doc/interface.rst",

@@ -550,8 +550,9 @@ Outcomes where requests meet
        page, and a write merges only into one that asked for write permission;
        otherwise a second request is sent.
    * - Two completions for one page (a read request and a write request)
-     - Both fill the same way, in either order, and the entry keeps the union
-       of their permissions. A later write hits.
+     - Both fill the same way, in either order. The entry keeps the OR of
+       their R bits and the OR of their W bits, and takes ``ppn`` and U from
+       the completion that fills last. A later write hits.
    * - A fill against an invalidation probe of the same page
      - If the probe reaches the slice before the fill's write pass, the fill
        is stale: nothing is cached and the request is sent again. Otherwise the
@@ -624,29 +625,64 @@ follows the rules of any write miss:
 * The cached entry stays valid while the request is outstanding, and reads of
   the page keep hitting it. The write updates the pseudo-LRU bits as a hit of
   that way.
-* The completion fills the way that holds the page, with the union of the
-  cached and the returned permissions and the returned ``ppn``. If the entry
-  was evicted or invalidated in the meantime, the fill chooses its way by the
-  usual rules.
+* The completion fills the way that holds the page. The filled entry is
+  given in the table below. If the entry was evicted or invalidated in the
+  meantime, the fill chooses its way by the usual rules and writes the
+  completion as it came.
 * The parked write then replays. A replay is checked against the entry as it
   then stands, and never becomes a miss for want of write permission. With
   W = 1 and U = 0 the write gets a translation with the filled ``ppn``, and
   with W = 0 or U = 1 it is answered with a fault.
 
-A host that answers a write request with W = 0 therefore gets at most one
-request for each such write lookup (none when it merges into another
-write's request), and the write faults. It cannot make a lookup loop. A later write lookup of the page hits the read-only entry again
-and sends one more request. A replay that misses, because its entry was
-evicted or invalidated between the fill and the replay, sends its request
-again as in the A stepping, so every request that is sent again is caused by
-an eviction or an invalidation.
+.. list-table:: Entry written by a fill into a valid way of the same context and page
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``ppn``
+     - From the completion
+   * - R
+     - OR of the completion's R and the cached R
+   * - W
+     - OR of the completion's W and the cached W
+   * - U
+     - From the completion
+
+The cached R is kept even when the completion brings another ``ppn``. If
+the host remaps a read-only page to a page that it grants with R = 0 and
+W = 1, reads of the page are answered with the new ``ppn`` and no fault
+from the fill until the invalidation that the host sends for the remap
+reaches the slice. That invalidation clears the way, or makes the fill
+stale if it comes first, so the window never outlasts it. A host that needs
+reads refused at once must not remap a cached page before its invalidation.
+
+The replay finds its own fill only if nothing removed it in between. When
+the write's fill is evicted or invalidated before the replay, and a read
+request of the same page then fills it read-only, the replay finds that
+read-only entry and the write is answered with a fault, even though its own
+completion granted W = 1. This can happen only while the slice's responses
+wait for output room, because a replay is otherwise taken ahead of every
+lookup. A new write lookup of the page then sends a request of its own.
+
+A host that answers a write request with W = 0 gets one request for each
+such write lookup, plus one for each re-send that an eviction or an
+invalidation causes, and none when the write merges into another write's
+request. The write then faults. It cannot make a lookup loop. A later write
+lookup of the page hits the read-only entry again and sends one more
+request. A replay that misses, because its entry was evicted or invalidated
+between the fill and the replay, sends its request again as in the A
+stepping, so every request that is sent again is caused by an eviction or
+an invalidation.
 
 A completion without success answers the parked write with a fault and sets
 ``STATUS.FAILED_TRANSLATION``. The read-only entry stays cached.
 
 If an invalidation that covers the page reaches the slice after the write's
-request was sent and before its fill is written, the completion is not
-cached and the request is sent again, with the write still parked. The write
+request has left the slice (taken by the request formatter) and before its
+fill is written, the completion is not cached and the request is sent
+again, with the write still parked. If the invalidation reaches the slice
+while the request still waits there to leave, the request leaves after the
+invalidation, so its completion is cached and no second request is sent. The write
 then sees the translation that the host returns after the invalidation. If
 the invalidation clears the read-only entry before the write reaches the
 slice, the write is an ordinary miss. In every case the write is never
@@ -720,12 +756,24 @@ Outcomes of the B stepping where requests meet
      - The read merges into the write's request, because a read merges into
        any entry, and is answered from its fill.
    * - A write of a read-only page against an invalidation of the page
-     - If the probe reaches the slice before the write's fill is written,
-       the fill is stale, nothing is cached and the request is sent again.
-       Otherwise the probe clears the filled entry, and the replay either
-       comes first and is answered from the fill, or comes after and sends
-       its request again. The invalidation waits for the write only if the
-       write was answered before its compare.
+     - If the probe reaches the slice after the write's request has left the
+       slice and before its fill is written, the fill is stale, nothing is
+       cached and the request is sent again. If the probe comes while the
+       request still waits in the slice, the fill is cached and one request
+       is sent. If the probe comes after the fill, it clears the filled
+       entry, and the replay either comes first and is answered from the
+       fill, or comes after and sends its request again. The invalidation
+       waits for the write only if the write was answered before its
+       compare.
+   * - A parked write whose fill is removed, and whose page is then filled
+       read-only by a read request, before the write replays
+     - The replay finds the read-only entry and the write is answered with a
+       fault, although its own completion granted W = 1. No further request
+       is sent for it.
+   * - The upgrade's completion brings another ``ppn`` with R = 0 and W = 1
+     - The entry takes the new ``ppn`` with R = 1 and W = 1. Reads are
+       answered with the new ``ppn`` until the host's invalidation of the
+       page reaches the slice.
    * - The host answers a write request with W = 0 again
      - The replayed write faults. No further request is sent for it.
    * - An invalidation without a context against a ``CONTEXT`` write of its

@@ -524,22 +524,45 @@ in the interface specification, section B stepping.
    * - Write to a read-only translation
      - ``atc_slice``, S3
      - A write lookup (not a replay) that hits with W = 0 is turned from a
-       fault into a miss. This changes the S3 decision terms (``answer``,
-       ``answer_fault`` and ``s3_miss``), about six gates from the spare
-       cluster between the way pairs. S4, the miss table, the fill's
-       permission union and the replay path are used as the A stepping
-       built them
+       fault into a miss. This changes two S3 decision terms, ``answer``
+       and ``s3_miss``, with gates from the spare cluster between the way
+       pairs. ``answer_fault`` matters only when ``answer`` is 1, so it
+       stays as it is, and ``touch_hit`` stays as it is because the write
+       touches the pseudo-LRU bits as a hit. S4, the output count (released
+       through ``s4_miss``), the miss table, the fill's permission OR and
+       the replay path are used as the A stepping built them
    * - Invalidation without a context
      - ``atc_top``, register file
      - A status flop and a mask flop from the spares next to ``atc_regs``,
        set by the invalidation queue push of a request without a context
-       (``iq_valid`` and ``iq_none`` of the completion parser), cleared by a
-       ``STATUS`` write, read back on bit 4 of ``STATUS`` and ``IRQ_MASK``,
-       and added to the ``irq`` term. ``ID[1:0]`` changes from 01 to 10
+       (``iq_valid & iq_ready & iq_none`` of the completion parser), cleared
+       by a ``STATUS`` write and by the core reset, read back on bit 4 of
+       ``STATUS`` and ``IRQ_MASK``, and added to the ``irq`` term.
+       ``ID[1:0]`` changes from 01 to 10
 
 The slice change adds its gates to the S3 decision path, which is why the A
 stepping keeps at least 150 ps of setup slack on the S3 decision endpoints
 (design review, finding R7). The top change crosses the spine from the
 completion parser to the register file, and that wire may take spare buffers,
-which count against its 30 gates. Neither change needs a new clock or reset
-connection.
+which count against its 30 gates.
+
+A parked write can fault although its own completion granted W = 1, when
+its fill is evicted or invalidated and a read request fills the page
+read-only before the write replays. The specification states that outcome
+instead of adding logic for it. Re-arming such a replay would need the
+entry's granted W, selected 16 to 1 by ``s3_entry``, and a decision gate,
+about 20 gates on top of the base change, which would bring the slice to
+about 30 with no margin left and lengthen the S3 decision path. The case
+needs the slice's responses to stall for output room across a fill, an
+eviction or invalidation, and a second fill, and a new write lookup of the
+page fetches a writable translation again.
+
+The parser holds ``iq_valid`` high while ``iq_ready`` is low, so the status
+bit is set on the push itself (``iq_ready`` high) to avoid setting it again
+after software has cleared it during the hold. Neither change needs a new
+clock connection, because the spare flops are already on a clock leaf. The
+two new flops do need a reset connection. The A registers have no reset pin
+and reset synchronously through their D logic, and no ASAP7 scan flop has an
+asynchronous reset, so each spare flop takes the registered core reset of
+``atc_regs`` on a gate in front of its D input. Those two gates count against
+the top's 30.

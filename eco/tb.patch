@@ -61,12 +61,13 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
  
      // Run the test named by +test
      initial begin
-@@ -493,8 +507,20 @@
+@@ -493,8 +507,22 @@
              "directed_link":       test_link();
              "directed_context":    test_context();
              "registers":           test_registers();
 +            "directed_write":      test_write();
 +            "directed_no_context": test_no_context();
++            "directed_write_refill_race": test_write_refill_race();
              default:               m.fail($sformatf("unknown test %s", test_name));
          endcase
 +
@@ -76,6 +77,7 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
 +            case (then_name)
 +                "directed_write":      test_write();
 +                "directed_no_context": test_no_context();
++                "directed_write_refill_race": test_write_refill_race();
 +                default:               m.fail($sformatf("unknown test %s to follow", then_name));
 +            endcase
 +        end
@@ -189,7 +191,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
 diff -ruN a/tb/atc_tb_stepping_tests.svh b/tb/atc_tb_stepping_tests.svh
 --- a/tb/atc_tb_stepping_tests.svh
 +++ b/tb/atc_tb_stepping_tests.svh
-@@ -0,0 +1,322 @@
+@@ -0,0 +1,505 @@
 +    // B stepping runs
 +
 +    // Start a second test in the same run from a core reset and a new model, keeping the error count
@@ -246,11 +248,11 @@ diff -ruN a/tb/atc_tb_stepping_tests.svh b/tb/atc_tb_stepping_tests.svh
 +    // Check that a write was answered from the given translation
 +    task automatic expect_ppn(input lookup l, input translation v, input string what);
 +        if (l.answered == NEVER)
-+            m.fail($sformatf("%s: write of page %h was never answered", what, l.page));
++            m.fail($sformatf("%s: lookup of page %h was never answered", what, l.page));
 +        else if (l.answered_fault)
-+            m.fail($sformatf("%s: write of page %h faulted", what, l.page));
++            m.fail($sformatf("%s: lookup of page %h faulted", what, l.page));
 +        else if (l.answered_ppn != v.ppn)
-+            m.fail($sformatf("%s: write of page %h got ppn %h, expected %h", what, l.page, l.answered_ppn, v.ppn));
++            m.fail($sformatf("%s: lookup of page %h got ppn %h, expected %h", what, l.page, l.answered_ppn, v.ppn));
 +    endtask
 +
 +    // A write that finds a read-only translation fetches a writable one
@@ -394,6 +396,189 @@ diff -ruN a/tb/atc_tb_stepping_tests.svh b/tb/atc_tb_stepping_tests.svh
 +            expect_ppn(l, next, $sformatf("write %0d cycles behind an invalidation", delay));
 +            wait_invalidations(1000, "invalidation ahead of a write");
 +        end
++
++        // Fill the slice's request buffer with a read miss, so that the write's request waits in the slice
++        progress("write to a read-only page whose request waits in its slice during an invalidation");
++        for (int s = 0; s < 4; s++) begin
++            x = page_in(s % 2, 8'h90 + 8'(s), 2'(s));
++            cache_readonly(s, x, v);
++            v.w = 1'b1;
++            m.tx_np_ready_pct = 0;
++            void'(direct((s + 1) % 8, page_in((s + 1) % 2, 8'h98 + 8'(s), 2'(s)), 1'b0, -1, 1'b0));
++            cycles(20);
++            l = direct(s + 4, x, 1'b1, 0, 1'b0);
++            cycles(20);
++            void'(m.send_invalidation(x[71:52], x[51:0], 6'd0, 1'b1, 1'b0));
++            wait_invalidations(500, "invalidation while a write's request waits in its slice");
++            m.tx_np_ready_pct = 100;
++            wait_quiet(500, "write whose request waited in its slice");
++            expect_requests(x, 1, 1, "write whose request waited in its slice");
++            expect_ppn(l, v, "write whose request waited in its slice");
++
++            // The fill was cached, so another write hits it
++            void'(direct(s, x, 1'b1, 0, 1'b1));
++            wait_quiet(200, "write hit after a request that waited in its slice");
++            expect_requests(x, 1, 1, "write hit after a request that waited in its slice");
++        end
++
++        // Hold the write's completion until an invalidation has marked its request
++        progress("write to a page kept read-only, with an invalidation between its request and its fill");
++        for (int s = 0; s < 4; s++) begin
++            x = page_in(s % 2, 8'hA0 + 8'(s), 2'(s));
++            cache_readonly(s, x, v);
++            m.tl_hold = 1'b1;
++            l = direct(s + 4, x, 1'b1, 1, 1'b0);
++            wait_held_requests(1, 200);
++            inv = m.send_invalidation(x[71:52], x[51:0], 6'd0, 1'b1, 1'b0);
++            for (n = 0; n < 200 && inv.received == NEVER; n++)
++                @(posedge clk);
++            cycles(40);
++            m.tl_hold = 1'b0;
++            release_completions(1);
++            wait_quiet(500, "write re-sent after an invalidation");
++            wait_invalidations(500, "invalidation of a page kept read-only");
++            cycles(200);
++            expect_requests(x, 2, 2, "write re-sent after an invalidation");
++        end
++
++        // Remap the page to a write-only translation in the upgrade's completion, and read before the invalidation
++        progress("upgrade answered with another ppn, R = 0 and W = 1, and a read before the invalidation");
++        x = page_in(0, 8'hB0, 2'd1);
++        cache_readonly(1, x, v);
++        m.tl_hold = 1'b1;
++        l = direct(5, x, 1'b1, 0, 1'b0);
++        wait_held_requests(1, 200);
++        m.change_page(x, cycle);
++        next = m.page_table[x];
++        next.r = 1'b0;
++        next.w = 1'b1;
++        next.u = 1'b0;
++        g = m.tl_held[0];
++        g.version = next;
++        g.success = 1'b1;
++        g.ppn = next.ppn;
++        g.r = 1'b0;
++        g.w = 1'b1;
++        g.u = 1'b0;
++        m.tl_hold = 1'b0;
++        release_completions(1);
++        wait_quiet(500, "upgrade to a write-only translation");
++        expect_ppn(l, next, "upgrade to a write-only translation");
++        other = direct(1, x, 1'b0, 0, 1'b1);
++        wait_quiet(200, "read of the remapped page before its invalidation");
++        expect_ppn(other, next, "read of the remapped page before its invalidation");
++        void'(m.send_invalidation(x[71:52], x[51:0], 6'd0, 1'b1, 1'b0));
++        wait_invalidations(500, "invalidation of the remapped page");
++
++        // The host refuses reads of the new translation, and the entry is gone
++        void'(direct(1, x, 1'b0, 1, 1'b0));
++        wait_quiet(500, "read of the remapped page after its invalidation");
++        drain_and_check();
++    endtask
++
++    // A parked write whose fill is evicted, and whose page a read request then fills read-only, faults
++    task automatic test_write_refill_race();
++        key_t x;
++        key_t filler [4];
++        key_t busy [4];
++        key_t spare;
++        translation v;
++        lookup read;
++        lookup write;
++        grant write_grant;
++        grant read_grant;
++        grant spare_grant;
++        grant other [$];
++        bit [7:0] set;
++        bit [1:0] slice;
++        bring_up();
++        program_contexts(2);
++        m.nowrite_reduce_pct = 100;
++        set = 8'hC4;
++        slice = 2'd2;
++
++        // Fill three ways of the set, and cache four pages of other sets to answer while handles run out
++        progress("three ways of the set cached, the page itself not");
++        x = page_in(0, set, slice);
++        v = m.current(x[71:52], x[51:0]);
++        v.r = 1'b1;
++        v.w = 1'b1;
++        v.u = 1'b0;
++        for (int i = 0; i < 3; i++)
++            void'(direct(i, page_in(1, set, slice), 1'b0, 0, 1'b0));
++        for (int i = 0; i < 4; i++) begin
++            busy[i] = page_in(i % 2, set + 8'd1 + 8'(i), slice);
++            void'(direct(i + 4, busy[i], 1'b0, 0, 1'b0));
++        end
++        wait_quiet(500, "set and other pages cached");
++
++        // A miss in another set, a read and a write of the page, then four reads that will evict the write's fill
++        progress("a spare miss, read, write and four evicting misses, completions held");
++        m.tl_hold = 1'b1;
++        spare = page_in(1, set + 8'd8, slice);
++        void'(direct(7, spare, 1'b0, 0, 1'b0));
++        wait_held_requests(1, 200);
++        spare_grant = m.tl_held.pop_front();
++        read = direct(0, x, 1'b0, 0, 1'b0);
++        wait_held_requests(1, 200);
++        write = direct(1, x, 1'b1, -1, 1'b0);
++        wait_held_requests(2, 200);
++        for (int i = 0; i < 4; i++) begin
++            filler[i] = page_in(1, set, slice);
++            void'(direct(2 + i, filler[i], 1'b0, 0, 1'b0));
++        end
++        wait_held_requests(6, 200);
++        foreach (m.tl_held[i]) begin
++            if (m.tl_held[i].version == v && m.tl_held[i].w)
++                write_grant = m.tl_held[i];
++            else if (m.tl_held[i].version == v)
++                read_grant = m.tl_held[i];
++            else
++                other.push_back(m.tl_held[i]);
++        end
++        if (write_grant == null || read_grant == null || other.size() != 4) begin
++            m.fail("refill race: the held completions are not one writable, one read-only and four others");
++            m.tl_hold = 1'b0;
++            release_completions(1);
++            drain_and_check();
++            return;
++        end
++        m.tl_held.delete();
++
++        // Hold every retirement and keep the slice busy until its responses stop. Lookups leave one output
++        // place for replays, so the spare miss's replay takes it and the write's replay then waits.
++        progress("retirements held until the slice's responses stop");
++        m.hold_retire = 1'b1;
++        for (int i = 0; i < 160; i++)
++            void'(direct(i % 8, busy[i % 4], 1'b0, 0, 1'b0));
++        cycles(400);
++
++        // Fill the spare miss and the write's way, evict the write's fill with four fills, then fill the read
++        progress("spare fill, write's fill, four evicting fills, then the read's read-only fill");
++        m.tl_hold = 1'b0;
++        spare_grant.due = cycle + 1;
++        m.tl_sched.push_back(spare_grant);
++        write_grant.due = cycle + 30;
++        m.tl_sched.push_back(write_grant);
++        foreach (other[i]) begin
++            other[i].due = cycle + 50 + 10 * i;
++            m.tl_sched.push_back(other[i]);
++        end
++        read_grant.due = cycle + 150;
++        m.tl_sched.push_back(read_grant);
++        cycles(300);
++
++        // Let the responses go; the write's replay now finds the read-only entry
++        progress("retirements released");
++        m.hold_retire = 1'b0;
++        m.release_held(cycle, 20);
++        wait_quiet(3000, "refill race");
++        if (write.answered == NEVER)
++            m.fail("refill race: the write was never answered");
++        else if (!write.answered_fault)
++            m.fail($sformatf("refill race: the write got ppn %h, expected a fault from the read-only refill",
++                             write.answered_ppn));
++        expect_ppn(read, v, "read of the refilled page");
 +        drain_and_check();
 +    endtask
 +
@@ -608,7 +793,7 @@ diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -8,14 +8,14 @@
+@@ -8,14 +8,15 @@
  BENCH_DIR   ?= build/bench
  BENCH_TOP   := atc_tb
  BENCH_FILES := tb/atc_tb_pkg.sv tb/atc_dma_engine.sv tb/atc_tl_model.sv tb/atc_ahb_master.sv tb/atc_tb.sv
@@ -621,7 +806,8 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  # Runs and their plusargs; the clock period always comes last
  BENCH_RUNS := workload random stress core_reset fabric_reset registers directed_fill directed_storm \
 -              directed_completion directed_retire directed_link directed_context
-+              directed_completion directed_retire directed_link directed_context directed_write directed_no_context
++              directed_completion directed_retire directed_link directed_context directed_write directed_no_context \
++              directed_write_refill_race
  
  $(foreach run,$(BENCH_RUNS),$(eval PLUSARGS_$(run) := +test=$(run)))
  
