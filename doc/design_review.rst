@@ -179,6 +179,68 @@ Second review
        be replaced
      - run ``directed_link``
 
+Review of the B stepping changes
+--------------------------------
+
+The two B stepping changes were reviewed before their RTL was written, by a
+reviewer with no part in them, working from the requirements, the
+specification and the change as the plan describes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A parked write whose completion granted W = 1 faults when its replay,
+       delayed for output room, finds a read-only entry that a later read
+       request filled after the write's own fill was evicted or invalidated.
+       The specification promised a second request
+     - moderate
+     - The specification states the outcome (a fault) in the replay rule and
+       the B stepping's outcome table. The logic fix was not taken, for the
+       gate count and timing reasons in the plan
+     - run ``directed_write_refill_race``: eviction by four fills while the
+       slice's responses have no room, then a read-only refill
+   * - B2
+     - A probe that reaches the slice while the write's request still waits
+       there is cleared by the request's transfer, so the fill is cached and
+       one request is sent, where the outcome table said two
+     - minor
+     - The rule and the outcome row name the window from the request leaving
+       the slice to the fill
+     - run ``directed_write``: request held in the slice behind a full
+       request buffer, then the invalidation
+   * - B3
+     - The fill keeps the cached R over a returned ``ppn`` with R = 0, and U
+       follows the last completion, which "union of permissions" and "in
+       either order" did not say
+     - minor
+     - The specification gives the filled entry field by field, and the
+       window until the host's invalidation
+     - run ``directed_write``: upgrade answered with another ``ppn``, R = 0
+       and W = 1, and a read before the invalidation
+   * - B4
+     - An invalidation between a write's request and its fill causes a second
+       request, both answered W = 0, against "at most one request"
+     - minor
+     - The sentence counts one request plus one for each re-send that an
+       eviction or invalidation causes
+     - run ``directed_write``: the case, counting requests and ``MISSES``
+   * - B5
+     - The two new flops reset through a gate on their D input, a new
+       connection to the reset net that the plan said was not needed. The
+       plan also listed ``answer_fault`` as changed
+     - minor
+     - The plan counts the reset gates against the top's 30 and lists only
+       ``answer`` and ``s3_miss`` as changed, with ``touch_hit`` kept
+     - run ``directed_no_context``: core reset with both bits 4 set and
+       ``irq`` high, then both read 0 and ``irq`` low
+
 Changes after the reviews
 -------------------------
 
