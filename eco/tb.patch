@@ -175,13 +175,37 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
              if (trace)
                  $display("[%0d] request tag %h pasid %h page %h nowrite %0d", t, tag, pasid, page, d[47]);
              if (d[46:0] != 47'h0)
-@@ -692,6 +711,12 @@
+@@ -667,6 +686,20 @@
+                                pasid, page));
+         endfunction
+ 
++        // A flushing context of the PASID with no live access left to wait for
++        function bit flush_may_have_ended(input bit [19:0] pasid);
++            bit flushing;
++            for (int c = 0; c < 32; c++)
++                if (ctx_flushing[c] && ctx_pasid[c] == pasid)
++                    flushing = 1'b1;
++            if (!flushing)
++                return 0;
++            foreach (live[i])
++                if (live[i].pasid == pasid)
++                    return 0;
++            return 1;
++        endfunction
++
+         function bit waiting_for(input bit [19:0] pasid, input bit [51:0] page);
+             for (int p = 0; p < 8; p++)
+                 for (int g = 0; g < 8; g++)
+@@ -692,6 +725,15 @@
              n = contexts_matching(inv.pasid);
              inv.all_ctx = !inv.pasid_present || inv.global_flag || n > 1;
              inv.no_context = !inv.all_ctx && n == 0;
 +
-+            // A context write of the PASID around the request leaves the status bit open
++            // A context write of the PASID around the request leaves the status bit open, and so does a
++            // flush that may have ended unseen, since the bench learns of its end only by polling
 +            if (pasid_unsettled(inv.pasid, t - 4, t + 4))
++                status_may[ST_NO_CONTEXT] = 1'b1;
++            else if (!inv.all_ctx && flush_may_have_ended(inv.pasid))
 +                status_may[ST_NO_CONTEXT] = 1'b1;
 +            else if (inv.no_context)
 +                status_must[ST_NO_CONTEXT] = 1'b1;
