@@ -215,7 +215,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
 diff -ruN a/tb/atc_tb_stepping_tests.svh b/tb/atc_tb_stepping_tests.svh
 --- a/tb/atc_tb_stepping_tests.svh
 +++ b/tb/atc_tb_stepping_tests.svh
-@@ -0,0 +1,505 @@
+@@ -0,0 +1,507 @@
 +    // B stepping runs
 +
 +    // Start a second test in the same run from a core reset and a new model, keeping the error count
@@ -477,13 +477,15 @@ diff -ruN a/tb/atc_tb_stepping_tests.svh b/tb/atc_tb_stepping_tests.svh
 +        next.r = 1'b0;
 +        next.w = 1'b1;
 +        next.u = 1'b0;
-+        g = m.tl_held[0];
-+        g.version = next;
-+        g.success = 1'b1;
-+        g.ppn = next.ppn;
-+        g.r = 1'b0;
-+        g.w = 1'b1;
-+        g.u = 1'b0;
++        if (m.tl_held.size() != 0) begin
++            g = m.tl_held[0];
++            g.version = next;
++            g.success = 1'b1;
++            g.ppn = next.ppn;
++            g.r = 1'b0;
++            g.w = 1'b1;
++            g.u = 1'b0;
++        end
 +        m.tl_hold = 1'b0;
 +        release_completions(1);
 +        wait_quiet(500, "upgrade to a write-only translation");
