@@ -5,7 +5,7 @@ ECO_RTL_PATCH := eco/slice.rtl.patch eco/top.rtl.patch
 ECO_TB_PATCH  := eco/tb.patch
 ECO_SOURCES   := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard sim/*/*.v)
 
-.PHONY: eco eco-a bench-b bench-b-on-a bench-b-sim eco-clean
+.PHONY: eco eco-a bench-b bench-b-on-a bench-b-sim eco-count eco-clean
 
 eco: $(ECO_DIR)/.patched
 eco-a: $(ECO_DIR)/a/.patched
@@ -49,6 +49,24 @@ bench-b-on-a: eco-a
 
 bench-b-sim: eco
 	$(MAKE) --no-print-directory -C $(ECO_DIR) -f tb/bench.mk bench-sim SIM_RUN="$(SIM_RUN)" SIM_INCLUDE="$(SIM_INCLUDE)" SIM_TOP="$(SIM_TOP)"
+
+# Synthesize both steppings of the slice and the top, and count the cells behind the changed registers
+ECO_CONES := python3 eco/netlist_cones.py
+
+eco-count: eco
+	ln -sfn ../../tools $(ECO_DIR)/tools
+	ln -sfn ../../constraints $(ECO_DIR)/constraints
+	ln -sfn ../../flow $(ECO_DIR)/flow
+	$(MAKE) build/slice/synth.v build/top/synth.v
+	$(MAKE) -C $(ECO_DIR) -f tools/flow.mk build/slice/synth.v build/top/synth.v
+	@echo "eco: slice, S4 decision registers"
+	$(ECO_CONES) build/slice/synth.v $(ECO_DIR)/build/slice/synth.v '^s4_(answer|miss|fault|rearm)\$$'
+	@echo "eco: top, new status and mask flops beyond the other status and mask flops"
+	$(ECO_CONES) $(ECO_DIR)/build/top/synth.v $(ECO_DIR)/build/top/synth.v '^u_regs\.(status|mask)_(no_context|high|low)' '^u_regs\.(status|mask)_(high|low)'
+	@echo "eco: top, irq and read-back bits 0, 1 and 4, then unchanged bits 2, 3 and 5 for comparison"
+	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/build/top/synth.v '^u_regs\.irq\$$'
+	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/build/top/synth.v '^u_bridge\.held_rdata\[(0|1|4)\]'
+	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/build/top/synth.v '^u_bridge\.held_rdata\[(2|3|5)\]'
 
 eco-clean:
 	rm -rf $(ECO_DIR)
