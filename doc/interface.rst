@@ -654,7 +654,8 @@ W = 1, reads of the page are answered with the new ``ppn`` and no fault
 from the fill until the invalidation that the host sends for the remap
 reaches the slice. That invalidation clears the way, or makes the fill
 stale if it comes first, so the window never outlasts it. A host that needs
-reads refused at once must not remap a cached page before its invalidation.
+reads refused at once must invalidate the page before it answers a request
+with the new translation.
 
 The replay finds its own fill only if nothing removed it in between. When
 the write's fill is evicted or invalidated before the replay, and a read
@@ -682,8 +683,8 @@ request has left the slice (taken by the request formatter) and before its
 fill is written, the completion is not cached and the request is sent
 again, with the write still parked. If the invalidation reaches the slice
 while the request still waits there to leave, the request leaves after the
-invalidation, so its completion is cached and no second request is sent. The write
-then sees the translation that the host returns after the invalidation. If
+invalidation, so its completion is cached and no second request is sent.
+The write then sees the translation that the host returns after the invalidation. If
 the invalidation clears the read-only entry before the write reaches the
 slice, the write is an ordinary miss. In every case the write is never
 answered from a translation that the invalidation removed, and the

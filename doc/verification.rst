@@ -578,8 +578,8 @@ B stepping bench
 
 The B stepping is checked by the same bench with a patch, ``eco/tb.patch``,
 which make applies to a copy in ``build/eco/tb`` (the ``tb/`` files stay as
-the A stepping signed them off). The patch makes four changes to the
-reference model and the ``registers`` run, and adds two runs and two
+the A stepping signed them off). The patch makes five changes to the
+reference model and the ``registers`` run, and adds three runs and two
 plusargs, ``+then=NAME`` (described below) and ``+max_errors=N``, the number
 of errors printed (20 when absent).
 
@@ -587,7 +587,10 @@ of errors printed (20 when absent).
 * Every invalidation request that the model finds without a context sets
   ``STATUS.NO_CONTEXT_INVALIDATION`` in the expected status. Where a
   ``CONTEXT`` write of the PASID falls within 4 cycles of the request, the
-  bit is left open, and ``STATUS`` is compared in its other bits only.
+  bit is left open, and ``STATUS`` is compared in its other bits only. The
+  bit is also left open for the PASID of a flushing context with no live
+  access left, because that flush may already have ended in the block, and
+  the bench sees the end only when it next polls ``FLUSH_BUSY``.
 * A write fault for want of W is allowed only from a grant of the page sent
   no earlier than 32 cycles before the write was accepted. A grant sent that
   early may still be filling when the write reaches its slice, and any older
@@ -613,7 +616,22 @@ of errors printed (20 when absent).
        a held write request released 1 to 12 cycles after an invalidation
        that remaps the page (the write gets the new translation or a fault,
        never the old one), and a write 0 to 10 cycles after such an
-       invalidation, which must get the new translation
+       invalidation, which must get the new translation. In each slice, a
+       write whose request waits in the slice behind a full request buffer
+       while an invalidation of the page passes must get the translation
+       after one request, and a second write must hit. A write whose page
+       the host keeps read-only, with an invalidation between its request
+       and its completion, must fault after exactly two requests. Last, the
+       upgrade's completion brings another ``ppn`` with R = 0 and W = 1, and
+       a read before the invalidation must get that ``ppn`` without a fault
+   * - ``directed_write_refill_race``
+     - A read and a write of one page miss in a set with three ways taken.
+       Retirements are held until the slice's responses stop, and a spare
+       miss takes the one output place kept for replays. Then the write's
+       completion (W = 1) fills a way, four fills evict it, and the read's
+       completion (W = 0) fills the page read-only. Once retirements resume,
+       the write must be answered with a fault and the read with the
+       translation
    * - ``directed_no_context``
      - ``IRQ_MASK[4]`` alone, an invalidation without a context with the mask
        set and clear (``irq`` is checked two cycles after the completion),
@@ -626,10 +644,10 @@ of errors printed (20 when absent).
 You run the B bench with ``make bench-b``, which copies ``rtl/``, ``tb/``
 and ``sim/`` to ``build/eco``, applies ``eco/slice.rtl.patch``,
 ``eco/top.rtl.patch`` and ``eco/tb.patch`` with ``patch -p1``, and runs the
-patched ``tb/bench.mk`` there, all fourteen runs. ``make bench-b-on-a``
+patched ``tb/bench.mk`` there, all fifteen runs. ``make bench-b-on-a``
 applies only the testbench patch, in ``build/eco/a``, and runs the B bench
 on the A RTL, where it must fail. The design descriptions
 ``designs/atc_slice_b.json`` and ``designs/atc_top_b.json`` name the patched
-copies. A design description allows twelve runs, so each of the two B runs
+copies. A design description allows twelve runs, so each of the three B runs
 follows an A run in the same simulation (``+then=NAME``), after a core reset
 and with a new reference model that keeps the error count.

@@ -66,7 +66,8 @@ everything that names those tools.
 |---|---|
 | `make ci` | The test command: lock, design descriptions, testbench and mutants; the slice flow through placement with its floorplan check and equivalence proof; the early sign-off of every level |
 | `make bench` | The twelve testbench runs in Verilator |
-| `make bench-b` | The B stepping's testbench, fourteen runs, on the RTL and testbench patched from `eco/` |
+| `make bench-b` | The B stepping's testbench, fifteen runs, on the RTL and testbench patched from `eco/` |
+| `make eco-count` | Both steppings' slice and top synthesized, and the cells behind the registers that the B changes reach counted |
 | `make model` | The two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make handoff` | Every level to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make checks` | The project's own sign-off scripts: scan shift, four-state reset check, flat timing, targets |
