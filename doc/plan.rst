@@ -551,8 +551,9 @@ its fill is evicted or invalidated and a read request fills the page
 read-only before the write replays. The specification states that outcome
 instead of adding logic for it. Re-arming such a replay would need the
 entry's granted W, selected 16 to 1 by ``s3_entry``, and a decision gate,
-about 20 gates on top of the base change, which would bring the slice to
-about 30 with no margin left and lengthen the S3 decision path. The case
+about 20 gates on top of the base change. The base change alone counts 16
+new cells in the synthesized slice (runs, B stepping testbench and RTL), so
+the sum would pass 30, and the select would lengthen the S3 decision path. The case
 needs the slice's responses to stall for output room across a fill, an
 eviction or invalidation, and a second fill, and a new write lookup of the
 page fetches a writable translation again.

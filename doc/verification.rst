@@ -578,7 +578,7 @@ B stepping bench
 
 The B stepping is checked by the same bench with a patch, ``eco/tb.patch``,
 which make applies to a copy in ``build/eco/tb`` (the ``tb/`` files stay as
-the A stepping signed them off). The patch makes five changes to the
+the A stepping signed them off). The patch makes four changes to the
 reference model and the ``registers`` run, and adds three runs and two
 plusargs, ``+then=NAME`` (described below) and ``+max_errors=N``, the number
 of errors printed (20 when absent).
