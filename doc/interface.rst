@@ -177,7 +177,9 @@ A lookup is answered with a fault when any of the following holds:
 A lookup that hits in the cache returns in at most 9 cycles from the edge
 that accepts the request, when no other lookup contends for its slice, its
 response port or its handle lane. In the A stepping a write that finds a
-cached translation without write permission is answered with a fault.
+cached translation without write permission is answered with a fault. The B
+stepping fetches a writable translation for it instead, as described under
+B stepping.
 
 Capacity and replacement
 ------------------------
@@ -450,8 +452,8 @@ map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4154_4301
-     - Block identity and stepping
+     - 0x4154_4301 (A), 0x4154_4302 (B)
+     - [31:8] block identity, [7:0] stepping
    * - 0x004
      - ``CTRL``
      - RW
@@ -517,8 +519,9 @@ map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
      - ``CONTEXT_WRITE_REFUSED``
      - A ``CONTEXT`` write arrives while that context's flush is busy
    * - 4
-     - reserved
-     - Reads 0; kept for the B stepping's invalidation-without-context flag
+     - ``NO_CONTEXT_INVALIDATION``
+     - B stepping only: an invalidation request names a PASID that has no
+       context. Reserved in the A stepping (see B stepping)
    * - 5
      - ``BAD_DESCRIPTOR``
      - A ``tl_rx`` descriptor of an unknown kind arrives
@@ -581,8 +584,9 @@ Outcomes where requests meet
        page, and a write merges only into one that asked for write permission;
        otherwise a second request is sent.
    * - Two completions for one page (a read request and a write request)
-     - Both fill the same way, in either order, and the entry keeps the union
-       of their permissions. A later write hits.
+     - Both fill the same way, in either order. The entry keeps the OR of
+       their R bits and the OR of their W bits, and takes ``ppn`` and U from
+       the completion that fills last. A later write hits.
    * - A fill against an invalidation probe of the same page
      - If the probe reaches the slice before the fill's write pass, the fill
        is stale: nothing is cached and the request is sent again. Otherwise the
@@ -629,3 +633,188 @@ domain leaves reset (the first cycle with ``lk_req_ready`` high) is handled
 normally, and so is the first register access after the slave leaves reset.
 The slave sees the core domain leave reset two ``clk`` and two or three
 ``hclk`` cycles after the core does, and answers ERROR until then.
+
+B stepping
+----------
+
+The B stepping is a metal-only respin of the A stepping with two changes. A
+write that finds a read-only translation in the cache fetches a writable one
+before it faults, and an invalidation request whose PASID has no context sets
+a status bit that can raise ``irq``. Everything else in this document holds
+for both steppings. Software tells them apart by ``ID[7:0]``, which reads
+0x01 in the A stepping and 0x02 in the B stepping.
+
+Write to a read-only translation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write lookup that hits a cached translation with W = 0 is handled as a
+miss, unless it is a replay (see below) or is already answered with a fault by
+an earlier rule of the fault list (``CTRL.ENABLE``, no context, or a flush).
+The R and U bits of the entry play no part in this choice. The lookup then
+follows the rules of any write miss:
+
+* It merges into a miss entry of the same context and page that asked for
+  write permission, or else takes a free entry, which sends a translation
+  request with ``no_write`` = 0. ``MISSES`` counts the request.
+* The cached entry stays valid while the request is outstanding, and reads of
+  the page keep hitting it. The write updates the pseudo-LRU bits as a hit of
+  that way.
+* The completion fills the way that holds the page. The filled entry is
+  given in the table below. If the entry was evicted or invalidated in the
+  meantime, the fill chooses its way by the usual rules and writes the
+  completion as it came.
+* The parked write then replays. A replay is checked against the entry as it
+  then stands, and never becomes a miss for want of write permission. With
+  W = 1 and U = 0 the write gets a translation with the filled ``ppn``, and
+  with W = 0 or U = 1 it is answered with a fault.
+
+.. list-table:: Entry written by a fill into a valid way of the same context and page
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``ppn``
+     - From the completion
+   * - R
+     - OR of the completion's R and the cached R
+   * - W
+     - OR of the completion's W and the cached W
+   * - U
+     - From the completion
+
+The cached R is kept even when the completion brings another ``ppn``. If
+the host remaps a read-only page to a page that it grants with R = 0 and
+W = 1, reads of the page are answered with the new ``ppn`` and no fault
+from the fill until the invalidation that the host sends for the remap
+reaches the slice. That invalidation clears the way, or makes the fill
+stale if it comes first, so the window never outlasts it. A host that needs
+reads refused at once must invalidate the page before it answers a request
+with the new translation.
+
+The replay finds its own fill only if nothing removed it in between. When
+the write's fill is evicted or invalidated before the replay, and a read
+request of the same page then fills it read-only, the replay finds that
+read-only entry and the write is answered with a fault, even though its own
+completion granted W = 1. This can happen only while the slice's responses
+wait for output room, because a replay is otherwise taken ahead of every
+lookup. A new write lookup of the page then sends a request of its own.
+
+A host that answers a write request with W = 0 gets one request for each
+such write lookup, plus one for each re-send that an eviction or an
+invalidation causes, and none when the write merges into another write's
+request. The write then faults. It cannot make a lookup loop. A later write
+lookup of the page hits the read-only entry again and sends one more
+request. A replay that misses, because its entry was evicted or invalidated
+between the fill and the replay, sends its request again as in the A
+stepping, so every request that is sent again is caused by an eviction or
+an invalidation.
+
+A completion without success answers the parked write with a fault and sets
+``STATUS.FAILED_TRANSLATION``. The read-only entry stays cached.
+
+If an invalidation that covers the page reaches the slice after the write's
+request has left the slice (taken by the request formatter) and before its
+fill is written, the completion is not cached and the request is sent
+again, with the write still parked. If the invalidation reaches the slice
+while the request still waits there to leave, the request leaves after the
+invalidation, so its completion is cached and no second request is sent.
+The write then sees the translation that the host returns after the invalidation. If
+the invalidation clears the read-only entry before the write reaches the
+slice, the write is an ordinary miss. In every case the write is never
+answered from a translation that the invalidation removed, and the
+invalidation waits for the write only if the write was answered before the
+invalidation's compare, like any other access.
+
+A write lookup that takes this path is answered as a miss, with no latency
+bound. A fault reached this way counts in ``FAULTS`` once, like any other.
+
+Invalidation without a context
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.NO_CONTEXT_INVALIDATION`` (bit 4) is set by every invalidation request
+that completes by the rule for a PASID that matches no context, that is, a
+request with ``pasid_present`` = 1 and ``global`` = 0 whose PASID matches no
+context that is valid or whose flush is busy. A request that covers every
+context never sets it. The bit is set before the request's completion
+transfers on ``tl_tx``, and it is set exactly for the requests that complete
+by that rule, even when a ``CONTEXT`` write of the same PASID arrives in the
+same cycles. The request still completes as in the A stepping.
+
+The bit is sticky and cleared by writing 1 to it. ``IRQ_MASK[4]`` enables it
+onto ``irq`` like the other mask bits. A core reset clears both, and a fabric
+reset leaves them unchanged.
+
+.. list-table:: Reserved bits of the A stepping used by the B stepping
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - A stepping
+     - B stepping
+   * - ``ID``
+     - 7:0
+     - 0x01
+     - 0x02
+   * - ``STATUS``
+     - 4
+     - Reads 0, writes ignored
+     - ``NO_CONTEXT_INVALIDATION``, W1C, reset 0
+   * - ``IRQ_MASK``
+     - 4
+     - Reads 0, writes ignored, never raises ``irq``
+     - RW, reset 0
+
+Software written for the B stepping can run on the A stepping. It reads 0 in
+both bits 4, so it sees no invalidation without a context, and a write to
+``IRQ_MASK[4]`` has no effect.
+
+Outcomes of the B stepping where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A write and a read of one read-only page
+     - The read hits the cached entry. The write sends a request with
+       ``no_write`` = 0 and waits for it. The order between the two
+       responses is free.
+   * - Two writes of one read-only page
+     - The second merges into the first's request if the first has taken a
+       miss entry by the time the second searches the table, otherwise it
+       sends a second request. Each write is answered from the fill that it
+       waits on, by the replay rule.
+   * - A write of a read-only page and a read miss of the same page, after
+       the entry was evicted
+     - The read merges into the write's request, because a read merges into
+       any entry, and is answered from its fill.
+   * - A write of a read-only page against an invalidation of the page
+     - If the probe reaches the slice after the write's request has left the
+       slice and before its fill is written, the fill is stale, nothing is
+       cached and the request is sent again. If the probe comes while the
+       request still waits in the slice, the fill is cached and one request
+       is sent. If the probe comes after the fill, it clears the filled
+       entry, and the replay either comes first and is answered from the
+       fill, or comes after and sends its request again. The invalidation
+       waits for the write only if the write was answered before its
+       compare.
+   * - A parked write whose fill is removed, and whose page is then filled
+       read-only by a read request, before the write replays
+     - The replay finds the read-only entry and the write is answered with a
+       fault, although its own completion granted W = 1. No further request
+       is sent for it.
+   * - The upgrade's completion brings another ``ppn`` with R = 0 and W = 1
+     - The entry takes the new ``ppn`` with R = 1 and W = 1. Reads are
+       answered with the new ``ppn`` until the host's invalidation of the
+       page reaches the slice.
+   * - The host answers a write request with W = 0 again
+     - The replayed write faults. No further request is sent for it.
+   * - An invalidation without a context against a ``CONTEXT`` write of its
+       PASID
+     - The order is free. ``STATUS.NO_CONTEXT_INVALIDATION`` is set exactly
+       when the request completes without waiting.
+   * - The event of ``NO_CONTEXT_INVALIDATION`` against a write that clears
+       it
+     - The bit stays set, as for every ``STATUS`` bit.
