@@ -8,7 +8,10 @@ GATESYN := gatesyn
 LAYPNR := laypnr -threads $(FLOW_THREADS) -no_splash -exit
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_splash -exit
 
-.PHONY: FORCE $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) gplace-$(level) place-$(level) abstract-$(level) picture-$(level) check-$(level) cts-$(level) route-$(level) gds-$(level) views-$(level))
+# Layout sessions for the ECO stage
+ECO_SESSION := $(LAYPNR)
+
+.PHONY: FORCE eco-synth-slice eco-synth-top $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) gplace-$(level) place-$(level) abstract-$(level) picture-$(level) check-$(level) cts-$(level) route-$(level) gds-$(level) views-$(level))
 
 FORCE:
 
@@ -185,6 +188,22 @@ views-$(1): build/$(1)/views/$(2).lef build/$(1)/$(2).gds build/$(1)/routed.png
 
 endef
 
+# Synthesis of a level's B stepping RTL, the copy of rtl/ that eco/eco.mk patches in build/eco/rtl.
+# Registers keep their names, so the netlist can be compared with the A stepping's register by register.
+define flow_eco_synth
+
+build/eco/$(1)/synth.sum: FORCE build/eco/rtl/patched.txt constraints/$(2).func.sdc tools/synth.tcl
+	$$(checksum)
+
+build/eco/$(1)/synth.v: build/eco/$(1)/synth.sum
+	@echo "synthesis of $(2), B stepping"
+	$(GATESYN) tools/synth.tcl $(2) build/eco/$(1) build/eco/rtl > build/eco/$(1)/synth.log 2>&1 || (tail -20 build/eco/$(1)/synth.log; exit 1)
+	@grep -h FLOW-040 build/eco/$(1)/synth.log || true
+
+eco-synth-$(1): build/eco/$(1)/synth.v
+
+endef
+
 # Partition views for the top: the LEF of the placed block and one Liberty file per corner, each from its own session
 define flow_abstract
 
@@ -206,6 +225,8 @@ FLOW_ABSTRACTS := build/slice/atc_slice.lef build/slice/atc_slice.SS.lib build/t
 $(eval $(call flow_level,slice,atc_slice))
 $(eval $(call flow_level,tracker,atc_tracker))
 $(eval $(call flow_level,top,atc_top,$(FLOW_ABSTRACTS)))
+$(eval $(call flow_eco_synth,slice,atc_slice))
+$(eval $(call flow_eco_synth,top,atc_top))
 $(eval $(call flow_abstract,slice,atc_slice))
 $(eval $(call flow_abstract,tracker,atc_tracker))
 

@@ -1,7 +1,10 @@
 # Synthesis of one level
 
-# Take the module and the output folder
-lassign $argv level out
+# Take the module, the output folder and the RTL folder
+lassign $argv level out sources
+if {$sources eq ""} {
+    set sources rtl
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner SS
 
@@ -51,7 +54,7 @@ set options [list -top $level]
 if {$level eq "atc_top"} {
     lappend options -blackbox atc_slice -blackbox atc_tracker
 }
-read_rtl {*}$options [glob rtl/*.v]
+read_rtl {*}$options [glob $sources/*.v]
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
 # Build
