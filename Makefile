@@ -10,6 +10,7 @@ include tools/equiv.mk
 include tools/checks.mk
 include tb/bench.mk
 include model/model.mk
+include eco/eco.mk
 
 # Run the checks of every landing
 ci: ci-signoff ci-flow ci-early

@@ -10,6 +10,10 @@ build = os.environ["BUILD"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 partitions = {"atc_top": ["build/slice/atc_slice", "build/tracker/atc_tracker"]}.get(level, [])
 
+# Take the partitions of another stepping when asked, such as the B stepping's slice
+if os.environ.get("PARTITIONS"):
+    partitions = os.environ["PARTITIONS"].split()
+
 # Take the layer map and LEF/DEF settings from the platform's technology
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))

@@ -1,0 +1,686 @@
+#!/usr/bin/env python3
+# Changed cones of the B stepping
+
+import argparse
+import glob
+import gzip
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+sys.setrecursionlimit(100000)
+
+# Functions the spare clusters offer, as the mapper's gates, the spare cells and their pins
+SPARE_GATES = {
+    "$_NAND_": ("NAND2x1", {"A": "A", "B": "B"}),
+    "$_NOR_": ("NOR2x1", {"A": "A", "B": "B"}),
+    "$_AND_": ("AND2x2", {"A": "A", "B": "B"}),
+    "$_XOR_": ("XOR2x1", {"A": "A", "B": "B"}),
+    "$_AOI4_": ("AOI22x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}),
+    "$_OAI4_": ("OAI22x1", {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}),
+    "$_NOT_": ("INVx2", {"A": "A"}),
+    "$_BUF_": ("BUFx4", {"A": "A"}),
+}
+SPARE_FLOP = "SDFHx1"
+CLUSTER_SHARE = {"$_NAND_": 2, "$_NOR_": 2, "$_NOT_": 2, "$_AND_": 1, "$_XOR_": 1, "$_AOI4_": 1, "$_OAI4_": 1, "$_BUF_": 1}
+GATE_SETS = ("NAND,NOR,AND,XOR,AOI4,OAI4", "NAND,NOR,XOR,AOI4,OAI4", "NAND,NOR")
+SEQUENTIAL_MARKS = ("ff (", "ff(", "latch (", "latch(", "statetable", "clock_gating_integrated_cell")
+
+
+def read_liberty(paths):
+    """Pin directions, output functions and sequential cells of the libraries"""
+    cells = {}
+    sequential = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(path, "rt") as lines:
+            for line in lines:
+                text = line.strip()
+                match = re.match(r"cell\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+                if match:
+                    cell = match.group(1)
+                    cells.setdefault(cell, {})
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"(pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)", text)
+                if match:
+                    pin = match.group(2)
+                    cells[cell].setdefault(pin, {})
+                    continue
+                if text.startswith(SEQUENTIAL_MARKS):
+                    sequential.add(cell)
+                    continue
+                match = re.match(r"direction\s*:\s*(\w+)", text)
+                if match and pin is not None:
+                    cells[cell][pin]["direction"] = match.group(1)
+                    continue
+                match = re.match(r"function\s*:\s*\"([^\"]*)\"", text)
+                if match and pin is not None:
+                    cells[cell][pin]["function"] = match.group(1)
+    return cells, sequential
+
+
+def split_statements(text):
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    statement = []
+    escaped = False
+    for char in text:
+        if escaped:
+            statement.append(char)
+            if char.isspace():
+                escaped = False
+            continue
+        if char == "\\":
+            escaped = True
+            statement.append(char)
+            continue
+        if char == ";":
+            yield "".join(statement).strip()
+            statement = []
+            continue
+        statement.append(char)
+    if "".join(statement).strip():
+        yield "".join(statement).strip()
+
+
+def clean_name(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        return name[1:].strip()
+    return name
+
+
+def tokens_of(expression):
+    """Split a connection into its bit expressions, most significant first"""
+    expression = expression.strip()
+    if expression.startswith("{"):
+        expression = expression.strip("{}")
+        return [part.strip() for part in expression.split(",") if part.strip()]
+    return [expression] if expression else []
+
+
+class Netlist:
+    def __init__(self, path, library):
+        self.ports = {}
+        self.cells = {}
+        self.library = library
+        with open(path) as handle:
+            text = handle.read()
+        for statement in split_statements(text):
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            if words[0] in ("module", "endmodule"):
+                continue
+            if words[0] in ("input", "output", "inout", "wire"):
+                self.read_declaration(words[0], words[1] if len(words) > 1 else "")
+                continue
+            if words[0] == "assign":
+                raise SystemExit("cone: assign statements are not expected: %s" % statement[:80])
+            self.read_instance(statement)
+        self.index()
+
+    def read_declaration(self, kind, rest):
+        width = 1
+        match = re.match(r"\[(\d+):(\d+)\]\s*(.*)", rest.strip())
+        if match:
+            high, low = int(match.group(1)), int(match.group(2))
+            rest = match.group(3)
+        else:
+            high = low = None
+        for name in rest.split(","):
+            name = clean_name(name)
+            if not name:
+                continue
+            if kind in ("input", "output", "inout"):
+                self.ports[name] = (kind, high, low)
+
+    def bits(self, expression):
+        result = []
+        for token in tokens_of(expression):
+            if re.match(r"^\d+'[bh]", token):
+                size, value = token.split("'")
+                base = 2 if value[0] == "b" else 16
+                number = int(value[1:], base)
+                for bit in reversed(range(int(size))):
+                    result.append("1'b%d" % ((number >> bit) & 1))
+                continue
+            name = clean_name(token)
+            port = self.ports.get(name)
+            if port and port[1] is not None and not token.strip().startswith("\\"):
+                step = -1 if port[1] >= port[2] else 1
+                result.extend("%s[%d]" % (name, bit) for bit in range(port[1], port[2] + step, step))
+                continue
+            result.append(name)
+        return result
+
+    def read_instance(self, statement):
+        match = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
+        if not match:
+            raise SystemExit("cone: unparsed statement: %s" % statement[:120])
+        kind, name, body = match.group(1), clean_name(match.group(2)), match.group(3)
+        pins = {}
+        position = 0
+        while True:
+            start = body.find(".", position)
+            if start < 0:
+                break
+            open_at = body.find("(", start)
+            pin = body[start + 1:open_at].strip()
+            depth = 0
+            index = open_at
+            escaped = False
+            while index < len(body):
+                char = body[index]
+                if escaped:
+                    if char.isspace():
+                        escaped = False
+                elif char == "\\":
+                    escaped = True
+                elif char == "(":
+                    depth += 1
+                elif char == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                index += 1
+            expression = body[open_at + 1:index]
+            bits = self.bits(expression)
+            if len(bits) == 1:
+                pins[pin] = bits[0]
+            else:
+                for offset, bit in enumerate(bits):
+                    pins["%s[%d]" % (pin, len(bits) - 1 - offset)] = bit
+            position = index + 1
+        self.cells[name] = (kind, pins)
+
+    def direction(self, kind, pin):
+        pins = self.library.get(kind)
+        if pins is None:
+            return None
+        entry = pins.get(pin) or pins.get(pin.split("[")[0])
+        return entry.get("direction") if entry else None
+
+    def index(self):
+        self.driver = {}
+        self.loads = {}
+        self.unknown = {}
+        for name, (kind, pins) in self.cells.items():
+            for pin, net in pins.items():
+                direction = self.direction(kind, pin)
+                if direction == "output":
+                    if net in self.driver:
+                        raise SystemExit("cone: net %s has two drivers" % net)
+                    self.driver[net] = (name, pin)
+                elif direction == "input":
+                    self.loads.setdefault(net, []).append((name, pin))
+                else:
+                    self.unknown.setdefault(net, []).append((name, pin))
+
+
+def function_of(kind):
+    """Cell function without its drive strength and threshold flavor"""
+    base = re.sub(r"_ASAP7_75t_\w+$", "", kind)
+    return re.sub(r"x\d+(p\d+)?(_\w+)?$", "", base)
+
+
+def register_key(name):
+    return name.split("$")[0]
+
+
+PATTERNS = 16384
+MASK = (1 << PATTERNS) - 1
+
+
+def compile_function(text, pins):
+    """Liberty function as Python code over bit vectors named by pin"""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            result = "(MASK ^ %s)" % primary()
+        elif token == "(":
+            result = disjunction()
+            take()
+        elif token == "0":
+            result = "0"
+        elif token == "1":
+            result = "MASK"
+        else:
+            if token not in pins:
+                raise SystemExit("cone: function %s names an unknown pin %s" % (text, token))
+            result = "v[%r]" % token
+        while peek() == "'":
+            take()
+            result = "(MASK ^ %s)" % result
+        return result
+
+    def conjunction():
+        result = primary()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            result = "(%s & %s)" % (result, primary())
+        return result
+
+    def exclusive():
+        result = conjunction()
+        while peek() == "^":
+            take()
+            result = "(%s ^ %s)" % (result, conjunction())
+        return result
+
+    def disjunction():
+        result = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            result = "(%s | %s)" % (result, exclusive())
+        return result
+
+    code = disjunction()
+    return eval("lambda v: " + code, {"MASK": MASK})
+
+
+def random_vector(label):
+    seed = hashlib.blake2b(label.encode(), digest_size=16).digest()
+    words = []
+    counter = 0
+    while len(words) * 64 < PATTERNS:
+        words.append(hashlib.blake2b(seed + counter.to_bytes(4, "little"), digest_size=64).digest())
+        counter += 1
+    return int.from_bytes(b"".join(words), "little") & MASK
+
+
+class Simulator:
+    """Random-pattern signature of every net. Registers, macros and ports get the same patterns
+    in both netlists by name, so equal logic gives equal signatures."""
+
+    def __init__(self, netlist, sequential):
+        self.netlist = netlist
+        self.sequential = sequential
+        self.memo = {}
+        self.functions = {}
+
+    def comb_outputs(self, kind):
+        pins = self.netlist.library.get(kind, {})
+        return [pin for pin, entry in pins.items() if entry.get("direction") == "output" and entry.get("function")]
+
+    def leaf(self, name, kind):
+        return kind in self.sequential or kind not in self.netlist.library or not self.comb_outputs(kind)
+
+    def inputs(self, kind, pins):
+        return sorted((pin, net) for pin, net in pins.items() if self.netlist.direction(kind, pin) == "input")
+
+    def function(self, kind, pin):
+        if (kind, pin) not in self.functions:
+            entry = self.netlist.library[kind]
+            names = [name for name, item in entry.items() if item.get("direction") == "input"]
+            self.functions[(kind, pin)] = compile_function(entry[pin]["function"], names)
+        return self.functions[(kind, pin)]
+
+    def key(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        if net == "1'b0":
+            value = 0
+        elif net == "1'b1":
+            value = MASK
+        elif net in self.netlist.driver:
+            name, pin = self.netlist.driver[net]
+            kind, pins = self.netlist.cells[name]
+            if self.leaf(name, kind):
+                value = random_vector("reg %s %s" % (register_key(name), pin))
+            else:
+                values = {input_pin: self.key(input_net) for input_pin, input_net in self.inputs(kind, pins)}
+                value = self.function(kind, pin)(values) & MASK
+        elif self.netlist.ports.get(net, self.netlist.ports.get(net.split("[")[0], ("",)))[0] == "input":
+            value = random_vector("port %s" % net)
+        elif net in self.netlist.unknown:
+            value = random_vector("open %s" % sorted((register_key(name), pin) for name, pin in self.netlist.unknown[net]))
+        else:
+            value = random_vector("port %s" % net)
+        self.memo[net] = value
+        return value
+
+
+def balanced(value):
+    """A signature that few patterns set or clear says too little to match a net by"""
+    ones = bin(value).count("1")
+    return 8 <= ones <= PATTERNS - 8
+
+
+def endpoints(netlist, hasher):
+    """Key of every register, clock gate and macro input, and of every output port"""
+    result = {}
+    owners = {}
+    for name, (kind, pins) in netlist.cells.items():
+        if not hasher.leaf(name, kind):
+            continue
+        if owners.setdefault(register_key(name), name) != name:
+            raise SystemExit("cone: registers %s and %s share a name" % (owners[register_key(name)], name))
+        for pin, net in pins.items():
+            direction = netlist.direction(kind, pin)
+            if direction == "input" or (direction is None and net in netlist.driver):
+                result[(register_key(name), pin)] = (hasher.key(net), name, net)
+    for port, (kind, high, low) in netlist.ports.items():
+        if kind != "output":
+            continue
+        if high is None:
+            names = [port]
+        else:
+            step = -1 if high >= low else 1
+            names = ["%s[%d]" % (port, bit) for bit in range(high, low + step, step)]
+        for net in names:
+            result[("port", net)] = (hasher.key(net), port, net)
+    return result
+
+
+def verilog_expression(function, pins):
+    """Liberty function as a Verilog expression over the given nets"""
+    expression = function
+    for pin in sorted(pins, key=len, reverse=True):
+        expression = re.sub(r"\b%s\b" % re.escape(pin), "@%s@" % pin, expression)
+    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"(?<=[\w@)])\s+(?=[~\w@(])", " & ", expression)
+    for pin, net in pins.items():
+        expression = expression.replace("@%s@" % pin, net)
+    return expression
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Changed cones of the B stepping")
+    parser.add_argument("--a", required=True, help="A stepping synthesized netlist")
+    parser.add_argument("--b", required=True, help="B stepping synthesized netlist")
+    parser.add_argument("--routed", help="routed A netlist, whose nets the patch may use")
+    parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty file (repeat)")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
+    libraries = arguments.lib or sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_*_RVT_SS_nldm_*.lib*"))
+                                        + glob.glob(os.path.join(platform, "asap7sc7p5t_*_LVT_SS_nldm_*.lib*"))
+                                        + glob.glob(os.path.join(platform, "asap7sc7p5t_*_SLVT_SS_nldm_*.lib*"))
+                                        + glob.glob(os.path.join(platform, "fake*.lib")))
+    libraries = [path for path in libraries if "FAKE" not in path]
+    library, sequential = read_liberty(libraries)
+    print("cone: read %d library cells, %d sequential" % (len(library), len(sequential)))
+
+    # Read both netlists and key every net
+    before = Netlist(arguments.a, library)
+    after = Netlist(arguments.b, library)
+    print("cone: A has %d cells, B has %d cells" % (len(before.cells), len(after.cells)))
+    before_hasher = Simulator(before, sequential)
+    after_hasher = Simulator(after, sequential)
+    before_ends = endpoints(before, before_hasher)
+    after_ends = endpoints(after, after_hasher)
+
+    # Index the A nets by key; a key may have several equal nets
+    # Index the nets of the routed A netlist by signature, since only those can be wired to. Buffering and
+    # sizing keep a signal's signature, and a key may have several equal nets.
+    routed = Netlist(arguments.routed, library) if arguments.routed else before
+    routed_hasher = Simulator(routed, sequential) if arguments.routed else before_hasher
+    known = {}
+    for net in list(routed.driver) + [net for net in routed.unknown if net not in routed.driver] + [port for port in routed.ports]:
+        known.setdefault(routed_hasher.key(net), []).append(net)
+    for name, (kind, high, low) in routed.ports.items():
+        if kind == "input" and high is not None:
+            step = -1 if high >= low else 1
+            for bit in range(high, low + step, step):
+                net = "%s[%d]" % (name, bit)
+                known.setdefault(routed_hasher.key(net), []).append(net)
+    print("cone: %d signatures among the %s nets" % (len(known), "routed" if arguments.routed else "A"))
+
+    # Compare the endpoints register by register
+    changed = []
+    for endpoint, (key, name, net) in sorted(after_ends.items()):
+        old = before_ends.get(endpoint)
+        if old is None or old[0] != key:
+            changed.append(endpoint)
+    removed = sorted(endpoint for endpoint in before_ends if endpoint not in after_ends)
+    print("cone: %d endpoints changed, %d A endpoints gone" % (len(changed), len(removed)))
+    for endpoint in changed:
+        print("cone: changed %s/%s%s" % (endpoint[0], endpoint[1], "" if endpoint in before_ends else " (new)"))
+    if removed:
+        for endpoint in removed[:20]:
+            print("cone: gone %s/%s" % endpoint)
+        raise SystemExit("cone: a metal-only change cannot remove registers or ports")
+
+    # Walk back from each changed endpoint until a net that the A netlist already has
+    new_cells = set()
+    new_flops = {}
+    boundary = {}
+
+    def collect(net):
+        key = after_hasher.key(net)
+        if key in known and (balanced(key) or net in after.ports or net.startswith("1'b")):
+            boundary[net] = known[key]
+            return
+        if (MASK ^ key) in known and balanced(key):
+            boundary[net] = ["~" + name for name in known[MASK ^ key]]
+            return
+        if net not in after.driver:
+            raise SystemExit("cone: net %s of the B netlist has no driver and no A counterpart" % net)
+        name, pin = after.driver[net]
+        kind, pins = after.cells[name]
+        if name in new_cells or name in new_flops:
+            return
+        if after_hasher.leaf(name, kind):
+            if kind not in sequential or not function_of(kind).startswith("DFF"):
+                raise SystemExit("cone: new cell %s (%s) is neither logic nor a flop" % (name, kind))
+            new_flops[name] = kind
+            for input_pin, input_net in after_hasher.inputs(kind, pins):
+                collect(input_net)
+            return
+        new_cells.add(name)
+        for input_pin, input_net in after_hasher.inputs(kind, pins):
+            collect(input_net)
+
+    for endpoint in changed:
+        collect(after_ends[endpoint][2])
+    print("cone: %d new logic cells and %d new flops in the B netlist, %d boundary nets" % (len(new_cells), len(new_flops), len(boundary)))
+
+    # Write the new logic as a module of plain expressions, cut at the flops
+    os.makedirs(arguments.out, exist_ok=True)
+    names = {}
+
+    def port_name(net):
+        if net not in names:
+            names[net] = "n%d" % len(names)
+        return names[net]
+
+    inputs = sorted(set(boundary) | {after.cells[flop][1]["QN"] for flop in new_flops})
+    outputs = []
+    for endpoint in changed:
+        outputs.append(after_ends[endpoint][2])
+    for flop in sorted(new_flops):
+        kind, pins = after.cells[flop]
+        for pin, net in after_hasher.inputs(kind, pins):
+            outputs.append(net)
+    # A net that matches an inverted A net enters as that net, through an inverter of the patch
+    inverted = sorted(net for net in boundary if boundary[net][0].startswith("~"))
+    outputs = sorted(set(outputs) - (set(inputs) - set(inverted)))
+    ports = [("inv:" + net if net in inverted else net) for net in inputs]
+    lines = ["module eco_patch (%s);" % ", ".join(port_name(net) for net in ports + outputs)]
+    lines += ["  input %s;" % port_name(net) for net in ports]
+    lines += ["  output %s;" % port_name(net) for net in outputs]
+    wires = set(outputs)
+    for net in inverted:
+        if net not in wires:
+            wires.add(net)
+            lines.append("  wire %s;" % port_name(net))
+        lines.append("  assign %s = ~%s;" % (port_name(net), port_name("inv:" + net)))
+    inputs = [net for net in inputs if net not in inverted]
+    for name in sorted(new_cells):
+        kind, pins = after.cells[name]
+        for pin, net in sorted(pins.items()):
+            if net not in inputs and net not in outputs and net not in wires:
+                wires.add(net)
+                lines.append("  wire %s;" % port_name(net))
+    for name in sorted(new_cells):
+        kind, pins = after.cells[name]
+        nets = {pin: port_name(net) for pin, net in pins.items() if after.direction(kind, pin) == "input"}
+        for pin, net in pins.items():
+            if after.direction(kind, pin) != "output":
+                continue
+            function = library[kind][pin].get("function")
+            if not function:
+                raise SystemExit("cone: %s has no function on %s" % (kind, pin))
+            lines.append("  assign %s = %s;" % (port_name(net), verilog_expression(function, nets)))
+    lines.append("endmodule")
+    with open(os.path.join(arguments.out, "patch_b.v"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Map the new logic onto the spare functions, and keep the mapping that needs the fewest clusters
+    best = None
+    for gate_set in GATE_SETS:
+        target = os.path.join(arguments.out, "patch_%s.json" % gate_set.replace(",", "_").lower())
+        script = "; ".join([
+            "read_verilog %s" % os.path.join(arguments.out, "patch_b.v"),
+            "hierarchy -top eco_patch", "proc", "opt", "techmap", "opt -fast",
+            "abc -g %s" % gate_set, "opt_clean -purge", "write_json %s" % target,
+        ])
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+        if result.returncode != 0:
+            print(result.stderr[-2000:])
+            raise SystemExit("cone: mapping onto spare functions failed")
+        with open(target) as handle:
+            mapped = json.load(handle)["modules"]["eco_patch"]
+        counts = {}
+        for cell in mapped["cells"].values():
+            counts[cell["type"]] = counts.get(cell["type"], 0) + 1
+        clusters = max([-(-count // CLUSTER_SHARE.get(kind, 1)) for kind, count in counts.items()] or [0])
+        print("cone: gates %s give %d cells over %d clusters" % (gate_set, len(mapped["cells"]), clusters))
+        if best is None or (clusters, len(mapped["cells"])) < best[0]:
+            best = ((clusters, len(mapped["cells"])), mapped)
+    module = best[1]
+
+    # Name each bit of the mapped module: a port of the patch, or a new internal net
+    reverse = {value: key for key, value in names.items()}
+    bit_name = {}
+    for direction in ("input", "output"):
+        for port, entry in module["ports"].items():
+            if entry["direction"] == direction and entry["bits"][0] not in bit_name:
+                bit_name[entry["bits"][0]] = reverse[port]
+    for netname, entry in module["netnames"].items():
+        for bit in entry["bits"]:
+            if bit not in bit_name and not isinstance(bit, str):
+                bit_name[bit] = None
+
+    def reference(bit):
+        if isinstance(bit, str):
+            return "const:%s" % bit
+        net = bit_name.get(bit)
+        if net is None:
+            return "new:eco_net_%d" % bit
+        if net.startswith("inv:"):
+            return "existing:%s" % ",".join(sorted(set(name[1:] for name in boundary[net[4:]])))
+        if net in boundary:
+            return "existing:%s" % ",".join(sorted(set(boundary[net])))
+        if net in inputs:
+            return "flop:%s" % after.driver[net][0]
+        return "new:eco_net_%d" % bit
+
+    # An output driven straight from an input or another output is a plain reconnection
+    aliases = {}
+    for port, entry in module["ports"].items():
+        if entry["direction"] == "output":
+            aliases[reverse[port]] = entry["bits"][0]
+
+    gates = []
+    for cell_name, cell in sorted(module["cells"].items()):
+        if cell["type"] not in SPARE_GATES:
+            raise SystemExit("cone: the mapper left a %s" % cell["type"])
+        master, pin_map = SPARE_GATES[cell["type"]]
+        pins = []
+        output = None
+        for pin, bits in sorted(cell["connections"].items()):
+            if pin == "Y":
+                output = bits[0]
+            else:
+                pins.append((pin_map[pin], reference(bits[0])))
+        gates.append((master, pins, output))
+
+    # Write the change list for the ECO stage, one Tcl list a line
+    def quote(text):
+        return "{%s}" % text
+
+    records = []
+    for master, pins, output in gates:
+        items = ["gate", master]
+        for pin, ref in pins:
+            items += [pin, ref]
+        items += ["Y", "new:eco_net_%d" % output]
+        records.append(" ".join(quote(item) for item in items))
+    for flop in sorted(new_flops):
+        kind, pins = after.cells[flop]
+        items = ["flop", flop]
+        for pin, net in after_hasher.inputs(kind, pins):
+            if pin == "CLK":
+                if net not in boundary:
+                    raise SystemExit("cone: new flop %s has a new clock" % flop)
+                items += [pin, "clock:%s" % ",".join(sorted(set(boundary[net])))]
+            else:
+                items += [pin, reference(aliases[net]) if net in aliases else reference_of_input(net, names, module, boundary, after)]
+        items += ["QN", "new:%s" % flop]
+        records.append(" ".join(quote(item) for item in items))
+    for endpoint in changed:
+        key, name, net = after_ends[endpoint]
+        if endpoint[0] == "port":
+            raise SystemExit("cone: output port %s changed, which this stage does not rewire" % net)
+        if name in new_flops:
+            continue
+        old_name = before_ends[endpoint][1]
+        if net in aliases:
+            ref = reference(aliases[net])
+        else:
+            ref = reference_of_input(net, names, module, boundary, after)
+        records.append(" ".join(quote(item) for item in ["connect", old_name, endpoint[1], ref]))
+    with open(os.path.join(arguments.out, "changes.tcl.txt"), "w") as handle:
+        handle.write("\n".join(records) + "\n")
+
+    # Report the count
+    counts = {}
+    for master, pins, output in gates:
+        counts[master] = counts.get(master, 0) + 1
+    summary = {
+        "changed_endpoints": ["%s/%s" % endpoint for endpoint in changed],
+        "new_cells_b": len(new_cells),
+        "new_flops": sorted(new_flops),
+        "boundary_nets": len(boundary),
+        "spare_gates": counts,
+        "gate_count": len(gates) + len(new_flops),
+    }
+    with open(os.path.join(arguments.out, "cone.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+    print("cone: %d gates on spare functions (%s) and %d flops" % (
+        len(gates), ", ".join("%d %s" % (count, master) for master, count in sorted(counts.items())), len(new_flops)))
+
+
+def reference_of_input(net, names, module, boundary, after):
+    """Reference of a net that feeds a flop or endpoint straight from the patch's inputs"""
+    if net in boundary and not boundary[net][0].startswith("~"):
+        return "existing:%s" % ",".join(boundary[net])
+    if net in after.driver and after.driver[net][1] == "QN":
+        return "flop:%s" % after.driver[net][0]
+    raise SystemExit("cone: net %s has no reference" % net)
+
+
+if __name__ == "__main__":
+    main()

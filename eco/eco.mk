@@ -1,0 +1,56 @@
+# B stepping: metal-only changes on the routed A databases
+
+ECO_A ?= build
+ECO_PATCHES ?= $(sort $(wildcard eco/*.rtl.patch))
+
+.PHONY: eco-rtl eco-cone-slice eco-cone-top eco-slice eco-top eco-check
+
+# Copy the RTL and apply the patches
+build/eco/rtl.sum: FORCE $(FLOW_RTL) $(ECO_PATCHES)
+	$(checksum)
+
+build/eco/rtl/patched.txt: build/eco/rtl.sum
+	@echo "B stepping RTL: $(words $(ECO_PATCHES)) patches"
+	rm -rf build/eco/rtl
+	mkdir -p build/eco/rtl
+	cp rtl/*.v build/eco/rtl/
+	$(foreach patch,$(ECO_PATCHES),patch -s -d build/eco -p1 < $(patch) &&) true
+	echo $(ECO_PATCHES) > $@
+
+eco-rtl: build/eco/rtl/patched.txt
+
+# Find the changed registers and their cones, mapped onto the spare functions
+define eco_level
+
+build/eco/$(1)/cone.sum: FORCE build/eco/$(1)/synth.v $(ECO_A)/$(1)/synth.v $(ECO_A)/$(1)/11_finish.v eco/cone.py
+	$$(checksum)
+
+build/eco/$(1)/cone/changes.tcl.txt: build/eco/$(1)/cone.sum
+	@echo "changed cones of $(2)"
+	python3 eco/cone.py --a $(ECO_A)/$(1)/synth.v --b build/eco/$(1)/synth.v --routed $(ECO_A)/$(1)/11_finish.v --out build/eco/$(1)/cone > build/eco/$(1)/cone.log 2>&1 || (tail -5 build/eco/$(1)/cone.log; exit 1)
+	@grep -E "^cone: [0-9]+ (endpoints|gates)" build/eco/$(1)/cone.log
+
+# Rewire the spares on the routed A database and route the changed nets
+build/eco/$(1)/eco.sum: FORCE build/eco/$(1)/cone/changes.tcl.txt $(ECO_A)/$(1)/11_finish.odb eco/eco.tcl flow/open.tcl flow/$(2).tcl
+	$$(checksum)
+
+build/eco/$(1)/eco.odb: build/eco/$(1)/eco.sum
+	@echo "ECO of $(2)"
+	LEVEL=$(2) BUILD=$(ECO_A)/$(1) OUT=build/eco/$(1) CHANGES=build/eco/$(1)/cone/changes.tcl.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/eco.log eco/eco.tcl > /dev/null || (grep -E "ERROR|Error" build/eco/$(1)/eco.log | head; exit 1)
+	@grep -E "^eco: (routed|[0-9]+ gates)" build/eco/$(1)/eco.log
+
+# Time the decision endpoints and each changed cell at the slow corner, before and after
+build/eco/$(1)/timing.txt: build/eco/$(1)/eco.odb eco/timing.tcl
+	LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/timing_a.log eco/timing.tcl > /dev/null
+	LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=$$@ CHANGED=build/eco/$(1)/changed.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/timing.log eco/timing.tcl > /dev/null
+	@grep -hE "^(worst|decision worst)" build/eco/$(1)/timing_a.txt $$@
+
+eco-cone-$(1): build/eco/$(1)/cone/changes.tcl.txt
+
+endef
+
+$(eval $(call eco_level,slice,atc_slice))
+$(eval $(call eco_level,top,atc_top))
