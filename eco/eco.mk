@@ -54,3 +54,51 @@ endef
 
 $(eval $(call eco_level,slice,atc_slice))
 $(eval $(call eco_level,top,atc_top))
+
+# Stream the B layouts. The tracker does not change, so its B layout is streamed again from the A database;
+# the top takes the B partitions, with their A abstracts, since a metal-only change keeps their pins.
+build/eco/slice/atc_slice.lef build/eco/tracker/atc_tracker.lef: build/eco/%: $(ECO_A)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+build/eco/tracker/11_finish.def: $(ECO_A)/tracker/11_finish.def
+	mkdir -p $(@D)
+	cp $< $@
+
+build/eco/slice/atc_slice.gds: build/eco/slice/eco.odb flow/gds.py
+	@echo "GDS of atc_slice, B stepping"
+	LEVEL=atc_slice BUILD=build/eco/slice klayout -b -r flow/gds.py > build/eco/slice/gds.log 2>&1 || (tail -5 build/eco/slice/gds.log; exit 1)
+
+build/eco/tracker/atc_tracker.gds: build/eco/tracker/11_finish.def flow/gds.py
+	@echo "GDS of atc_tracker, B stepping"
+	LEVEL=atc_tracker BUILD=build/eco/tracker klayout -b -r flow/gds.py > build/eco/tracker/gds.log 2>&1 || (tail -5 build/eco/tracker/gds.log; exit 1)
+
+build/eco/top/atc_top.gds: build/eco/top/eco.odb flow/gds.py build/eco/slice/atc_slice.gds build/eco/slice/atc_slice.lef \
+                           build/eco/tracker/atc_tracker.gds build/eco/tracker/atc_tracker.lef
+	@echo "GDS of atc_top, B stepping"
+	PARTITIONS="build/eco/slice/atc_slice build/eco/tracker/atc_tracker" LEVEL=atc_top BUILD=build/eco/top \
+	    klayout -b -r flow/gds.py > build/eco/top/gds.log 2>&1 || (tail -5 build/eco/top/gds.log; exit 1)
+
+eco-slice: build/eco/slice/atc_slice.gds build/eco/slice/timing.txt
+eco-top: build/eco/top/atc_top.gds build/eco/top/timing.txt
+
+# Hold each level to a metal-only change: spare cells, clock leaves and chains of the changed levels, and a
+# layer XOR below V1 at every level
+ECO_CHECK_LEVELS := slice top
+
+eco-check: eco-slice eco-top build/eco/tracker/atc_tracker.gds
+	@failed=0; \
+	for level in $(ECO_CHECK_LEVELS); do \
+	    DUMP=build/eco/$$level/cells_a.txt BEFORE=$(ECO_A)/$$level/11_finish.odb LEVEL=atc_$$level \
+	        $(ECO_SESSION) -log build/eco/$$level/cells_a.log flow/check_eco.tcl > /dev/null || failed=$$((failed + 1)); \
+	    BEFORE_DUMP=build/eco/$$level/cells_a.txt AFTER=build/eco/$$level/eco.odb LEVEL=atc_$$level \
+	        $(ECO_SESSION) -log build/eco/$$level/check.log flow/check_eco.tcl > /dev/null || failed=$$((failed + 1)); \
+	    grep -hE "^check_eco: (atc|FAIL)" build/eco/$$level/check.log; \
+	done; \
+	for level in slice tracker top; do \
+	    BEFORE=$(ECO_A)/$$level/atc_$$level.gds AFTER=build/eco/$$level/atc_$$level.gds REPORT=build/eco/$$level/xor.txt \
+	        klayout -b -r eco/xor.py > build/eco/$$level/xor.log 2>&1 || failed=$$((failed + 1)); \
+	    echo "atc_$$level: $$(tail -1 build/eco/$$level/xor.log)"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco-check: $$failed checks failed"; exit 1; fi; \
+	echo "eco-check: passed"
