@@ -9,7 +9,7 @@ EQUIV_MEMORY_LIBS_slice := $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)
 EQUIV_MEMORY_LIBS_tracker := $(EQUIV_LIB_DIR)/fakeram_32x46.lib
 EQUIV_STAGE ?= 6_global_place
 
-.PHONY: equiv-slice equiv-tracker
+.PHONY: equiv-slice equiv-tracker equiv-eco-slice
 
 # Prove the stage's netlist equal to the RTL, with scan held off and the reset applied.
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real folder.
@@ -48,3 +48,47 @@ endef
 
 $(eval $(call equiv_level,slice))
 $(eval $(call equiv_level,tracker))
+
+# Prove a level's B stepping layout equal to the patched RTL in build/eco/rtl, the same way. The chains' ends
+# are cut from scan_out, which the RTL ties low, since scan is compared in functional mode only.
+define equiv_eco
+equiv-eco-$(1): build/eco/$(1)/eco.odb
+	@echo "equivalence of atc_$(1), B stepping layout"
+	@rm -rf build/eco/$(1)/equiv
+	@mkdir -p build/eco/$(1)/equiv/in build/eco/$(1)/equiv/out
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    ends = sorted(set(re.findall(r'\\.Y\\(scan_out\\[(\\d+)\\]\\)', text)), key=int); \
+	    text = re.sub(r'\\.Y\\(scan_out\\[(\\d+)\\]\\)', r'.Y(scan_chain_end_\\1)', text); \
+	    wires = ''.join(' wire scan_chain_end_%s;\\n' % bit for bit in ends); \
+	    ties = ''.join(' assign scan_out[%s] = 1\\'b0;\\n' % bit for bit in ends); \
+	    port = re.search(r'output\\s+\\[\\d+:\\d+\\]\\s+scan_out;\\n', text).end(); \
+	    text = text[:port] + wires + text[port:]; \
+	    open(sys.argv[2], 'w').write(text[:text.rindex('endmodule')] + ties + 'endmodule\\n')" \
+	    build/eco/$(1)/eco.v build/eco/$(1)/equiv/in/net.v
+	gatesyn ref --top atc_$(1) --threads $(FLOW_THREADS) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MEMORY_LIBS_$(1))) \
+	    -o build/eco/$(1)/equiv/in/ref.v --findings build/eco/$(1)/equiv/in/findings.txt \
+	    $$$$(python3 -c "import json; print(' '.join(f.replace('rtl/', 'build/eco/rtl/', 1) for f in json.load(open('designs/atc_$(1).json'))['files']))") > build/eco/$(1)/equiv/ref.log 2>&1
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'atc_$(1)'"; \
+	   echo "verilog_design2_top: 'atc_$(1)'"; \
+	   echo "liberty_files: [$$$$(echo $(EQUIV_LIBS) $(EQUIV_MEMORY_LIBS_$(1)) | sed 's/ /, /g')]"; \
+	   echo "mode: replace"; \
+	   echo "reset: {rst_n: 0}"; \
+	   echo "reset_cycles: 3"; \
+	   echo "unset_registers: chosen_after_reset"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['$$(realpath build/eco/$(1)/stages)']"; \
+	   echo "budget_wall_s: 600"; \
+	   echo "report_json: out/report.json"; \
+	   echo "log_file: out/equiv.log"; } > build/eco/$(1)/equiv/job.yaml
+	cd $$$$(realpath build/eco/$(1)/equiv) && eqcheck --config job.yaml > out/run.txt 2>&1; status=$$$$?; \
+	    grep -E "Verdict" out/run.txt | cut -c1-300; \
+	    [ $$$$status -eq 0 ] || { echo "equivalence of atc_$(1), B stepping, FAILED (exit $$$$status)"; exit 1; }
+endef
+
+$(eval $(call equiv_eco,slice))
