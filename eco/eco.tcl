@@ -55,16 +55,28 @@ proc driver_place {net} {
     return {}
 }
 
-# Resolve an existing net: the first of the equal A nets that the routed database still has
+# Resolve an existing net. Of equal nets (a signal and its buffered copies), take the one driven nearest to
+# the change, so that the new loads hang on a short branch.
 proc existing_net {names} {
-    global block
+    global block anchor
+    set best ""
+    set best_distance 1e9
     foreach name [split $names ,] {
         set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            return $net
+        if {$net eq "NULL"} {
+            continue
+        }
+        set place [driver_place $net]
+        set d [expr {[info exists anchor] && $place ne "" ? [distance $place $anchor] : 0.0}]
+        if {$d < $best_distance} {
+            set best $net
+            set best_distance $d
         }
     }
-    error "none of the nets $names is in the routed database"
+    if {$best eq ""} {
+        error "none of the nets $names is in the routed database"
+    }
+    return $best
 }
 
 # List the free spare cells by function, with their places
@@ -135,9 +147,24 @@ foreach record $gates {
         }
     }
 }
+if {[llength $points] == 0} {
+    error "the change list names no register to rewire"
+}
 set anchor [list [::tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] [::tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]]]
 set anchor [list [expr {[lindex $anchor 0] / [llength $points]}] [expr {[lindex $anchor 1] / [llength $points]}]]
 puts "eco: change anchored at [format {%.1f %.1f} {*}$anchor] um"
+
+# Count the spare clusters within reach of the change
+set reach_clusters {}
+foreach {function list} $free {
+    foreach entry $list {
+        lassign $entry inst place
+        if {[distance $place $anchor] <= $spare_reach} {
+            dict incr reach_clusters [lindex [split [$inst getName] _] 1]
+        }
+    }
+}
+puts "eco: [dict size $reach_clusters] spare clusters within $spare_reach um of the anchor"
 
 # Keep the nets whose pins change, for rerouting
 set touched {}
@@ -190,6 +217,7 @@ proc resolve {reference} {
 }
 
 set report [open $out/changed.txt w]
+puts $report "anchor [format {%.1f %.1f} {*}$anchor] clusters [dict size $reach_clusters] [lsort -integer [dict keys $reach_clusters]]"
 
 # Find the clock tree leaves below a clock net: nets that reach flops through buffers only
 proc clock_leaves {root} {
@@ -383,7 +411,7 @@ foreach {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
-puts $report "nets [dict size $touched]"
+puts $report "nets [dict size $touched] [lsort [dict keys $touched]]"
 close $report
 
 # Route only the changed nets
