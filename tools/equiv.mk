@@ -9,7 +9,7 @@ EQUIV_MEMORY_LIBS_slice := $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)
 EQUIV_MEMORY_LIBS_tracker := $(EQUIV_LIB_DIR)/fakeram_32x46.lib
 EQUIV_STAGE ?= 6_global_place
 
-.PHONY: equiv-slice equiv-tracker equiv-eco-slice
+.PHONY: equiv-slice equiv-tracker equiv-eco-slice equiv-eco-top
 
 # Prove the stage's netlist equal to the RTL, with scan held off and the reset applied.
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real folder.
@@ -49,23 +49,28 @@ endef
 $(eval $(call equiv_level,slice))
 $(eval $(call equiv_level,tracker))
 
-# Prove a level's B stepping layout equal to the patched RTL in build/eco/rtl, the same way. The chains' ends
-# are cut from scan_out, which the RTL ties low, since scan is compared in functional mode only.
+# Prove a level's B stepping layout equal to the patched RTL in build/eco/rtl, the same way. Scan is compared in
+# functional mode only, so the chain ends that the RTL ties low are cut from scan_out; the top's partitions are
+# black boxes, each proved at its own level.
+EQUIV_ECO_CUT_slice := 0 1 2 3 4 5
+EQUIV_ECO_CUT_top := 29 30 31 32 33 34 35 36
+EQUIV_ECO_BOXES_top := --blackbox atc_slice --blackbox atc_tracker
+EQUIV_ECO_CLOCKS_slice := 'clk'
+EQUIV_ECO_CLOCKS_top := 'clk', 'hclk'
+
 define equiv_eco
 equiv-eco-$(1): build/eco/$(1)/eco.odb
 	@echo "equivalence of atc_$(1), B stepping layout"
 	@rm -rf build/eco/$(1)/equiv
 	@mkdir -p build/eco/$(1)/equiv/in build/eco/$(1)/equiv/out
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	    ends = sorted(set(re.findall(r'\\.Y\\(scan_out\\[(\\d+)\\]\\)', text)), key=int); \
-	    text = re.sub(r'\\.Y\\(scan_out\\[(\\d+)\\]\\)', r'.Y(scan_chain_end_\\1)', text); \
-	    wires = ''.join(' wire scan_chain_end_%s;\\n' % bit for bit in ends); \
-	    ties = ''.join(' assign scan_out[%s] = 1\\'b0;\\n' % bit for bit in ends); \
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); ends = sys.argv[3:]; \
+	    text = re.sub(r'\\.Y\\(scan_out\\[(\\d+)\\]\\)', lambda m: '.Y(scan_chain_end_%s)' % m.group(1) if m.group(1) in ends else m.group(0), text); \
 	    port = re.search(r'output\\s+\\[\\d+:\\d+\\]\\s+scan_out;\\n', text).end(); \
-	    text = text[:port] + wires + text[port:]; \
+	    text = text[:port] + ''.join(' wire scan_chain_end_%s;\\n' % bit for bit in ends) + text[port:]; \
+	    ties = ''.join(' assign scan_out[%s] = 1\\'b0;\\n' % bit for bit in ends); \
 	    open(sys.argv[2], 'w').write(text[:text.rindex('endmodule')] + ties + 'endmodule\\n')" \
-	    build/eco/$(1)/eco.v build/eco/$(1)/equiv/in/net.v
-	gatesyn ref --top atc_$(1) --threads $(FLOW_THREADS) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MEMORY_LIBS_$(1))) \
+	    build/eco/$(1)/eco.v build/eco/$(1)/equiv/in/net.v $(EQUIV_ECO_CUT_$(1))
+	gatesyn ref --top atc_$(1) --threads $(FLOW_THREADS) $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MEMORY_LIBS_$(1))) $(EQUIV_ECO_BOXES_$(1)) \
 	    -o build/eco/$(1)/equiv/in/ref.v --findings build/eco/$(1)/equiv/in/findings.txt \
 	    $$$$(python3 -c "import json; print(' '.join(f.replace('rtl/', 'build/eco/rtl/', 1) for f in json.load(open('designs/atc_$(1).json'))['files']))") > build/eco/$(1)/equiv/ref.log 2>&1
 	@{ echo "input_paths:"; \
@@ -80,7 +85,7 @@ equiv-eco-$(1): build/eco/$(1)/eco.odb
 	   echo "unset_registers: chosen_after_reset"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
-	   echo "clock: ['clk']"; \
+	   echo "clock: [$(EQUIV_ECO_CLOCKS_$(1))]"; \
 	   echo "constants: {scan_en: 0}"; \
 	   echo "hints: ['$$(realpath build/eco/$(1)/stages)']"; \
 	   echo "budget_wall_s: 600"; \
@@ -92,3 +97,4 @@ equiv-eco-$(1): build/eco/$(1)/eco.odb
 endef
 
 $(eval $(call equiv_eco,slice))
+$(eval $(call equiv_eco,top))
