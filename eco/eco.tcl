@@ -264,8 +264,21 @@ foreach record $flops {
     puts $report "flop [$spare getName] $name [format %.1f $reach]"
     puts "eco: flop $name on [$spare getName], [format %.1f $reach] um from the anchor"
 
-    # Join the nearest leaf of the flop's clock
-    set root [existing_net [string range [dict get $pins CLK] 6 end]]
+    # Join the nearest leaf of the flop's clock. The equal nets of a clock are its whole tree, so walk up from
+    # any of them through the tree's buffers to the root.
+    set root [$block findNet [lindex [split [string range [dict get $pins CLK] 6 end] ,] 0]]
+    while {1} {
+        set driver ""
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CLK)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set root [[$driver findITerm A] getNet]
+    }
     set nearest ""
     set nearest_distance 1e9
     foreach leaf [clock_leaves $root] {
