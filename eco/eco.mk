@@ -44,9 +44,13 @@ build/eco/$(1)/eco.odb: build/eco/$(1)/eco.sum
 build/eco/$(1)/timing.txt: build/eco/$(1)/eco.odb eco/timing.tcl
 	LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a.txt \
 	    $(ECO_SESSION) -log build/eco/$(1)/timing_a.log eco/timing.tcl > /dev/null
+	CORNER=FF LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a_ff.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/timing_a_ff.log eco/timing.tcl > /dev/null
+	CORNER=FF LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=build/eco/$(1)/timing_ff.txt CHANGED=build/eco/$(1)/changed.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/timing_ff.log eco/timing.tcl > /dev/null
 	LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=$$@ CHANGED=build/eco/$(1)/changed.txt \
 	    $(ECO_SESSION) -log build/eco/$(1)/timing.log eco/timing.tcl > /dev/null
-	@grep -hE "^(worst|decision worst)" build/eco/$(1)/timing_a.txt $$@
+	@grep -hE "^(#|worst|decision worst)" build/eco/$(1)/timing_a.txt build/eco/$(1)/timing_a_ff.txt build/eco/$(1)/timing_ff.txt $$@
 
 eco-cone-$(1): build/eco/$(1)/cone/changes.tcl.txt
 

@@ -41,15 +41,20 @@ if {[info exists ::env(CHANGED)] && [file exists $::env(CHANGED)]} {
         if {$kind ni {gate flop}} {
             continue
         }
-        set worst 1e9
+        set setup 1e9
+        set hold 1e9
         foreach pin [get_pins -of_objects [get_cells $name]] {
             set slack [get_property $pin slack_max]
             if {$slack ne "" && $slack ne "INF"} {
-                set worst [expr {min($worst, $slack)}]
+                set setup [expr {min($setup, $slack)}]
+            }
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack ne "INF"} {
+                set hold [expr {min($hold, $slack)}]
             }
         }
-        puts $report "changed $kind $name [format %.1f $worst]"
-        puts "changed $kind $name: worst setup slack [format %.1f $worst] ps"
+        puts $report "changed $kind $name [format %.1f $setup] [format %.1f $hold]"
+        puts "changed $kind $name: worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
     }
     close $listing
 }
