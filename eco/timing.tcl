@@ -61,6 +61,7 @@ if {[info exists ::env(CHANGED)] && [file exists $::env(CHANGED)]} {
 
 # Show the worst decision paths in full
 if {[info exists decision_endpoints]} {
+    file delete $::env(REPORT).paths
     report_checks -path_delay max -to [get_pins -of_objects [get_cells $decision_endpoints] -filter "lib_pin_name == D"] \
         -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 >> $::env(REPORT).paths
 }
