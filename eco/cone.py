@@ -24,7 +24,6 @@ SPARE_GATES = {
     "$_NOT_": ("INVx2", {"A": "A"}),
     "$_BUF_": ("BUFx4", {"A": "A"}),
 }
-SPARE_FLOP = "SDFHx1"
 CLUSTER_SHARE = {"$_NAND_": 2, "$_NOR_": 2, "$_NOT_": 2, "$_AND_": 1, "$_XOR_": 1, "$_AOI4_": 1, "$_OAI4_": 1, "$_BUF_": 1}
 GATE_SETS = ("NAND,NOR,AND,XOR,AOI4,OAI4", "NAND,NOR,XOR,AOI4,OAI4", "NAND,NOR")
 SEQUENTIAL_MARKS = ("ff (", "ff(", "latch (", "latch(", "statetable", "clock_gating_integrated_cell")
@@ -211,7 +210,6 @@ class Netlist:
 
     def index(self):
         self.driver = {}
-        self.loads = {}
         self.unknown = {}
         for name, (kind, pins) in self.cells.items():
             for pin, net in pins.items():
@@ -220,9 +218,7 @@ class Netlist:
                     if net in self.driver:
                         raise SystemExit("cone: net %s has two drivers" % net)
                     self.driver[net] = (name, pin)
-                elif direction == "input":
-                    self.loads.setdefault(net, []).append((name, pin))
-                else:
+                elif direction != "input":
                     self.unknown.setdefault(net, []).append((name, pin))
 
 

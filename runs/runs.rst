@@ -140,3 +140,25 @@ own unless the run is a sign-off run.
      - pass
      - 87,187 um2 die, drop 10.56%
      - top-ir-drop
+   * - B stepping ECO trial on stand-in patches
+     - de1e64c
+     - slice
+     - ECO, GDS, XOR
+     - +2.7
+     - 0
+     - +10.1
+     - 
+     - 0 (router)
+     - 24 spare gates
+     - b-stepping-eco-trial
+   * - B stepping ECO trial on stand-in patches
+     - de1e64c
+     - top
+     - ECO, GDS, XOR
+     - +36.6
+     - 0
+     - +10.0
+     - 
+     - 0 (router)
+     - 27 spare gates, 2 spare flops
+     - b-stepping-eco-trial
