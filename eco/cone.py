@@ -638,15 +638,16 @@ def main():
         records.append(" ".join(quote(item) for item in items))
     for endpoint in changed:
         key, name, net = after_ends[endpoint]
-        if endpoint[0] == "port":
-            raise SystemExit("cone: output port %s changed, which this stage does not rewire" % net)
         if name in new_flops:
             continue
-        old_name = before_ends[endpoint][1]
         if net in aliases:
             ref = reference(aliases[net])
         else:
             ref = reference_of_input(net, names, module, boundary, after)
+        if endpoint[0] == "port":
+            records.append(" ".join(quote(item) for item in ["port", net, ref]))
+            continue
+        old_name = before_ends[endpoint][1]
         records.append(" ".join(quote(item) for item in ["connect", old_name, endpoint[1], ref]))
     with open(os.path.join(arguments.out, "changes.tcl.txt"), "w") as handle:
         handle.write("\n".join(records) + "\n")

@@ -14,6 +14,7 @@ file mkdir $out
 set gates {}
 set flops {}
 set connects {}
+set ports {}
 set listing [open $::env(CHANGES)]
 foreach line [split [read $listing] "\n"] {
     if {[llength $line] == 0} {
@@ -23,11 +24,12 @@ foreach line [split [read $listing] "\n"] {
         gate { lappend gates [lrange $line 1 end] }
         flop { lappend flops [lrange $line 1 end] }
         connect { lappend connects [lrange $line 1 end] }
+        port { lappend ports [lrange $line 1 end] }
         default { error "unknown change record: $line" }
     }
 }
 close $listing
-puts "eco: [llength $gates] gates, [llength $flops] flops, [llength $connects] reconnected pins"
+puts "eco: [llength $gates] gates, [llength $flops] flops, [llength $connects] reconnected pins, [llength $ports] output ports"
 
 # Give the centre of an instance in microns
 proc centre {inst} {
@@ -136,6 +138,24 @@ foreach record $connects {
         error "register $name is not in the routed database"
     }
     lappend points [centre $inst]
+}
+
+# An output port is rewired at the input of the buffer that drives it
+proc port_buffer {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port $name is not in the routed database"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "port $name has no buffer of its own to rewire"
+}
+foreach record $ports {
+    lappend points [centre [port_buffer [lindex $record 0]]]
 }
 foreach record $gates {
     foreach {pin reference} [lrange $record 1 end] {
@@ -411,6 +431,14 @@ foreach record $connects {
     set inst [$block findInst $name]
     rewire [$inst findITerm $pin] [resolve $reference]
     puts $report "connect $name $pin [[[$inst findITerm $pin] getNet] getName]"
+}
+
+# Rewire the changed output ports
+foreach record $ports {
+    lassign $record name reference
+    set buffer [port_buffer $name]
+    rewire [$buffer findITerm A] [resolve $reference]
+    puts $report "port $name [$buffer getName] [[[$buffer findITerm A] getNet] getName]"
 }
 
 # Leave a net whose driver lost every load without wires, and hold the spare tie nets again
