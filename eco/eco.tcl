@@ -318,7 +318,8 @@ foreach record $flops {
     }
     puts $report "clock [$spare getName] [$nearest getName] [format %.1f $nearest_distance]"
 
-    # Stitch the flop into the nearest chain when its scan input is still parked on its own output
+    # Stitch the flop into the nearest chain when its scan input is still parked on its own output: between a
+    # scan flop and the scan input that its output drives straight, so the rest of the chain stays as it is
     set scan_pin [$spare findITerm SI]
     set output [[$spare findITerm QN] getNet]
     if {[$scan_pin getNet] eq $output || [$scan_pin getNet] eq "NULL"} {
@@ -332,23 +333,29 @@ foreach record $flops {
             if {$chain_net eq "NULL" || [[$inst findITerm SI] getNet] eq $chain_net} {
                 continue
             }
+            set next_pins {}
+            foreach iterm [$chain_net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $inst} {
+                    lappend next_pins $iterm
+                }
+            }
+            if {[llength $next_pins] == 0} {
+                continue
+            }
             set d [distance [centre $inst] [centre $spare]]
             if {$d < $previous_distance} {
                 set previous $inst
                 set previous_distance $d
+                set previous_pins $next_pins
             }
         }
-        set chain_net [[$previous findITerm QN] getNet]
-        foreach iterm [$chain_net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                rewire $iterm $output
-            }
+        if {$previous eq ""} {
+            error "no scan flop drives a scan input straight, so [$spare getName] cannot be stitched"
         }
-        foreach bterm [$chain_net getBTerms] {
-            $bterm disconnect
-            $bterm connect $output
+        rewire $scan_pin [[$previous findITerm QN] getNet]
+        foreach iterm $previous_pins {
+            rewire $iterm $output
         }
-        rewire $scan_pin $chain_net
         puts "eco: [$spare getName] stitched after [$previous getName]"
     }
     set scan_driver ""

@@ -145,16 +145,17 @@ proc source_of {net} {
     return {}
 }
 
-# Number each scan chain by walking it from its scan input port
+# Number each scan chain by walking it from its scan input port. Each stage must feed exactly one scan input,
+# through buffers at most, or the chain forks.
 set chain_of {}
 foreach bterm [$after getBTerms] {
     if {![string match {scan_in*} [$bterm getName]]} {
         continue
     }
-    set frontier [list [$bterm getNet]]
-    set seen 0
-    while {[llength $frontier] && $seen < 100000} {
-        set net [lindex $frontier 0]
+    set frontier [list [list [$bterm getNet] [$bterm getName]]]
+    set successors {}
+    while {[llength $frontier]} {
+        lassign [lindex $frontier 0] net owner
         set frontier [lrange $frontier 1 end]
         if {$net eq "NULL"} {
             continue
@@ -166,15 +167,18 @@ foreach bterm [$after getBTerms] {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
+                dict lappend successors $owner [$inst getName]
+                if {[llength [dict get $successors $owner]] > 1} {
+                    fail "scan chain [$bterm getName] forks after $owner into [join [dict get $successors $owner] { and }]"
+                }
                 if {![dict exists $chain_of [$inst getName]]} {
                     dict set chain_of [$inst getName] [$bterm getName]
-                    lappend frontier [[$inst findITerm QN] getNet]
-                    incr seen
+                    lappend frontier [list [[$inst findITerm QN] getNet] [$inst getName]]
                 }
             } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
-                        lappend frontier [$output getNet]
+                        lappend frontier [list [$output getNet] $owner]
                     }
                 }
             }
