@@ -19,6 +19,9 @@ build/eco/rtl/patched.txt: build/eco/rtl.sum
 
 eco-rtl: build/eco/rtl/patched.txt
 
+# The final netlist and DEF of an A level come with its final database
+$(ECO_A)/%/11_finish.v $(ECO_A)/%/11_finish.def: $(ECO_A)/%/11_finish.odb ;
+
 # Find the changed registers and their cones, mapped onto the spare functions
 define eco_level
 
@@ -90,7 +93,8 @@ eco-top: build/eco/top/atc_top.gds build/eco/top/timing.txt
 # layer XOR below V1 at every level
 ECO_CHECK_LEVELS := slice top
 
-eco-check: eco-slice eco-top build/eco/tracker/atc_tracker.gds
+eco-check: eco-slice eco-top build/eco/tracker/atc_tracker.gds $(ECO_A)/slice/atc_slice.gds $(ECO_A)/tracker/atc_tracker.gds \
+           $(ECO_A)/top/atc_top.gds
 	@failed=0; \
 	for level in $(ECO_CHECK_LEVELS); do \
 	    DUMP=build/eco/$$level/cells_a.txt BEFORE=$(ECO_A)/$$level/11_finish.odb LEVEL=atc_$$level \

@@ -2,7 +2,7 @@ B stepping ECO trial
 ====================
 
 Run: ``make eco-slice eco-top eco-check equiv-eco-slice equiv-eco-top`` at
-commit de1e64c, with ``ECO_A`` naming a copy of the routed A databases
+commit 54a4521, with ``ECO_A`` naming a copy of the routed A databases
 (``11_finish`` of the slice, tracker and top) and their synthesized and routed
 netlists and GDS. Timing is OpenROAD's extraction with the platform's rules at
 one corner a session, as the flow's final report does, not sign-off's.
@@ -233,6 +233,16 @@ Each check was seen to fail once on a bad input:
        clocked from clknet_leaf_0_clock_root_out, not the nearest leaf``
    * - The slice's A routed netlist against the B RTL
      - ``NOT-EQUIVALENT``, first at ``u_park.u_park.u_mem.wen_in``
+   * - The top with a spare flop's scan input on a chain net that already
+       feeds the next flop
+     - ``FAIL scan chain scan_in[30] forks after u_regs.u_lookups.step_q\[3\]$_SDFF_PP0_``
+
+Two paths of the stage that these changes do not take were run by hand on
+copies. With both spare flops of cluster 65 taken off their chain and parked,
+the stage stitched ``spare_65_11`` after ``u_regs.u_lookups.step_q[3]`` and
+``spare_65_12`` after it, and the check passed. With the slice's ``lk_ready``
+changed as well, the port was rewired at its buffer ``output3185`` (17 gates
+in all), and the check passed.
 
 The slice's B layout netlist was proved equal to the patched RTL, with
 ``scan_en`` held low and the chain ends cut from ``scan_out``:
