@@ -43,7 +43,7 @@ build/eco/$(1)/eco.odb: build/eco/$(1)/eco.sum
 	    $(ECO_SESSION) -log build/eco/$(1)/eco.log eco/eco.tcl > /dev/null || (grep -E "ERROR|Error" build/eco/$(1)/eco.log | head; exit 1)
 	@grep -E "^eco: (routed|[0-9]+ gates)" build/eco/$(1)/eco.log
 
-# Time the decision endpoints and each changed cell at the slow corner, before and after
+# Time the decision endpoints and each changed cell, before and after, at the slow and the fast corner
 build/eco/$(1)/timing.txt: build/eco/$(1)/eco.odb eco/timing.tcl
 	LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a.txt \
 	    $(ECO_SESSION) -log build/eco/$(1)/timing_a.log eco/timing.tcl > /dev/null
