@@ -254,8 +254,12 @@ What failed or was not run
 * The top's equivalence did not finish: ``INCONCLUSIVE (exit 2)`` twice when
   the 600 s budget ran out, with 257 registers unpaired (among them the
   unused spare flops) and no port showing a difference. A run with 3,000 s was
-  stopped after 420 s to free the machine. The top's B layout is not proved,
-  and the flow has no equivalence target for the A top either.
+  stopped after 420 s to free the machine. Against the B synthesized netlist
+  instead of the RTL it was inconclusive after 900 s too, and so was the A
+  top's routed netlist against its own synthesized netlist after 600 s, so the
+  top is beyond this proof at these budgets whether or not it changed. The
+  top's B layout is not proved, and the flow has no equivalence target for the
+  A top either.
 * The changed registers were found by random patterns, which prove nothing on
   their own. Only the slice's equivalence closes that gap.
 * No sign-off of the B layouts was run. DRC and LVS of the B GDS, IR drop and
