@@ -259,7 +259,10 @@ What failed or was not run
   top's routed netlist against its own synthesized netlist after 600 s, so the
   top is beyond this proof at these budgets whether or not it changed. The
   top's B layout is not proved, and the flow has no equivalence target for the
-  A top either.
+  A top either. As evidence short of proof, the cone script's 16,384 random
+  patterns found every register, macro input and output of the top's B layout
+  netlist (with the two spare flops named as the new registers) equal to the
+  B synthesized netlist, except the chain ends on ``scan_out[36:29]``.
 * The changed registers were found by random patterns, which prove nothing on
   their own. Only the slice's equivalence closes that gap.
 * No sign-off of the B layouts was run. DRC and LVS of the B GDS, IR drop and
