@@ -99,14 +99,17 @@ foreach {name pins} $changed_cells {
         continue
     }
 
-    # Only a register's data or scan input, or the input of an output port's buffer, may move to another net
+    # Only a register's data or scan input, a macro's input, or the input of an output port's buffer may move
+    # to another net
     set port_buffer 0
     if {[regexp {^BUF} $master]} {
         set output [[$inst findITerm Y] getNet]
         set port_buffer [expr {$output ne "NULL" && [llength [$output getBTerms]] > 0}]
     }
+    set macro [[$inst getMaster] isBlock]
     foreach pin $pins {
-        if {!([string match SDF* $master] && $pin in {D SI}) && !($port_buffer && $pin eq "A")} {
+        set input [expr {[[$inst findITerm $pin] getIoType] eq "INPUT"}]
+        if {!([string match SDF* $master] && $pin in {D SI}) && !($port_buffer && $pin eq "A") && !($macro && $input)} {
             fail "pin $name/$pin ($master) moved from [dict get [lindex [dict get $before $name] 3] $pin] to [net_name [$inst findITerm $pin]]"
         } else {
             puts "check_eco: $name/$pin now on [net_name [$inst findITerm $pin]]"

@@ -233,6 +233,10 @@ Each check was seen to fail once on a bad input:
        clocked from clknet_leaf_0_clock_root_out, not the nearest leaf``
    * - The slice's A routed netlist against the B RTL
      - ``NOT-EQUIVALENT``, first at ``u_park.u_park.u_mem.wen_in``
+   * - The slice's B database with a clock tree buffer's input moved to
+       ``scan_en``
+     - ``FAIL pin clkbuf_leaf_10_clock_root_out/A (BUFx4_ASAP7_75t_L) moved
+       from clknet_4_0__f_clock_root_out to scan_en``
    * - The top with a spare flop's scan input on a chain net that already
        feeds the next flop
      - ``FAIL scan chain scan_in[30] forks after u_regs.u_lookups.step_q\[3\]$_SDFF_PP0_``
