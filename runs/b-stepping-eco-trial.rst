@@ -23,9 +23,9 @@ taken again once the real patches land.
        miss instead of an answer (S3 decision)
      - ``s4_answer``, ``s4_miss``
    * - Top
-     - Status bit 4 and mask bit 4 become registers; the bit is set by an
-       invalidation that leaves the parser with ``iq_none``, and feeds ``irq``
-       and the register read data
+     - Status bit 4 and mask bit 4 become registers. The status bit is set by
+       an invalidation that leaves the parser with ``iq_none``, and feeds
+       ``irq`` and the register read data
      - ``u_regs.status_orphan``, ``u_regs.mask_orphan`` (new),
        ``u_regs.irq``, ``u_bridge.held_rdata[4]``
 
@@ -51,9 +51,10 @@ At the top the same choice gave 27 gates and 2 flops, 29 cells against the
 limit of 30. The ECO stage took the nearest free spare of each function,
 rewired the two changed registers' data pins, destroyed the wires of the nets
 whose pins changed, and routed them incrementally. The detailed route took 4 s
-in the slice. The first run put the top's two new flops on a leaf 11 um away,
-because every net of a clock tree matches the clock's signature; the stage now
-walks up to the tree's root first, and the flops stay on the leaf they had.
+in the slice and 8 s at the top. The first run put the top's two new flops on
+a leaf 11 um away, because every net of a clock tree matches the clock's
+signature. The stage now walks up to the tree's root first, and the flops stay
+on the leaf they had.
 
 Spares in reach
 ---------------
@@ -124,7 +125,7 @@ Timing
      - 10.0
 
 On the A layout every S3 decision endpoint keeps more than the 150 ps that the
-plan holds back for this change (374.3 ps at worst, design review R7). After
+plan holds back for this change (374.3 ps at worst, the design review's R7). After
 the change the worst is 224.0 ps. ``s4_fault`` and ``s4_rearm`` lost slack
 without being rewired, most likely because nets that they share with the new
 gates carry more load. The worst B path to ``s4_answer`` runs through seven spare gates:
