@@ -50,8 +50,8 @@ that needs the fewest clusters was kept:
 At the top the same choice gave 27 gates and 2 flops, 29 cells against the
 limit of 30. The ECO stage took the nearest free spare of each function,
 rewired the two changed registers' data pins, destroyed the wires of the nets
-whose pins changed, and routed them incrementally. The detailed route took 4 s
-in the slice and 8 s at the top. The first run put the top's two new flops on
+whose pins changed, and routed them incrementally. The detailed route took
+2 to 8 s of wall time in each level over the runs. The first run put the top's two new flops on
 a leaf 11 um away, because every net of a clock tree matches the clock's
 signature. The stage now walks up to the tree's root first, and the flops stay
 on the leaf they had.
@@ -173,14 +173,9 @@ Routing
 -------
 
 The router took every spare. Its violations fell to zero in the slice
-(34, 16, 29, 5, 2, 0) and at the top (34, 0), and the wiring check and the
-antenna check found nothing:
-
-.. code-block:: text
-
-   [INFO DRT-9905] check_wiring: 0 faults.
-   [INFO ANT-0002] Found 0 net violations.
-   [INFO ANT-0001] Found 0 pin violations.
+(34, 16, 29, 5, 2, 0 over its iterations) and at the top (34, 0), and the
+wiring check and the antenna check found nothing. The router's own lines are
+kept with the tools' log excerpts, as are the equivalence checker's.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +198,8 @@ antenna check found nothing:
 
 The other nets are neighbours that the router moved, counted from the DEF's
 net sections. At the top the router warned that 22 nets with a non-default
-rule were written as taper near pins (DRT-9919). None of the 321 nets with a
-non-default rule, all of them clock nets, differs from the A layout.
+rule were written as taper near pins. None of the 321 nets with a non-default
+rule, all of them clock nets, differs from the A layout.
 
 Checks
 ------
@@ -233,7 +228,10 @@ Each check was seen to fail once on a bad input:
      - ``FAIL 31 spare cells in use, more than 30`` and ``FAIL spare_65_11 is
        clocked from clknet_leaf_0_clock_root_out, not the nearest leaf``
    * - The slice's A routed netlist against the B RTL
-     - ``NOT-EQUIVALENT``, first at ``u_park.u_park.u_mem.wen_in``
+     - Not equivalent, first at the park memory's write enable
+       (``u_park.u_park.u_mem.wen_in``). A repeat of the same job ran out of
+       its 600 s without an answer, so the checker does not find every
+       difference within its budget
    * - The slice's B database with a clock tree buffer's input moved to
        ``scan_en``
      - ``FAIL pin clkbuf_leaf_10_clock_root_out/A (BUFx4_ASAP7_75t_L) moved
@@ -250,14 +248,13 @@ changed as well, the port was rewired at its buffer ``output3185`` (17 gates
 in all), and the check passed.
 
 The slice's B layout netlist was proved equal to the patched RTL, with
-``scan_en`` held low and the chain ends cut from ``scan_out``:
-``Verdict: EQUIVALENT (exit 0)``.
+``scan_en`` held low and the chain ends cut from ``scan_out``.
 
 What failed or was not run
 --------------------------
 
-* The top's equivalence did not finish: ``INCONCLUSIVE (exit 2)`` twice when
-  the 600 s budget ran out, with 257 registers unpaired (among them the
+* The top's equivalence did not finish. Twice the checker gave no answer when
+  its 600 s budget ran out, with 257 registers unpaired (among them the
   unused spare flops) and no port showing a difference. A run with 3,000 s was
   stopped after 420 s to free the machine. Against the B synthesized netlist
   instead of the RTL it was inconclusive after 900 s too, and so was the A
