@@ -39,19 +39,19 @@ build/eco/$(1)/eco.sum: FORCE build/eco/$(1)/cone/changes.tcl.txt $(ECO_A)/$(1)/
 
 build/eco/$(1)/eco.odb: build/eco/$(1)/eco.sum
 	@echo "ECO of $(2)"
-	LEVEL=$(2) BUILD=$(ECO_A)/$(1) OUT=build/eco/$(1) CHANGES=build/eco/$(1)/cone/changes.tcl.txt \
+	VIEWS=$(ECO_A) LEVEL=$(2) BUILD=$(ECO_A)/$(1) OUT=build/eco/$(1) CHANGES=build/eco/$(1)/cone/changes.tcl.txt \
 	    $(ECO_SESSION) -log build/eco/$(1)/eco.log eco/eco.tcl > /dev/null || (grep -E "ERROR|Error" build/eco/$(1)/eco.log | head; exit 1)
 	@grep -E "^eco: (routed|[0-9]+ gates)" build/eco/$(1)/eco.log
 
 # Time the decision endpoints and each changed cell, before and after, at the slow and the fast corner
 build/eco/$(1)/timing.txt: build/eco/$(1)/eco.odb eco/timing.tcl
-	LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a.txt \
+	VIEWS=$(ECO_A) LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a.txt \
 	    $(ECO_SESSION) -log build/eco/$(1)/timing_a.log eco/timing.tcl > /dev/null
-	CORNER=FF LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a_ff.txt \
+	VIEWS=$(ECO_A) CORNER=FF LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a_ff.txt \
 	    $(ECO_SESSION) -log build/eco/$(1)/timing_a_ff.log eco/timing.tcl > /dev/null
-	CORNER=FF LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=build/eco/$(1)/timing_ff.txt CHANGED=build/eco/$(1)/changed.txt \
+	VIEWS=$(ECO_A) CORNER=FF LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=build/eco/$(1)/timing_ff.txt CHANGED=build/eco/$(1)/changed.txt \
 	    $(ECO_SESSION) -log build/eco/$(1)/timing_ff.log eco/timing.tcl > /dev/null
-	LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=$$@ CHANGED=build/eco/$(1)/changed.txt \
+	VIEWS=$(ECO_A) LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=$$@ CHANGED=build/eco/$(1)/changed.txt \
 	    $(ECO_SESSION) -log build/eco/$(1)/timing.log eco/timing.tcl > /dev/null
 	@grep -hE "^(#|worst|decision worst)" build/eco/$(1)/timing_a.txt build/eco/$(1)/timing_a_ff.txt build/eco/$(1)/timing_ff.txt $$@
 

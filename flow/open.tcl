@@ -44,10 +44,12 @@ foreach scene $corners {
         read_liberty {*}$option $platform/lib/NLDM/$memory.lib
     }
 
-    # Partitions' timing views: the placed ones until the top builds its clock tree, the routed ones after
+    # Partitions' timing views: the placed ones until the top builds its clock tree, the routed ones after.
+    # The ECO stage reads the routed views of the A build that it starts from.
     foreach {partition folder} $partitions {
         if {[info exists routed_partitions]} {
-            read_liberty {*}$option build/$folder/views/$partition.$scene.lib
+            set views_root [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build"}]
+            read_liberty {*}$option $views_root/$folder/views/$partition.$scene.lib
         } else {
             read_liberty {*}$option build/$folder/$partition.$scene.lib
         }
