@@ -2,9 +2,9 @@ B stepping ECO trial
 ====================
 
 Run: ``make eco-slice eco-top eco-check equiv-eco-slice equiv-eco-top`` at
-commit 54a4521, with ``ECO_A`` naming a copy of the routed A databases
+commit 71a0539, with ``ECO_A`` naming a copy of the routed A databases
 (``11_finish`` of the slice, tracker and top) and their synthesized and routed
-netlists and GDS. Timing is OpenROAD's extraction with the platform's rules at
+netlists, GDS and partition views. Timing is OpenROAD's extraction with the platform's rules at
 one corner a session, as the flow's final report does, not sign-off's.
 
 The B stepping's two RTL patches were not written yet. The trial therefore ran

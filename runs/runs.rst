@@ -141,7 +141,7 @@ own unless the run is a sign-off run.
      - 87,187 um2 die, drop 10.56%
      - top-ir-drop
    * - B stepping ECO trial on stand-in patches
-     - 54a4521
+     - 71a0539
      - slice
      - ECO, GDS, XOR
      - +2.7
@@ -152,7 +152,7 @@ own unless the run is a sign-off run.
      - 24 spare gates
      - b-stepping-eco-trial
    * - B stepping ECO trial on stand-in patches
-     - 54a4521
+     - 71a0539
      - top
      - ECO, GDS, XOR
      - +36.6
