@@ -1,43 +1,45 @@
-# B stepping sources and testbench
+# B stepping
 
-ECO_DIR       := build/eco
-ECO_RTL_PATCH := eco/slice.rtl.patch eco/top.rtl.patch
-ECO_TB_PATCH  := eco/tb.patch
-ECO_SOURCES   := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard sim/*/*.v)
+ECO_DIR := build/eco
+ECO_A ?= build
+ECO_PATCHES ?= $(sort $(wildcard eco/*.rtl.patch))
+ECO_TB_PATCH := eco/tb.patch
+ECO_SOURCES := $(wildcard rtl/*.v) $(wildcard tb/*) $(wildcard sim/*/*.v)
 
-.PHONY: eco eco-a bench-b bench-b-on-a bench-b-sim eco-count eco-clean
+.PHONY: eco eco-rtl eco-a bench-b bench-b-on-a bench-b-sim eco-count eco-clean \
+        eco-cone-slice eco-cone-top eco-slice eco-top eco-check
 
-eco: $(ECO_DIR)/.patched
-eco-a: $(ECO_DIR)/a/.patched
-
-# Apply one patch with patch -p1 in a folder, and stop on any reject or fuzz
+# Apply patches in a folder with patch -p1, and stop on any reject or fuzz
 define eco_apply
-	@if [ ! -s $(1) ]; then \
-	    echo "eco: $(1) is empty, nothing to apply"; \
-	else \
-	    echo "eco: applying $(1) in $(2)"; \
-	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(2) -i $(CURDIR)/$(1) \
+	@for patch in $(1); do \
+	    echo "eco: applying $$patch in $(2)"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(2) -i $$(realpath $$patch) \
 	        > $(2)/patch.log 2>&1 || { cat $(2)/patch.log; exit 1; }; \
-	fi
+	done
 endef
 
-# Copy the A sources and patch the RTL and the testbench
-$(ECO_DIR)/.patched: $(ECO_SOURCES) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) eco/eco.mk
-	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/sim $(ECO_DIR)/.patched
-	@mkdir -p $(ECO_DIR)
+# Copy the A sources and apply the RTL and testbench patches
+$(ECO_DIR)/sources.sum: FORCE $(ECO_SOURCES) $(ECO_PATCHES) $(ECO_TB_PATCH)
+	$(checksum)
+
+$(ECO_DIR)/rtl/patched.txt: $(ECO_DIR)/sources.sum
+	@echo "B stepping sources: $(words $(ECO_PATCHES)) RTL patches and the testbench patch"
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/sim
 	cp -r rtl tb sim $(ECO_DIR)/
-	$(call eco_apply,eco/slice.rtl.patch,$(ECO_DIR))
-	$(call eco_apply,eco/top.rtl.patch,$(ECO_DIR))
-	$(call eco_apply,eco/tb.patch,$(ECO_DIR))
-	@touch $@
+	$(call eco_apply,$(ECO_PATCHES) $(ECO_TB_PATCH),$(ECO_DIR))
+	cd $(ECO_DIR) && sha256sum rtl/*.v > rtl/patched.txt
+
+eco eco-rtl: $(ECO_DIR)/rtl/patched.txt
 
 # Copy the A sources and patch only the testbench, to see the B runs fail on the A RTL
 $(ECO_DIR)/a/.patched: $(ECO_SOURCES) $(ECO_TB_PATCH) eco/eco.mk
-	@rm -rf $(ECO_DIR)/a
-	@mkdir -p $(ECO_DIR)/a
+	rm -rf $(ECO_DIR)/a
+	mkdir -p $(ECO_DIR)/a
 	cp -r rtl tb sim $(ECO_DIR)/a/
 	$(call eco_apply,$(ECO_TB_PATCH),$(ECO_DIR)/a)
 	@touch $@
+
+eco-a: $(ECO_DIR)/a/.patched
 
 # Run the B bench as tb/bench.mk runs the A bench, from the patched copy
 bench-b: eco
@@ -50,23 +52,110 @@ bench-b-on-a: eco-a
 bench-b-sim: eco
 	$(MAKE) --no-print-directory -C $(ECO_DIR) -f tb/bench.mk bench-sim SIM_RUN="$(SIM_RUN)" SIM_INCLUDE="$(SIM_INCLUDE)" SIM_TOP="$(SIM_TOP)"
 
-# Synthesize both steppings of the slice and the top, and count the cells behind the changed registers
+# Count the cells behind the registers that the B changes reach, in both steppings' synthesized slice and top
 ECO_CONES := python3 eco/netlist_cones.py
 
-eco-count: eco
-	ln -sfn ../../tools $(ECO_DIR)/tools
-	ln -sfn ../../constraints $(ECO_DIR)/constraints
-	ln -sfn ../../flow $(ECO_DIR)/flow
-	$(MAKE) build/slice/synth.v build/top/synth.v
-	$(MAKE) -C $(ECO_DIR) -f tools/flow.mk build/slice/synth.v build/top/synth.v
+eco-count: build/slice/synth.v build/top/synth.v $(ECO_DIR)/slice/synth.v $(ECO_DIR)/top/synth.v
 	@echo "eco: slice, S4 decision registers"
-	$(ECO_CONES) build/slice/synth.v $(ECO_DIR)/build/slice/synth.v '^s4_(answer|miss|fault|rearm)\$$'
+	$(ECO_CONES) build/slice/synth.v $(ECO_DIR)/slice/synth.v '^s4_(answer|miss|fault|rearm)\$$'
 	@echo "eco: top, new status and mask flops beyond the other status and mask flops"
-	$(ECO_CONES) $(ECO_DIR)/build/top/synth.v $(ECO_DIR)/build/top/synth.v '^u_regs\.(status|mask)_(no_context|high|low)' '^u_regs\.(status|mask)_(high|low)'
+	$(ECO_CONES) $(ECO_DIR)/top/synth.v $(ECO_DIR)/top/synth.v '^u_regs\.(status|mask)_(no_context|high|low)' '^u_regs\.(status|mask)_(high|low)'
 	@echo "eco: top, irq and read-back bits 0, 1 and 4, then unchanged bits 2, 3 and 5 for comparison"
-	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/build/top/synth.v '^u_regs\.irq\$$'
-	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/build/top/synth.v '^u_bridge\.held_rdata\[(0|1|4)\]'
-	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/build/top/synth.v '^u_bridge\.held_rdata\[(2|3|5)\]'
+	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/top/synth.v '^u_regs\.irq\$$'
+	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/top/synth.v '^u_bridge\.held_rdata\[(0|1|4)\]'
+	$(ECO_CONES) build/top/synth.v $(ECO_DIR)/top/synth.v '^u_bridge\.held_rdata\[(2|3|5)\]'
 
 eco-clean:
 	rm -rf $(ECO_DIR)
+
+# The final netlist and DEF of an A level come with its final database
+$(ECO_A)/%/11_finish.v $(ECO_A)/%/11_finish.def: $(ECO_A)/%/11_finish.odb ;
+
+# Find the changed registers and their cones, mapped onto the spare functions
+define eco_level
+
+build/eco/$(1)/cone.sum: FORCE build/eco/$(1)/synth.v $(ECO_A)/$(1)/synth.v $(ECO_A)/$(1)/11_finish.v eco/cone.py
+	$$(checksum)
+
+build/eco/$(1)/cone/changes.tcl.txt: build/eco/$(1)/cone.sum
+	@echo "changed cones of $(2)"
+	python3 eco/cone.py --a $(ECO_A)/$(1)/synth.v --b build/eco/$(1)/synth.v --routed $(ECO_A)/$(1)/11_finish.v --out build/eco/$(1)/cone > build/eco/$(1)/cone.log 2>&1 || (tail -5 build/eco/$(1)/cone.log; exit 1)
+	@grep -E "^cone: [0-9]+ (endpoints|gates)" build/eco/$(1)/cone.log
+
+# Rewire the spares on the routed A database and route the changed nets
+build/eco/$(1)/eco.sum: FORCE build/eco/$(1)/cone/changes.tcl.txt $(ECO_A)/$(1)/11_finish.odb eco/eco.tcl flow/open.tcl flow/$(2).tcl
+	$$(checksum)
+
+build/eco/$(1)/eco.odb: build/eco/$(1)/eco.sum
+	@echo "ECO of $(2)"
+	VIEWS=$(ECO_A) LEVEL=$(2) BUILD=$(ECO_A)/$(1) OUT=build/eco/$(1) CHANGES=build/eco/$(1)/cone/changes.tcl.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/eco.log eco/eco.tcl > /dev/null || (grep -E "ERROR|Error" build/eco/$(1)/eco.log | head; exit 1)
+	@grep -E "^eco: (routed|[0-9]+ gates)" build/eco/$(1)/eco.log
+
+# Time the decision endpoints and each changed cell, before and after, at the slow and the fast corner
+build/eco/$(1)/timing.txt: build/eco/$(1)/eco.odb eco/timing.tcl
+	VIEWS=$(ECO_A) LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/timing_a.log eco/timing.tcl > /dev/null
+	VIEWS=$(ECO_A) CORNER=FF LEVEL=$(2) BUILD=$(ECO_A)/$(1) STAGE=11_finish REPORT=build/eco/$(1)/timing_a_ff.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/timing_a_ff.log eco/timing.tcl > /dev/null
+	VIEWS=$(ECO_A) CORNER=FF LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=build/eco/$(1)/timing_ff.txt CHANGED=build/eco/$(1)/changed.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/timing_ff.log eco/timing.tcl > /dev/null
+	VIEWS=$(ECO_A) LEVEL=$(2) BUILD=build/eco/$(1) STAGE=eco REPORT=$$@ CHANGED=build/eco/$(1)/changed.txt \
+	    $(ECO_SESSION) -log build/eco/$(1)/timing.log eco/timing.tcl > /dev/null
+	@grep -hE "^(#|worst|decision worst)" build/eco/$(1)/timing_a.txt build/eco/$(1)/timing_a_ff.txt build/eco/$(1)/timing_ff.txt $$@
+
+eco-cone-$(1): build/eco/$(1)/cone/changes.tcl.txt
+
+endef
+
+$(eval $(call eco_level,slice,atc_slice))
+$(eval $(call eco_level,top,atc_top))
+
+# Stream the B layouts. The tracker does not change, so its B layout is streamed again from the A database;
+# the top takes the B partitions, with their A abstracts, since a metal-only change keeps their pins.
+build/eco/slice/atc_slice.lef build/eco/tracker/atc_tracker.lef: build/eco/%: $(ECO_A)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+build/eco/tracker/11_finish.def: $(ECO_A)/tracker/11_finish.def
+	mkdir -p $(@D)
+	cp $< $@
+
+build/eco/slice/atc_slice.gds: build/eco/slice/eco.odb flow/gds.py
+	@echo "GDS of atc_slice, B stepping"
+	LEVEL=atc_slice BUILD=build/eco/slice klayout -b -r flow/gds.py > build/eco/slice/gds.log 2>&1 || (tail -5 build/eco/slice/gds.log; exit 1)
+
+build/eco/tracker/atc_tracker.gds: build/eco/tracker/11_finish.def flow/gds.py
+	@echo "GDS of atc_tracker, B stepping"
+	LEVEL=atc_tracker BUILD=build/eco/tracker klayout -b -r flow/gds.py > build/eco/tracker/gds.log 2>&1 || (tail -5 build/eco/tracker/gds.log; exit 1)
+
+build/eco/top/atc_top.gds: build/eco/top/eco.odb flow/gds.py build/eco/slice/atc_slice.gds build/eco/slice/atc_slice.lef \
+                           build/eco/tracker/atc_tracker.gds build/eco/tracker/atc_tracker.lef
+	@echo "GDS of atc_top, B stepping"
+	PARTITIONS="build/eco/slice/atc_slice build/eco/tracker/atc_tracker" LEVEL=atc_top BUILD=build/eco/top \
+	    klayout -b -r flow/gds.py > build/eco/top/gds.log 2>&1 || (tail -5 build/eco/top/gds.log; exit 1)
+
+eco-slice: build/eco/slice/atc_slice.gds build/eco/slice/timing.txt
+eco-top: build/eco/top/atc_top.gds build/eco/top/timing.txt
+
+# Hold each level to a metal-only change: spare cells, clock leaves and chains of the changed levels, and a
+# layer XOR below V1 at every level
+ECO_CHECK_LEVELS := slice top
+
+eco-check: eco-slice eco-top build/eco/tracker/atc_tracker.gds $(ECO_A)/slice/atc_slice.gds $(ECO_A)/tracker/atc_tracker.gds \
+           $(ECO_A)/top/atc_top.gds
+	@failed=0; \
+	for level in $(ECO_CHECK_LEVELS); do \
+	    DUMP=build/eco/$$level/cells_a.txt BEFORE=$(ECO_A)/$$level/11_finish.odb LEVEL=atc_$$level \
+	        $(ECO_SESSION) -log build/eco/$$level/cells_a.log flow/check_eco.tcl > /dev/null || failed=$$((failed + 1)); \
+	    BEFORE_DUMP=build/eco/$$level/cells_a.txt AFTER=build/eco/$$level/eco.odb LEVEL=atc_$$level \
+	        $(ECO_SESSION) -log build/eco/$$level/check.log flow/check_eco.tcl > /dev/null || failed=$$((failed + 1)); \
+	    grep -hE "^check_eco: (atc|FAIL)" build/eco/$$level/check.log; \
+	done; \
+	for level in slice tracker top; do \
+	    BEFORE=$(ECO_A)/$$level/atc_$$level.gds AFTER=build/eco/$$level/atc_$$level.gds REPORT=build/eco/$$level/xor.txt \
+	        klayout -b -r eco/xor.py > build/eco/$$level/xor.log 2>&1 || failed=$$((failed + 1)); \
+	    echo "atc_$$level: $$(tail -1 build/eco/$$level/xor.log)"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco-check: $$failed checks failed"; exit 1; fi; \
+	echo "eco-check: passed"

@@ -151,3 +151,25 @@ own unless the run is a sign-off run.
      - 
      - 9,124 hold buffers in 4,478 chains
      - top-hold-buffers
+   * - B stepping ECO trial on stand-in patches
+     - 71a0539
+     - slice
+     - ECO, GDS, XOR
+     - +2.7
+     - 0
+     - +10.1
+     - 
+     - 0 (router)
+     - 24 spare gates
+     - b-stepping-eco-trial
+   * - B stepping ECO trial on stand-in patches
+     - 71a0539
+     - top
+     - ECO, GDS, XOR
+     - +36.6
+     - 0
+     - +10.0
+     - 
+     - 0 (router)
+     - 27 spare gates, 2 spare flops
+     - b-stepping-eco-trial
