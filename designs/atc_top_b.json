@@ -86,8 +86,8 @@
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=registers",
-   "+test=directed_fill",
-   "+test=directed_storm",
+   "+test=directed_fill +then=directed_hits",
+   "+test=directed_storm +then=directed_input_flush",
    "+test=directed_completion",
    "+test=directed_retire +then=directed_no_context",
    "+test=directed_link +then=directed_write",

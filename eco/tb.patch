@@ -1,16 +1,15 @@
 diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
 --- a/tb/atc_tb.sv
 +++ b/tb/atc_tb.sv
-@@ -46,6 +46,8 @@
+@@ -46,6 +46,7 @@
      logic [36:0]  scan_out;
  
      string test_name;
-+    string then_name;
 +    int max_errors;
      int seed;
  
      atc_top dut (
-@@ -141,6 +143,8 @@
+@@ -141,6 +142,8 @@
          if (!$value$plusargs("test=%s", test_name))
              test_name = "workload";
          m.trace = $test$plusargs("trace");
@@ -19,7 +18,7 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
          if ($value$plusargs("seed=%d", seed))
              void'($urandom(seed));
          if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -229,6 +233,15 @@
+@@ -229,6 +232,15 @@
              m.fail($sformatf("%s (%h) reads %h, expected %h", what, addr, data, expected));
      endtask
  
@@ -35,7 +34,7 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
      // Write a register and move the model with it
      task automatic reg_write(input logic [31:0] addr, input logic [31:0] data);
          logic [31:0] unused;
-@@ -424,7 +437,7 @@
+@@ -424,7 +436,7 @@
          wait_ready(40);
          cycles(2);
          reg_expect(REG_ID, ID_VALUE, "ID");
@@ -44,7 +43,7 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
      endtask
  
      task automatic wait_ready(input int limit);
-@@ -458,7 +471,7 @@
+@@ -458,7 +470,7 @@
          reg_expect(REG_FAULTS, 32'(m.faults_seen), "FAULTS");
          reg_expect(REG_MISSES, 32'(m.requests_seen), "MISSES");
          reg_expect(REG_INVALIDATIONS, 32'(m.completions_seen), "INVALIDATIONS");
@@ -53,37 +52,24 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
          progress($sformatf("%0d lookups, %0d faults, %0d translation requests, %0d invalidation completions",
                             m.lookups_accepted, m.faults_seen, m.requests_seen, m.completions_seen));
      endtask
-@@ -475,6 +488,7 @@
-     endtask
+@@ -476,6 +488,7 @@
  
      `include "atc_tb_tests.svh"
+     `include "atc_tb_tests_slice.svh"
 +    `include "atc_tb_stepping_tests.svh"
  
-     // Run the test named by +test
-     initial begin
-@@ -493,8 +507,22 @@
-             "directed_link":       test_link();
-             "directed_context":    test_context();
+     // Start another test in the same run, from a new model and a power-up reset
+     task automatic restart(input string name);
+@@ -512,6 +525,9 @@
              "registers":           test_registers();
+             "directed_input_flush": test_input_flush();
+             "directed_hits":        test_hits();
 +            "directed_write":      test_write();
 +            "directed_no_context": test_no_context();
 +            "directed_write_refill_race": test_write_refill_race();
-             default:               m.fail($sformatf("unknown test %s", test_name));
+             default:               m.fail($sformatf("unknown test %s", name));
          endcase
-+
-+        // A second test may follow in the same run, from a new model and a core reset
-+        if ($value$plusargs("then=%s", then_name)) begin
-+            restart(then_name);
-+            case (then_name)
-+                "directed_write":      test_write();
-+                "directed_no_context": test_no_context();
-+                "directed_write_refill_race": test_write_refill_race();
-+                default:               m.fail($sformatf("unknown test %s to follow", then_name));
-+            endcase
-+        end
-         finish_run();
-     end
- 
+     endtask
 diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
 --- a/tb/atc_tb_pkg.sv
 +++ b/tb/atc_tb_pkg.sv
@@ -215,27 +201,8 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
 diff -ruN a/tb/atc_tb_stepping_tests.svh b/tb/atc_tb_stepping_tests.svh
 --- a/tb/atc_tb_stepping_tests.svh
 +++ b/tb/atc_tb_stepping_tests.svh
-@@ -0,0 +1,507 @@
+@@ -0,0 +1,488 @@
 +    // B stepping runs
-+
-+    // Start a second test in the same run from a core reset and a new model, keeping the error count
-+    task automatic restart(input string name);
-+        int errors;
-+        int max_errors;
-+        progress($sformatf("test %s follows", name));
-+        errors = m.errors;
-+        max_errors = m.max_errors;
-+        @(negedge clk);
-+        rst_n = 1'b0;
-+        m = new;
-+        m.errors = errors;
-+        m.max_errors = max_errors;
-+        m.trace = $test$plusargs("trace");
-+        m.core_reset(cycle);
-+        m.reset_check_from = cycle + 4;
-+        test_name = name;
-+        cycles(8);
-+    endtask
 +
 +    // Give a page a present, read-only translation in the host's table
 +    function automatic translation readonly_page(input key_t k);
@@ -816,24 +783,43 @@ diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
              irq_expect(m.status_must != 32'h0, $sformatf("after clearing STATUS bit %0d", b));
          end
          drain_and_check();
+diff -ruN a/tb/atc_tb_tests_slice.svh b/tb/atc_tb_tests_slice.svh
+--- a/tb/atc_tb_tests_slice.svh
++++ b/tb/atc_tb_tests_slice.svh
+@@ -34,11 +34,13 @@
+                 wait_quiet(500, "way fill");
+             end
+ 
+-            // Read and write every way, one lookup in each slice at a time
++            // Read and write every way, one lookup in each slice at a time. A write to a way without W
++            // fetches the translation again before it faults, so it has no latency bound.
+             for (int w = 0; w < 4; w++)
+                 for (int write = 0; write < 2; write++) begin
+                     for (int s = 0; s < 4; s++)
+-                        void'(direct(2 * s + write, z[s][w], write == 1, fault_expected(given[s][w], write == 1), 1'b1));
++                        void'(direct(2 * s + write, z[s][w], write == 1, fault_expected(given[s][w], write == 1),
++                                     write == 0 || given[s][w][1]));
+                     wait_quiet(500, "way hits");
+                 end
+         end
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -8,14 +8,15 @@
+@@ -8,7 +8,7 @@
  BENCH_DIR   ?= build/bench
  BENCH_TOP   := atc_tb
  BENCH_FILES := tb/atc_tb_pkg.sv tb/atc_dma_engine.sv tb/atc_tl_model.sv tb/atc_ahb_master.sv tb/atc_tb.sv
--BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh
-+BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh tb/atc_tb_stepping_tests.svh
+-BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh tb/atc_tb_tests_slice.svh
++BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh tb/atc_tb_tests_slice.svh tb/atc_tb_stepping_tests.svh
  BENCH_RTL   := $(wildcard rtl/*.v) $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v)
  BENCH_BIN   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
  BENCH_CYCLE := +period_ns=1
- 
+@@ -16,7 +16,7 @@
  # Runs and their plusargs; the clock period always comes last
  BENCH_RUNS := workload random stress core_reset fabric_reset registers directed_fill directed_storm \
--              directed_completion directed_retire directed_link directed_context
-+              directed_completion directed_retire directed_link directed_context directed_write directed_no_context \
-+              directed_write_refill_race
+               directed_completion directed_retire directed_link directed_context \
+-              directed_input_flush directed_hits
++              directed_input_flush directed_hits directed_write directed_no_context directed_write_refill_race
  
  $(foreach run,$(BENCH_RUNS),$(eval PLUSARGS_$(run) := +test=$(run)))
  
