@@ -16,11 +16,14 @@ include eco/eco.mk
 ci: ci-signoff ci-flow ci-early
 	@echo "ci: passed"
 
-# Check the lock, the design descriptions, the testbench, coverage and the mutants
-ci-signoff:
+# Check the lock, the design descriptions, the testbench, coverage and the mutants, and the B stepping's
+# design descriptions and testbench on its patched copy
+ci-signoff: eco
 	signoff run signoff/atc_top.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/atc_slice.toml --only lock,design,bench,coverage
 	signoff run signoff/atc_tracker.toml --only lock,design,bench,coverage
+	signoff run signoff/atc_slice_b.toml --only lock,design,bench
+	signoff run signoff/atc_top_b.toml --only lock,design,bench
 
 # Place the slice, hold it to the floorplan and scan targets, and prove it equal to the RTL
 ci-flow:
@@ -35,9 +38,10 @@ ci-early: ci-flow
 	signoff run signoff/atc_tracker.toml --early build/tracker/8_detail_place.def
 	signoff run signoff/atc_top.toml --early build/top/synth.v -D slice_views=build/slice -D tracker_views=build/tracker
 
-# Copy the top's bump sites from its power grid stage into its sign-off configuration
+# Copy the top's bump sites from its power grid stage into both steppings' sign-off configurations
 bump-sources: build/top/2_power.odb
 	python3 flow/bump_sources.py build/top/bump_sources.toml signoff/atc_top.toml
+	python3 flow/bump_sources.py build/top/bump_sources.toml signoff/atc_top_b.toml
 
 # Rebuild every level to GDS, sign each off, partitions first, and run the project's own scripts
 signoff: handoff

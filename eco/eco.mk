@@ -159,3 +159,46 @@ eco-check: eco-slice eco-top build/eco/tracker/atc_tracker.gds $(ECO_A)/slice/at
 	done; \
 	if [ $$failed -ne 0 ]; then echo "eco-check: $$failed checks failed"; exit 1; fi; \
 	echo "eco-check: passed"
+
+# Write a B level's hand-off views with the A flow's view script, from the ECO database, and keep the
+# constraints of both modes beside them. The top reads the B slice's views and the A tracker's.
+define eco_views
+
+build/eco/$(1)/11_finish.odb: build/eco/$(1)/eco.odb
+	ln -sfn eco.odb $$@
+
+build/eco/$(1)/views/$(2).lef: build/eco/$(1)/11_finish.odb flow/views.tcl flow/open.tcl constraints/$(2).func.sdc $(3)
+	@echo "hand-off views of $(2), B stepping"
+	$$(foreach corner,$(FLOW_CORNERS),CORNER=$$(corner) VIEWS=build/eco LEVEL=$(2) BUILD=build/eco/$(1) \
+	    $(ECO_SESSION) -log build/eco/$(1)/views.$$(corner).log flow/views.tcl > /dev/null &&) true
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc build/eco/$(1)/views/
+
+endef
+
+$(eval $(call eco_views,slice,atc_slice))
+$(eval $(call eco_views,top,atc_top,build/eco/slice/views/atc_slice.lef build/eco/tracker/views/atc_tracker.lef))
+
+build/eco/tracker/views/atc_tracker.lef: $(ECO_A)/tracker/views/atc_tracker.lef
+	rm -rf build/eco/tracker/views
+	mkdir -p build/eco/tracker
+	cp -r $(ECO_A)/tracker/views build/eco/tracker/views
+
+ECO_VIEWS := $(foreach level,slice tracker top,build/eco/$(level)/views/atc_$(level).lef)
+
+.PHONY: eco-views handoff-b signoff-b
+
+eco-views: $(ECO_VIEWS)
+
+# Build the B stepping from the routed A databases: both ECOs, their checks, and every level's GDS and views
+handoff-b: eco-check eco-views
+	@echo "handoff-b: B stepping layouts and views in build/eco"
+
+# Sign off both B levels, slice first, and run the ECO check
+signoff-b: handoff-b
+	python3 flow/bump_sources.py $(ECO_A)/top/bump_sources.toml signoff/atc_top_b.toml --check
+	@failed=0; \
+	for level in atc_slice_b atc_top_b; do \
+	    signoff run signoff/$$level.toml -D a_build=$(ECO_A) || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) --no-print-directory eco-check || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "signoff-b: $$failed of 3 steps failed"; exit 1; fi
