@@ -46,6 +46,9 @@ binary directly, for example
      - Meaning
    * - ``+test=NAME``
      - The run, from the table of runs below
+   * - ``+then=NAME,NAME``
+     - Further runs in the same simulation, each after a core reset and
+       with a new reference model that keeps the error count
    * - ``+period_ns=P``
      - ``clk`` period in ns, 1.0 when absent. Sign-off appends
        ``+period_ns=1`` to every run
@@ -725,10 +728,10 @@ B stepping bench
 
 The B stepping is checked by the same bench with a patch, ``eco/tb.patch``,
 which make applies to a copy in ``build/eco/tb`` (the ``tb/`` files stay as
-the A stepping signed them off). The patch makes four changes to the
-reference model and the ``registers`` run, and adds three runs and two
-plusargs, ``+then=NAME`` (described below) and ``+max_errors=N``, the number
-of errors printed (20 when absent).
+the A stepping signed them off). The patch makes five changes to the
+reference model and the ``registers`` and ``directed_hits`` runs, and adds
+three runs and the plusarg ``+max_errors=N``, the number of errors printed
+(20 when absent).
 
 * ``ID`` reads 0x4154_4302 and ``STATUS`` and ``IRQ_MASK`` have bit 4.
 * Every invalidation request that the model finds without a context sets
@@ -744,6 +747,8 @@ of errors printed (20 when absent).
   read-only grant must have made the write fetch again.
 * The ``registers`` run adds an invalidation without a context to its status
   events, so that every ``STATUS`` bit is set before the mask is walked.
+* In ``directed_hits``, a write to a way without W has no latency bound,
+  because it fetches the translation again before it faults.
 
 .. list-table::
    :header-rows: 1
@@ -791,10 +796,11 @@ of errors printed (20 when absent).
 You run the B bench with ``make bench-b``, which copies ``rtl/``, ``tb/``
 and ``sim/`` to ``build/eco``, applies ``eco/slice.rtl.patch``,
 ``eco/top.rtl.patch`` and ``eco/tb.patch`` with ``patch -p1``, and runs the
-patched ``tb/bench.mk`` there, all fifteen runs. ``make bench-b-on-a``
+patched ``tb/bench.mk`` there, all seventeen runs. ``make bench-b-on-a``
 applies only the testbench patch, in ``build/eco/a``, and runs the B bench
 on the A RTL, where it must fail. The design descriptions
 ``designs/atc_slice_b.json`` and ``designs/atc_top_b.json`` name the patched
-copies. A design description allows twelve runs, so each of the three B runs
-follows an A run in the same simulation (``+then=NAME``), after a core reset
-and with a new reference model that keeps the error count.
+copies. A design description allows twelve runs, so each of the three B runs,
+and the A runs ``directed_hits`` and ``directed_input_flush``, follows another
+run in the same simulation (``+then=NAME``), after a core reset and with a new
+reference model that keeps the error count.

@@ -68,10 +68,12 @@ everything that names those tools.
 |---|---|
 | `make ci` | The test command: lock, design descriptions, testbench and mutants; the slice flow through placement with its floorplan check and equivalence proof; the early sign-off of every level |
 | `make bench` | The fourteen testbench runs in Verilator |
-| `make bench-b` | The B stepping's testbench, fifteen runs, on the RTL and testbench patched from `eco/` |
+| `make bench-b` | The B stepping's testbench, seventeen runs, on the RTL and testbench patched from `eco/` |
 | `make eco-count` | Both steppings' slice and top synthesized, and the cells behind the registers that the B changes reach counted |
 | `make model` | The two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make handoff` | Every level to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make handoff-b` | The B stepping from the routed A levels (`ECO_A`, `build` by default): both ECOs, their checks, and every level's B layout and views under `build/eco/` |
+| `make signoff-b` | Sign-off of both B levels and the ECO check, after `make handoff` |
 | `make checks` | The project's own sign-off scripts: scan shift, four-state reset check, flat timing, targets |
 | `make cell-origins` | Each level's placed cells by origin, from the stage checkpoints, into `build/LEVEL/cell_origins.txt` |
 | `make exceptions` | The endpoints under each of the top's timing exceptions, and the structural check behind its scan false path |
