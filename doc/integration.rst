@@ -110,6 +110,60 @@ bit (or write the new PASID, which is dropped), wait until its
 ``FLUSH_BUSY`` bit reads 0, then write the new PASID with ``VALID``. Unmask
 the ``STATUS`` bits that should raise ``irq`` in ``IRQ_MASK``.
 
+Steppings
+---------
+
+Two steppings of the block ship. The A stepping is built from ``rtl/`` by
+``make handoff``. The B stepping is a metal-only respin of the routed A
+layouts: ``make handoff-b`` applies the two RTL patches of ``eco/`` to a copy
+of the RTL, connects spare cells in the slice and the top from V1 up, and
+writes the B layouts and views under ``build/eco/``. It starts from the A
+databases in ``build/``, or from a copy named by ``ECO_A``. The tracker is the
+same in both steppings. Note that the B top does not yet meet its ECO limits
+(it uses more spare cells than the 30 allowed and misses setup on three
+register read-back paths), so its views are not ready for chip timing.
+
+You pick a stepping by the set of views that you take. Both steppings have
+the same ports, pin shapes, outline, blockages and supply connections (the
+B stepping ECO run found the slice's and the top's LEF files identical to the
+A stepping's), so one floorplan, pin assignment and power connection of the
+chip serve both, and the port budgets above hold for both. The timing views,
+parasitics, netlists and layouts differ, so the chip must be timed and
+checked with the views of the stepping that it builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A stepping
+     - B stepping
+   * - RTL for chip simulation
+     - ``rtl/``
+     - ``build/eco/rtl/`` (``make eco``)
+   * - Layout and views
+     - ``build/LEVEL/``
+     - ``build/eco/LEVEL/``
+   * - Sign-off configuration
+     - ``signoff/atc_LEVEL.toml``
+     - ``signoff/atc_LEVEL_b.toml`` (slice and top)
+   * - ``ID``
+     - 0x4154_4301
+     - 0x4154_4302
+   * - A write lookup that hits a read-only translation
+     - Answered with a fault
+     - Handled as a miss, which requests a writable translation
+       (``no_write`` = 0) and answers from its fill
+   * - ``STATUS[4]`` and ``IRQ_MASK[4]``
+     - Reserved, read 0
+     - ``NO_CONTEXT_INVALIDATION`` and its mask bit, which can raise ``irq``
+
+The behaviour of each difference is specified in the interface
+specification, section B stepping. Software tells the steppings apart by
+``ID[7:0]``. A driver written for the B stepping also runs on the A
+stepping, where it sees bit 4 of ``STATUS`` as 0. On the A stepping a write
+that finds a read-only translation faults, so the host must invalidate a
+page whenever it grants write permission to it.
+
 Power and floorplan
 -------------------
 
