@@ -182,6 +182,7 @@ build/eco/tracker/views/atc_tracker.lef: $(ECO_A)/tracker/views/atc_tracker.lef
 	rm -rf build/eco/tracker/views
 	mkdir -p build/eco/tracker
 	cp -r $(ECO_A)/tracker/views build/eco/tracker/views
+	cp constraints/atc_tracker.func.sdc constraints/atc_tracker.shift.sdc build/eco/tracker/views/
 
 ECO_VIEWS := $(foreach level,slice tracker top,build/eco/$(level)/views/atc_$(level).lef)
 
@@ -193,8 +194,8 @@ eco-views: $(ECO_VIEWS)
 handoff-b: eco-check eco-views
 	@echo "handoff-b: B stepping layouts and views in build/eco"
 
-# Sign off both B levels, slice first, and run the ECO check
-signoff-b: handoff-b
+# Sign off both B levels, slice first, and run the ECO check, counting every failure
+signoff-b: eco-slice eco-top eco-views build/eco/tracker/atc_tracker.gds
 	python3 flow/bump_sources.py $(ECO_A)/top/bump_sources.toml signoff/atc_top_b.toml --check
 	@failed=0; \
 	for level in atc_slice_b atc_top_b; do \
