@@ -173,3 +173,47 @@ own unless the run is a sign-off run.
      - 0 (router)
      - 27 spare gates, 2 spare flops
      - b-stepping-eco-trial
+   * - B stepping ECO with its own patches
+     - ea08e24
+     - slice
+     - ECO, GDS, XOR, equivalence
+     - +2.7 (changed paths +71.8)
+     - 0
+     - +10.3
+     - 
+     - 0 (router)
+     - 18 spare gates
+     - b-stepping-eco
+   * - B stepping ECO with its own patches
+     - ea08e24
+     - top
+     - ECO, GDS, XOR (check failed)
+     - -215.5
+     - -338.0
+     - +10.2
+     - 
+     - 0 (router)
+     - 54 spare gates, 2 spare flops
+     - b-stepping-eco
+   * - Light sign-off of the B stepping
+     - 7c1f7a4
+     - slice
+     - lock, design, bench, frozen, equiv (PARTIAL, all pass)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47 nets rerouted
+     - b-stepping-eco
+   * - Light sign-off of the B stepping
+     - 7c1f7a4
+     - top
+     - lock, design, bench, frozen, equiv (PARTIAL, all pass)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 167 nets rerouted
+     - b-stepping-eco
