@@ -196,7 +196,7 @@ own unless the run is a sign-off run.
      - 54 spare gates, 2 spare flops
      - b-stepping-eco
    * - Light sign-off of the B stepping
-     - 7c1f7a4
+     - eff4d90
      - slice
      - lock, design, bench, frozen, equiv (PARTIAL, all pass)
      - 
