@@ -214,3 +214,22 @@ OR of all live grants of a page (``permitted()``), whereas the specification
 now says that U follows the completion that fills last. This matters only
 when two grants of one page differ in U, which the host model produces only
 across a remap, and it was left as it is.
+
+On the chained A bench
+----------------------
+
+After the A bench gained ``+then`` and the runs ``directed_input_flush`` and
+``directed_hits``, ``eco/tb.patch`` was written again on top of it, with one
+further change. On the B RTL, ``directed_hits`` first failed on every write
+to a way without W::
+
+   ERROR cycle 10816: port 3 page deba82800a030 hit took 32 cycles, more than 9
+
+Such a write fetches the translation again before it faults, as the B
+stepping specifies, so the patch drops the latency bound for those writes
+only. Then ``make bench-b`` passed 17 of 17 runs (14.9 s of simulation in
+all), and ``make bench-b-on-a`` failed 17 of 17, each at least on ``ID``
+(``reads 41544301, expected 41544302``), and ``directed_hits`` also on the
+write fault. The light sign-off of both B descriptions, whose twelve runs
+chain the five extra runs behind others, passed its bench group (see the B
+stepping ECO record).
