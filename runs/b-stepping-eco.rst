@@ -216,11 +216,8 @@ on the nearest clock leaf and chain.
 
 The slice's B layout netlist was proved equal to the patched RTL
 (``make equiv-eco-slice``, with ``scan_en`` held low and the chain ends cut
-from ``scan_out``)::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode replace, with registers free (not paired one to one), assuming inputs
-   held at constants: scan_en=0
+from ``scan_out``), with a checked certificate. The checker's own lines are
+kept with the tools' log excerpts.
 
 The B LEF files of the slice and the top, written by ``make eco-views``,
 are identical to the A stepping's. Their Liberty views differ in timing
