@@ -278,7 +278,7 @@ What failed or was not run
   (-215.5 ps), as described above.
 * ``make equiv-eco-top`` was not run, because the trial found the top beyond
   that proof's budget. The sign-off's equiv check stands in for it above.
-* No full sign-off of either B level was run (memory is shared), so DRC,
+* No full sign-off of either B level was run, so DRC,
   LVS, IR drop, routing, antenna and sign-off timing of the B layouts are
   open.
 * The top was timed with the A slice's views, not the B slice's.
