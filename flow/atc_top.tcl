@@ -52,15 +52,17 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set clock_skew 40
 set gates_to_registers 1
 set strap_buffers {BUFx24_ASAP7_75t_L}
-# Core-clock data inputs, whose capturing registers are clocked ahead of the mean (flow/clock_tree.tcl)
-set input_ports {lk_req_valid* lk_req_data* rt_valid* rt_handle* tl_rx_valid tl_rx_data* tl_tx_ready tl_tx_np_ready}
-set input_lead 15
 set setup_margin 10
 set hold_margin 10
 # Repair hold from global routing on, where the clock wires have their routes. Estimated at the tree, the skew
 # between the top's branches came out different enough that the tree stage and the routing stage each padded
 # about 4,500 paths, many of them twice.
 set hold_after_routing 1
+# Repair the scan enable tree at global routing with scan_en free, and its own paths left out of that round.
+# Both modes hold scan_en constant, and repair leaves a constant net alone, yet the sign-off holds its pins to
+# the slew limit and read up to 81 of them 3% to 16% over it once hold buffers had crowded the tree. The slew
+# margin in percent covers the step from global routes to extracted wires.
+set case_port_repair 5
 
 # Routing
 set bottom_layer M2

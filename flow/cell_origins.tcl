@@ -50,7 +50,7 @@ set patterns {
     slew_repair {8_detail_place|9_clock_tree|10_route|11_finish {^(load_slew|max_length|max_cap|fanout)[0-9]+$}}
     tie_copies {8_detail_place TIE}
     clock_tree {9_clock_tree {^(clkbuf_|clkload|clock_root$|clone_[0-9]+_clock_root$|memory_clock_)|_clock_delay[0-9]*$}}
-    setup_repair {9_clock_tree|10_route|11_finish {^(rebuffer|split|remap|clone|gate_clone)[0-9]+$}}
+    setup_repair {9_clock_tree|10_route|11_finish {^(rebuffer|split|remap|clone|gate_clone|wire)[0-9]+$}}
     hold_buffers {9_clock_tree|10_route|11_finish {^hold[0-9]+$}}
 }
 

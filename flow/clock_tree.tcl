@@ -236,54 +236,6 @@ if {[llength $partitions]} {
     detailed_placement
 }
 
-# Clock the registers that capture input ports ahead of the mean arrival where the level asks for it. Their
-# inputs may change right at the mean arrival (a minimum input delay of 0 ps), so every picosecond by which such
-# a register is clocked after the mean, plus the late derate on its clock, is padded with hold buffers on every
-# bit. A register more than input_lead ps behind its leaf's driver input is moved up onto that net, which skips
-# one buffer and its wire; the sign-off allows port registers 50 ps either side of the mean.
-if {[info exists input_lead]} {
-    unset_timing_derate
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set arrival [late_arrival $pin]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set inputs [get_ports $input_ports]
-    set moved 0
-    set seen 0
-    foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
-        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
-            continue
-        }
-        incr seen
-        set clock_term [$inst findITerm CLK]
-        set arrival [late_arrival [get_pins [$inst getName]/CLK]]
-        if {$arrival eq "" || $arrival <= $mean - $input_lead} {
-            continue
-        }
-        set driver ""
-        foreach term [[$clock_term getNet] getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            continue
-        }
-        set parent [[$driver findITerm A] getNet]
-        $clock_term disconnect
-        $clock_term connect $parent
-        incr moved
-    }
-    estimate_parasitics -placement
-    puts "clock tree: mean arrival [format %.1f $mean] ps, $moved of $seen input port registers moved up one buffer"
-}
-
 # Centre the strongest clock buffers on an M5 strap of the level's grid where the level asks for it. Each draws
 # as much current as a row of logic, and the tree builder put the root at a row end beside the tracker, 9 um
 # past the last strap, where it read 13 mV of static drop through the rails alone.

@@ -29,7 +29,15 @@ puts "global route: worst setup slack [format %.1f [sta::worst_slack -max]] ps, 
 
 # Repair what the routed wires show, then reroute the nets that changed
 global_route -start_incremental
-repair_design
+if {[info exists case_port_repair]} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -through [get_nets scan_en]
+    repair_design -slew_margin $case_port_repair
+    unset_path_exceptions -through [get_nets scan_en]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -14,19 +14,22 @@ repaired hold on estimated clock wires, after which the routing stage, on
 routed clock wires, found a different skew and padded about as many paths
 again (4,513 buffers at the tree and 4,739 at routing in the second row below).
 
-Each is now removed at its cause in the clock tree stage:
+The clock tree stage now removes the last two causes, and a first fix of the
+ports was tried and taken back:
 
-* Every register that captures a core-clock input port is moved from its leaf
-  net to the net that feeds the leaf buffer, one buffer earlier
-  (``clock tree: mean arrival 417.4 ps, 1682 of 1682 input port registers
-  moved up one buffer``). The sign-off allows port registers 50 ps either
-  side of the mean.
 * Once the tree is built, each chain of the top is relinked so that the flops
   of one leaf follow each other, keeping its members, its length and each
   synchronizer pair. Over the eight chains the links between two leaves fell
   from 4,558 to 904. The scan shift simulation passes through every chain.
 * Hold is repaired from global routing on, so that a path is padded once,
   against routed clock wires.
+* Every register that captured a core-clock input port was moved from its leaf
+  net to the net that feeds the leaf buffer, one buffer earlier
+  (``clock tree: mean arrival 417.4 ps, 1682 of 1682 input port registers
+  moved up one buffer``). With the other two fixes it saved about 1,700 hold
+  buffers, but the sign-off's clock check then failed on 386 clock pins, up to
+  153.6 ps of slew at the typical corner against 60 ps, because the nets one
+  level up were never sized for those loads. The step was removed.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +76,20 @@ Each is now removed at its cause in the clock tree stage:
      - 6,185
      - 51,684
      - +11.3, +10.1
+   * - Without the input port step, scan enable nets repaired
+     - 2
+     - 7,852
+     - 5
+     - 7,859
+     - 52,581
+     - +10.7, +10.6
 
-Moving the input port registers ahead alone saved only 352 buffers, because
-the paths that those registers launch into the next stage lost the same time.
-The tree stage's repair and the scan order were the larger causes. The hold
-margin of 10 ps that flat timing needs is kept at every stage. What is left
-is mostly the input ports' share of the derates (5% of the clock path on each
-side with no common-path credit against the port's reference), which the
-locked 0 ps minimum input delay fixes.
+Moving the input port registers ahead saved only 352 buffers while the tree
+stage still repaired hold, because the paths that those registers launch lost
+the same time, and about 1,700 once hold was repaired on routed clock wires.
+The hold margin of 10 ps that flat timing needs is kept at every stage. What
+is left is mostly the input ports' share of the derates (5% of the clock path
+on each side with no common-path credit against the port's reference), which
+the locked 0 ps minimum input delay fixes, and the port registers' place on
+the tree, which a later change could take up with leaf buffers of their own
+one level higher.
