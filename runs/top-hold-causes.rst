@@ -76,13 +76,20 @@ ports was tried and taken back:
      - 6,185
      - 51,684
      - +11.3, +10.1
-   * - Without the input port step, scan enable nets repaired
+   * - Without the input port step
      - 2
      - 7,852
      - 5
      - 7,859
      - 52,581
      - +10.7, +10.6
+   * - And the scan enable tree repaired at global routing (commit 5f9909b)
+     - 2
+     - 7,818
+     - 2
+     - 7,822
+     - 52,983
+     - +22.1, +9.9 (sign-off)
 
 Moving the input port registers ahead saved only 352 buffers while the tree
 stage still repaired hold, because the paths that those registers launch lost
