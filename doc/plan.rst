@@ -86,9 +86,9 @@ Placed cells
 ~~~~~~~~~~~~
 
 The requirements' estimate of about 109,000 cells is a placed count, so it is
-compared here with the layouts built from commit 8df5567. They hold 190,822
-placed cells with four slices, 75% over the estimate, from 134,918 synthesized
-cells. That count leaves out the 22 SRAMs and the five partition instances,
+compared here with the layouts of the slices and the tracker built from commit
+8df5567 and of the top built from commit 5f9909b. They hold 188,777 placed
+cells with four slices, 73% over the estimate, from 134,918 synthesized cells. That count leaves out the 22 SRAMs and the five partition instances,
 and the top's netlist in these layouts has 27,548 instances where the count
 above took 27,530. ``make cell-origins`` finds the stage that added each
 placed cell of a level, by comparing the instances of each stage's checkpoint
@@ -97,7 +97,7 @@ cell's instance name. It writes ``build/LEVEL/cell_origins.txt`` and fails on a
 cell of no known origin. Taps, fill and macros are not placed cells and are
 listed apart.
 
-.. list-table:: Placed cells by origin (layouts of commit 8df5567)
+.. list-table:: Placed cells by origin (slices and tracker of commit 8df5567, top of commit 5f9909b)
    :header-rows: 1
 
    * - Origin
@@ -108,8 +108,8 @@ listed apart.
    * - Synthesis, scan flops swapped in place included
      - 22,522
      - 16,349
-     - 27,479
-     - 133,916
+     - 27,186
+     - 133,623
    * - Spare clusters
      - 1,106
      - 798
@@ -118,8 +118,8 @@ listed apart.
    * - Buffers of timing-driven global placement
      - 2,081
      - 1,017
-     - 3,950
-     - 13,291
+     - 3,921
+     - 13,262
    * - Port buffers
      - 340
      - 459
@@ -128,8 +128,8 @@ listed apart.
    * - Slew, capacitance and length repair
      - 11
      - 1
-     - 10,165
-     - 10,210
+     - 9,320
+     - 9,365
    * - Tie cells split by repair
      - 177
      - 13
@@ -138,28 +138,28 @@ listed apart.
    * - Clock tree, partition delay buffers included
      - 470
      - 290
-     - 926
-     - 3,096
+     - 946
+     - 3,116
    * - Setup repair
      - 501
      - 570
-     - 182
-     - 2,756
+     - 586
+     - 3,160
    * - Hold buffers
      - 1,407
      - 1,837
-     - 9,124
-     - 16,589
+     - 7,822
+     - 15,287
    * - Placed
      - 28,615
      - 21,334
-     - 55,028
-     - 190,822
+     - 52,983
+     - 188,777
    * - Synthesized, of which later stages took out
      - 22,651, 129
      - 16,771, 422
-     - 27,543, 64
-     - 134,918, 1,002
+     - 27,543, 357
+     - 134,918, 1,295
    * - Taps (not placed cells)
      - 3,018
      - 1,337
@@ -168,16 +168,16 @@ listed apart.
    * - Fill (not placed cells)
      - 115,465
      - 123,573
-     - 286,164
-     - 871,597
+     - 290,591
+     - 876,024
 
 Scan stitching adds no cell, because every flop is swapped for a scan flop
 of the same drive in place (6,038, 4,286 and 7,185) and the chains are wired
-flop to flop. The placed counts equal the sign-off's ``placed_cells`` figures
-of each level. The top's own count doubles between synthesis and routing. Of the
-27,549 cells added to it after synthesis, 9,124 are hold buffers (see the run
-record *Hold buffers at the top*) and 10,165 are slew repair buffers, 10,049 of
-them added once the wires are globally routed.
+flop to flop. The top's own count nearly doubles between synthesis and routing.
+Of the 25,797 cells added to it after synthesis, 7,822 are hold buffers (see
+the run records *Hold buffers at the top* and *Causes of the top's hold
+padding*) and 9,320 are slew repair buffers, 9,156 of them added once the wires
+are globally routed.
 
 Clocks, modes and resets
 ------------------------
