@@ -89,7 +89,7 @@
    "+test=directed_fill",
    "+test=directed_storm",
    "+test=directed_completion",
-   "+test=directed_retire",
+   "+test=directed_retire,directed_flush_queue,directed_bound,long_retire,directed_all_contexts,directed_drain",
    "+test=directed_link",
    "+test=directed_context"
   ]
