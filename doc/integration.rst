@@ -86,6 +86,11 @@ What the transaction layer must do
   block completes a context flush, and every invalidation queued behind it,
   only after the flushed context's outstanding translation requests have
   completed, so such a host deadlocks. The protocol model shows this case.
+* Keep at most 32 invalidation requests outstanding, one for each ITag. The
+  block then accepts every descriptor on ``tl_rx`` within a cycle or two,
+  translation completions included. A 33rd outstanding request would hold
+  ``tl_rx`` until the tracker takes an entry from its queue, which never
+  happens while a flush ahead waits for a translation completion behind it.
 * Keep a write ahead of any later invalidation completion on the link once it
   has accepted the write, because the DMA engine retires the write's handle at
   that point.

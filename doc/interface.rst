@@ -214,6 +214,36 @@ A handle that is retired without being allocated, or retired twice, is
 ignored and sets ``STATUS.UNKNOWN_RETIREMENT``. Retirements are ignored during
 a core reset.
 
+Sustained rate
+~~~~~~~~~~~~~~
+
+The block has 56 handles (``TRACKER_ENTRIES``), and a translated access holds
+one from its response until its retirement has reached the tracker. When an
+engine retires each access *d* cycles after its response (``rt_valid`` high
+*d* cycles after ``lk_rsp_valid``), a handle is out for *d* + 7 cycles. The
+7 cycles are the registers from the retirement pins through the free pool
+and a lane's handle queue to the response register. The block
+therefore sustains at most 56 / (*d* + 7) translated lookups per cycle,
+whatever the cache hit rate, and never more than the slices' one lookup a
+cycle each.
+
+.. list-table:: Sustained rate against retirement delay
+   :header-rows: 1
+
+   * - Retirement delay *d*
+     - Bound (lookups per 1,000 cycles)
+     - Measured
+   * - 8 cycles (writes, accepted by the transaction layer)
+     - 3,733 (the slices allow 4,000)
+     - 3,620, run ``workload``
+   * - 1,000 cycles (reads, retired on their last completion after a host
+       round trip)
+     - 55.6
+     - 56, run ``long_retire``
+
+Read traffic is therefore limited by the host's round trip and not by the
+cache, and its rate rises only with ``TRACKER_ENTRIES``.
+
 Transaction layer, block to link
 --------------------------------
 
@@ -285,8 +315,20 @@ Transaction layer, link to block
 --------------------------------
 
 A descriptor transfers at an edge where ``tl_rx_valid`` and ``tl_rx_ready``
-are both high. ``tl_rx_ready`` is low during a core reset and while the
-invalidation queue is full.
+are both high. ``tl_rx_ready`` is low during a core reset. Out of reset it
+never stays low for more than one cycle: an invalidation request stays two
+cycles at the head of the block's two-entry input buffer while its PASID is
+matched, so requests that arrive back to back can lower it for a cycle at a
+time. It does not fall because the invalidation queue is full, and
+translation completions are always accepted, including while 32 invalidation
+requests wait behind a context flush.
+
+The block holds an invalidation request at the head of its input buffer only
+when the queue has no room for it, and ``tl_rx_ready`` then stays low until
+the tracker takes the queue's oldest entry. The queue holds 32 requests, one
+for each ITag, so a requester that keeps to 32 outstanding requests never
+causes this. A 33rd outstanding request would hold every descriptor behind
+it, translation completions included.
 
 .. list-table:: Translation completion, ``tl_rx_data``
    :header-rows: 1
@@ -385,13 +427,112 @@ anything, in queue order. Every other request completes only when:
 * every access that was answered from a covered translation before that point
   has retired.
 
-Completions may leave in a different order from their requests. With no
-access to wait for and no other invalidation ahead of it, an invalidation of
-one page completes within 64 cycles of the edge that accepts its descriptor.
-A range invalidation, or one that covers every context, walks every set of
-every slice and takes about 280 cycles. Up to 32
+Completions may leave in a different order from their requests. Up to 32
 requests may be outstanding, one for each ITag. The requester must not reuse
-an ITag until its completion has been sent.
+an ITag until its completion has been sent. When a completion is sent is
+given under Invalidation timing.
+
+Invalidation timing
+~~~~~~~~~~~~~~~~~~~
+
+The block takes invalidation requests in the order it accepts them and runs
+context flushes between them, one at a time. When both wait they take turns,
+so at most one flush runs between two requests. Each request or
+flush is broadcast to the four slices. An invalidation of one page
+(``size`` = 0) probes set ``page[7:0]`` in each slice, whether it covers one
+context or every context. Every other invalidation, and every flush, walks
+the 256 sets of each slice, and yields every other cycle of the walk to
+waiting lookups, fills and replays. Each slice acknowledges after its last
+probe, behind the responses of the lookups that entered its pipeline before
+that probe.
+
+When the fourth slice has acknowledged, the request is compared with every
+access that holds a handle. An access matches when its context number is the
+request's, or the request covers every context, and its page bits 15:0 agree
+with the request's page above the range size. The completion waits until
+every matching access has retired. Because only the context number and page
+bits 15:0 are compared, a request can also wait for an access of another
+page of its context. A request of 2\ :sup:`16` pages or more waits for every
+access of its context. A request whose PASID matches no context is neither
+broadcast nor compared.
+
+The completion is sent at the later of two times, with ``tl_tx_ready`` high
+and nothing else chosen for ``tl_tx`` ahead of it. With ``a`` the edge that
+accepts the request and ``r`` the edge at which the pins sample the last
+matching retirement on ``rt_valid``, the descriptor transfers at:
+
+* edge ``r`` + 9, and
+* edge ``a`` + 21 for one page, ``a`` + 276 for a walk, or ``a`` + 9 for a
+  request whose PASID matches no context, with idle slices and nothing ahead.
+
+.. list-table:: From a retirement to the completion
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - ``r``
+     - Retirement register at the top's pins
+   * - ``r`` + 1
+     - Retirement register at the tracker's inputs
+   * - ``r`` + 2
+     - The handle's bit clears in every drain vector
+   * - ``r`` + 3
+     - Empty flag of the drain vector
+   * - ``r`` + 4
+     - Round-robin grant among the ITags whose vectors are empty
+   * - ``r`` + 5
+     - Tracker's completion register
+   * - ``r`` + 6
+     - Request formatter's completion buffer
+   * - ``r`` + 7
+     - Choice among the descriptors waiting for ``tl_tx``
+   * - ``r`` + 8
+     - ``tl_tx`` output register
+   * - ``r`` + 9
+     - Transfer
+
+A compare with nothing to wait for reaches the transfer 7 edges later,
+through the stages from ``r`` + 3 on. Work ahead of a request delays its
+broadcast by its own duration.
+
+.. list-table:: Delay added by what is ahead
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ahead of the request
+     - Delay (cycles)
+   * - Invalidation of one page
+     - 11
+   * - Walk (range, every page of every context, or flush), idle slices
+     - 266
+   * - Walk while lookups wait in the slices
+     - up to 2 x 256 + 10
+   * - Request whose PASID matches no context
+     - 2
+   * - A flush whose context has translation requests outstanding
+     - its acknowledge also waits until 40 cycles, plus one for each lookup
+       waiting on them, after the last of their completions has been
+       accepted
+   * - Lookup responses queued in a slice's output lane
+     - one or more for each, depending on their ports
+   * - Another invalidation completion on ``tl_tx``
+     - 5
+   * - A completion offered when ``tl_tx_ready`` is low
+     - 3, before it is offered again
+   * - A translation request chosen for ``tl_tx``
+     - 1
+
+An invalidation of one page therefore completes within 64 cycles of the edge
+that accepts its descriptor when it has no access to wait for and no request
+or flush is ahead of it. A flush counts as a request ahead. With a flush
+ahead, the 64 cycles start when the flush's acknowledge arrives. With idle
+slices that is at most 266 cycles after the end of the ``CONTEXT`` write's
+AHB-Lite transfer (522 while lookups wait in the slices), or 40 cycles plus
+one for each waiting lookup after the last completion of the context's
+outstanding translation requests has been accepted, whichever is later. The
+flush's wait for the accesses of its context does not delay the requests
+behind it.
 
 Registers
 ---------
