@@ -185,5 +185,69 @@ Changes after the reviews
 Three later changes alter the plan: the scan chain count above, a crossbar
 output register on every slice that takes the ninth cycle of a hit, and the
 second ready on ``tl_tx``. They are recorded in the plan and the run records.
-They have not yet had a review of their own by reviewers outside the work.
+
+Review of the later changes
+---------------------------
+
+After the RTL freeze, the changes since the first review (the registered
+crossbar inputs, the split ``tl_tx`` ready, the context-flush rules,
+serialized fills, the retirement rule, 37 scan chains and the partition
+clock-pin delay buffers) were reviewed once more against the requirements,
+from the plan, the interface specification, the budgets and the integration
+notes, with the RTL read to confirm a case. None of the findings needs an RTL
+change, and the A stepping's RTL stays frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A flush waits for a translation completion while 32 invalidations fill
+       the queue behind it. A specification that lowers ``tl_rx_ready`` for a
+       full queue keeps that completion off the link, and the flush never ends
+     - serious
+     - The interface specification states that ``tl_rx_ready`` never falls
+       for a full queue and that completions are always accepted. The RTL
+       holds only an invalidation that finds no room, which a requester that
+       keeps to 32 outstanding requests never sends
+     - run ``directed_flush_queue``
+   * - L2
+     - A flush of context 7 starts one cycle before a one-page invalidation of
+       another PASID, which then waits for the flush's walk and its miss's
+       round trip, far beyond the 64 cycles promised with nothing ahead
+     - moderate
+     - The interface specification counts a flush as a request ahead and
+       bounds the wait from the end of the ``CONTEXT`` write and from the last
+       completion of the flushed context
+     - run ``directed_bound``: the 64-cycle bound with nothing ahead and the
+       flush bound behind a flush, with and without a miss outstanding
+   * - L3
+     - The sustained rate and the choice of 56 entries assume retirement 8
+       cycles after the response, while a read retires on its last
+       completion, a host round trip later
+     - moderate
+     - None in the RTL. The interface specification gives the rate as
+       56 / (*d* + 7) lookups per cycle for a retirement delay *d*, 3,733 per
+       1,000 cycles at 8 and 55.6 at 1,000
+     - run ``long_retire``: the rate at a 1,000-cycle retirement delay,
+       checked against the formula
+   * - L4
+     - Hit rate against outstanding misses
+     -
+     -
+     - run ``directed_hits``
+   * - L5
+     - The interface specification had a one-page invalidation of every
+       context walk every set, while the plan and the slices probe one set,
+       so a reference model built from it expects about 280 cycles
+     - moderate
+     - The interface specification follows the plan: a one-page
+       invalidation probes one set in each slice, for one context or all
+     - run ``directed_all_contexts``: its duration, with and without a PASID,
+       and its wait for accesses of two contexts
 

@@ -22,7 +22,7 @@ override.
    * - Command
      - Action
    * - ``make bench``
-     - Builds the bench in Verilator and runs all twelve runs, with their
+     - Builds the bench in Verilator and runs all seventeen runs, with their
        figures and run times
    * - ``make bench-NAME``
      - Runs one run, for example ``make bench-directed_fill``
@@ -45,7 +45,9 @@ binary directly, for example
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - The run, from the table of runs below
+     - The run, from the table of runs below. Several names separated by
+       commas run one after the other, each from both resets with a new
+       reference model, and the watchdog restarts for each
    * - ``+period_ns=P``
      - ``clk`` period in ns, 1.0 when absent. Sign-off appends
        ``+period_ns=1`` to every run
@@ -56,13 +58,19 @@ binary directly, for example
    * - ``+trace``
      - Prints every lookup, response and descriptor with its cycle
    * - ``+retire_delay=N``
-     - Cycles from a response to its retirement in the workload, 8 when
-       absent
+     - Cycles from a response to its retirement in ``workload`` (8 when
+       absent) and ``long_retire`` (1,000 when absent)
    * - ``+range_pct=N``
      - Share of the workload's background invalidations that cover a range,
        0 when absent
    * - ``+watchdog_cycles=N``
      - The run fails after this many ``clk`` cycles, 60,000 when absent
+   * - ``+walk_cycles=N``
+     - Longest walk that the reference model allows an invalidation or flush
+       ahead of a request, 520 when absent
+   * - ``+slice_slack=N``
+     - Cycles that the reference model allows for lookup responses ahead of
+       a slice's acknowledge, for each request, 16 when absent
 
 Structure
 ---------
@@ -80,6 +88,10 @@ Structure
    * - Tests
      - ``tb/atc_tb_tests.svh``
      - One task for each run, included in ``atc_tb``
+   * - Invalidation tests
+     - ``tb/atc_tb_tests_invalidate.svh``
+     - The runs of the review of the later changes and of the access log,
+       included in ``atc_tb``
    * - Reference model
      - ``tb/atc_tb_pkg.sv``
      - Page tables, grants, contexts, outstanding lookups, accesses and
@@ -183,9 +195,19 @@ The other checks cover the descriptors, registers and resets.
        of each set at a time, and each lookup must hit or miss as that model
        says. A miss shows as exactly one translation request for the page.
    * - Invalidation time
-     - A one-page invalidation with nothing to wait for completes within 64
-       cycles of the edge that accepts its request. The bound is provisional
-       until the specification states one.
+     - Every completion is due by the later of two times, as the interface
+       specification gives them (Invalidation timing): 9 edges after the
+       last retirement of an access that the request may wait for, and the
+       time that it would take alone behind the requests ahead of it. An
+       access may be waited for when it was answered before the completion,
+       its context number is the request's or the request covers every
+       context, and its page bits 15:0 agree above the range size. The time
+       alone counts each request ahead by its kind, a walk as 520 cycles,
+       and 16 cycles for each request's slice acknowledges. Descriptors on
+       ``tl_tx`` from 9 cycles before the due time add their listed delays.
+       A completion after that fails as late, so a log entry that matches a
+       request it should not shows even though it only delays the
+       completion.
    * - Core reset
      - From the fourth ``clk`` edge after ``rst_n`` falls until its release,
        ``lk_req_ready``, ``tl_rx_ready``, ``lk_rsp_valid`` and ``tl_tx_valid``
@@ -314,6 +336,69 @@ Runs
        again with the same PASID.
      - R9, S1 and S2
      -
+   * - ``directed_flush_queue``
+     - A flush of a context waits for the completion of its miss in slice 2,
+       and 32 invalidations, one on every ITag, for a valid, the flushing and
+       an unknown PASID, queue behind it. All 32 must be accepted with
+       ``tl_rx_ready`` low for no more than one cycle at a time, none may
+       complete ahead of the flush, and the held translation completion must
+       then be accepted. The flush and all 32 invalidations must finish.
+     - L1
+     - ``tl_rx_ready_low_max``
+   * - ``directed_bound``
+     - A one-page invalidation with nothing ahead must complete within 64
+       cycles. Context 7 is then flushed while its miss waits 400 cycles for
+       its completion, and a one-page invalidation of another PASID follows
+       the ``CONTEXT`` write. It must complete within 64 cycles of the later
+       of 266 cycles after the write and 41 cycles after the completion (40
+       and one waiting lookup). Last, the same with no miss outstanding but
+       an access of context 7 held until the invalidation has completed,
+       within 266 + 64 cycles of the write.
+     - L2
+     - ``invalidation_bound_cycles``, ``invalidation_behind_flush_cycles``,
+       ``invalidation_behind_walk_cycles``
+   * - ``long_retire``
+     - The workload's traffic from 64 pages a slice, with every access
+       retired 1,000 cycles after its response. After 2,500 cycles a
+       4,000-cycle window is measured, and the rate must be within 5% of
+       1,000 x 56 / (1,000 + 7) lookups per 1,000 cycles.
+     - L3
+     - ``long_retire_lookups_per_kcycle``,
+       ``long_retire_expected_per_kcycle``
+   * - ``directed_all_contexts``
+     - One-page invalidations of every context, without a PASID and with
+       ``global`` set, must complete within 64 cycles, and one covering
+       every page of every context is timed. Then one page cached in two contexts and an unrelated page
+       are each held by an access, and a one-page invalidation without a
+       PASID must wait until both contexts' accesses have retired.
+     - L5
+     - ``invalidation_all_contexts_cycles``,
+       ``invalidation_global_page_cycles``,
+       ``invalidation_all_contexts_walk_cycles``
+   * - ``directed_drain``
+     - In each slice, accesses of one context are held on the upper seven
+       handles of every quarter of the handle pool, and then on the lower
+       seven, one access per page, first with context 31 and then with
+       context 0, so that every context bit of a log entry is seen high and
+       low. Hits in the other three slices meanwhile turn over the handles
+       parked in their lanes, so that every handle of the half can be held.
+       One at a time, invalidations that cover none of them (another
+       page of the context, the page in the other context, or a range of a
+       context without accesses) must complete while they are held, with
+       hits in the slice that retire 60 cycles after their responses. A flush
+       of the context without accesses must finish too. Then each held page
+       is changed and invalidated, the accesses retire one at a time in
+       random order, and each completion must come 9 cycles after its own
+       access's retirement. Last, in each slice, lookups keep a range walk
+       at half speed while the other three slices are idle, and the page
+       being looked up lies in set 0xF0.
+     - access log
+     -
+
+Sign-off allows twelve runs of a bench, so the design descriptions give
+``directed_retire`` and the five runs above as a single run,
+``+test=directed_retire,directed_flush_queue,directed_bound,long_retire,directed_all_contexts,directed_drain``,
+which runs them one after the other. ``make bench`` runs each alone.
 
 S4 of the second review (when a read or write counts as retired) is a
 rule for the DMA engines. The engine model retires each access a fixed time
@@ -381,9 +466,37 @@ thread each. ``TRACKER_ENTRIES`` is 56.
      - 1,221
      - 0.16
      - pass
+   * - ``directed_flush_queue``
+     - 2,347
+     - 0.23
+     - pass, ``tl_rx_ready_low_max`` 1
+   * - ``directed_bound``
+     - 1,161
+     - 0.12
+     - pass, ``invalidation_bound_cycles`` 21,
+       ``invalidation_behind_flush_cycles`` 432 (33 cycles after the held
+       translation completion, against 105),
+       ``invalidation_behind_walk_cycles`` 277
+   * - ``long_retire``
+     - 9,403
+     - 1.01
+     - pass, ``long_retire_lookups_per_kcycle`` 56 against 55.6
+   * - ``directed_all_contexts``
+     - 875
+     - 0.11
+     - pass, ``invalidation_all_contexts_cycles`` 21,
+       ``invalidation_global_page_cycles`` 21,
+       ``invalidation_all_contexts_walk_cycles`` 276
+   * - ``directed_drain``
+     - 83,037
+     - 12.3
+     - pass
 
-Together the twelve runs take about 9 s in Verilator and 11 s in the
-simulator, where every run passes as well.
+The first twelve runs take about 9 s in Verilator and 11 s in the
+simulator, where every one of them passes as well. The last five were timed
+by ``make bench``, ``directed_drain`` at commit 132737d and the others at
+34fc98f, and all seventeen take about 24 s. The last five have not been run
+in the simulator.
 
 The workload keeps a lookup waiting for every slice in about 94% of the
 measured cycles, and 97% of its lookups hit. In the other cycles all sixteen
@@ -431,6 +544,31 @@ The last two survive because the bench cannot see the cycle in which a
 register write takes effect in the core domain, only the span of its AHB
 transfer. A lookup that passes either point during that span may legally
 get a translation or a fault.
+
+The faults below were planted together in one copy of the RTL, the queue
+limit at 31 and then at 30, and only the four runs of the review of the
+later changes were run against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault planted
+     - Runs that fail
+   * - ``TRACKER_ENTRIES`` is 48
+     - ``long_retire`` (48 lookups per 1,000 cycles against 55.6)
+   * - A one-page invalidation of every context walks every set
+     - ``directed_all_contexts`` (276 cycles, and the completion-time rule:
+       239 cycles late)
+   * - The tracker reads no queue entry while a flush waits for accesses of
+       its context
+     - ``directed_bound`` (693 cycles after the bound)
+   * - The invalidation queue refuses a request when it holds 31
+     - none: the 32nd request waits in the parser's output register, so the
+       translation completion behind it still transfers
+   * - The invalidation queue refuses a request when it holds 30
+     - ``directed_flush_queue`` (the translation completion waits behind the
+       32nd request, and the flush never finishes)
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -525,6 +663,86 @@ them:
   in the formatter. The interface specification should state from which
   point a request counts as outstanding before a test can cover this case.
 
+Tracker draw
+~~~~~~~~~~~~
+
+The draw on ``atc_tracker`` caught 22 of 30 over all modules and 15 of 20 in
+control logic before the invalidation runs. Most of its survivors made a log
+entry match an invalidation that it should not, which only delays a
+completion, and no check bounded that delay. With the completion-time rule
+of the reference model and the five runs above, ``signoff run
+signoff/atc_tracker.toml --only design,bench,coverage,mutants`` at commit
+132737d passes all four checks and catches 28 of 30 over all modules (26
+needed) and 16 of 20 in control logic (14 needed). ``signoff run
+signoff/atc_top.toml --only design,bench`` passes at the same commit. The table lists the
+earlier survivors that are now caught, with the first check that fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 47 20 25
+
+   * - Draw
+     - Change
+     - Run that fails
+     - Check
+   * - 2
+     - Log entry 27 matches every context
+     - ``directed_drain``
+     - Invalidations that cover no held access must not wait for one
+   * - 9
+     - The tracker takes slice 1's acknowledge as always given
+     - ``directed_drain``
+     - Invalidation completion (accesses of the old page still unretired)
+   * - 13
+     - Log entry 21 is written in every cycle, so it stays valid with
+       context 0 and page 0
+     - ``directed_all_contexts``, ``directed_drain``
+     - A walk of every context never completes
+   * - 15
+     - Invalidations of every context compare one context only
+     - ``directed_all_contexts``
+     - Invalidation completion
+   * - 16
+     - Log entry 13 loses context bit 3 of an allocation from slice 3
+     - ``directed_drain``
+     - Invalidation completion (context 31)
+   * - 24
+     - Log entry 11 matches every page of its context
+     - ``directed_drain``
+     - Invalidation completion
+   * - 94
+     - The requester ID of ITag 1 is written while the queue's head is not
+       taken, and not when it is
+     - ``directed_drain``
+     - Invalidation completion (requester ID)
+
+In an earlier draw, at commit d06a476, mutant 2 also failed the
+completion-time rule, with a completion 28 cycles late behind a hit that
+retired late. At commit 34fc98f mutant 16 was caught in one of two draws,
+because handle 13 could stay parked in an idle lane's queue. The access-log
+run now turns those handles over, and holds handle 13 from slice 3.
+
+Six survivors remain:
+
+* 18 (over all modules): one log entry inverts its compare for an allocation
+  from slice 3 in the compare cycle itself. It shows only when that handle
+  is allocated by slice 3 in exactly the cycle of some invalidation's
+  compare and retires late, and ``directed_drain`` does not hit that cycle
+  for this entry.
+* 23 (over all modules) and 100 (control): a flush keeps the tracker's
+  preference for flushes. The order changes only when a flush and a queued
+  request become ready in the same cycle right after another flush. The
+  bench cannot place a ``CONTEXT`` write's effect in the core domain to the
+  cycle, so it cannot create that tie on purpose, and the interface
+  specification leaves the order of such a tie free.
+* 93 and 107 (control): the registers after the done pulse of a flush and
+  the broadcast valid lose their reset. Both take their reset values one
+  cycle into a core reset, while the slices, which reset a cycle earlier,
+  ignore any broadcast, so nothing changes at the pins.
+* 105 (control): the compare no longer requires a broadcast in progress.
+  The four acknowledges only follow a broadcast and are consumed by its
+  compare, so they are never all present while the tracker is idle.
+
 Coverage
 ~~~~~~~~
 
@@ -572,3 +790,13 @@ fault that comes a little early there is not caught. The first cycle after a
 core reset is taken as the first cycle with ``lk_req_ready`` high. The first
 register access after a fabric reset starts on the third ``hclk`` edge after
 ``hresetn`` rises, when the two-flop synchronizer has released the slave.
+
+The completion-time rule is only as tight as the time alone that the model
+gives a request. It allows 16 cycles for each request's slice acknowledges
+and 520 cycles for any walk ahead, so in the random runs a completion that
+waits a few cycles for an access it does not cover passes. The model also
+stops judging completion times while a flush is busy, while 44 or more
+accesses are unretired (a lane may then wait for a free handle, and a slice's
+acknowledge with it), and until every request received meanwhile has
+completed. The runs that hold an over-matched access for hundreds of cycles,
+in ``directed_drain``, are the ones that find such faults.

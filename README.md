@@ -65,7 +65,7 @@ everything that names those tools.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design descriptions, testbench and mutants; the slice flow through placement with its floorplan check and equivalence proof; the early sign-off of every level |
-| `make bench` | The twelve testbench runs in Verilator |
+| `make bench` | The seventeen testbench runs in Verilator |
 | `make model` | The two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make handoff` | Every level to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make checks` | The project's own sign-off scripts: scan shift, four-state reset check, flat timing, targets |
