@@ -635,6 +635,9 @@ confirmed by planting the same change in a copy of the RTL.
 
 With these checks a sign-off run of ``atc_top`` caught 28 of the 30 mutants
 over all modules (26 needed) and 18 of the 20 in control logic (14 needed).
+With the five invalidation runs added, ``signoff run signoff/atc_top.toml
+--only mutants`` at commit 766ff2a gives the same figures and the same four
+survivors.
 
 Mutant 26 does not depend on ``TRACKER_ENTRIES``, because the picker chooses
 among the 32 ITags whose drain vectors are empty. It needs two ITags on
