@@ -78,11 +78,9 @@
    "+test=directed_fill",
    "+test=directed_storm",
    "+test=directed_completion",
-   "+test=directed_retire",
+   "+test=directed_retire,directed_flush_queue,directed_bound,long_retire,directed_all_contexts,directed_drain",
    "+test=directed_link",
-   "+test=directed_context",
-   "+test=directed_input_flush",
-   "+test=directed_hits"
+   "+test=directed_context,directed_input_flush,directed_hits"
   ]
  },
  "spec": "doc/interface.rst",
