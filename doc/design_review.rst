@@ -237,10 +237,17 @@ change, and the A stepping's RTL stays frozen.
      - run ``long_retire``: the rate at a 1,000-cycle retirement delay,
        checked against the formula
    * - L4
-     - Hit rate against outstanding misses
-     -
-     -
-     - run ``directed_hits``
+     - A slice has 11 or more miss entries waiting on completions. The
+       admission rule keeps the lookups between acceptance and S4 plus the
+       used entries within 16, so ``lk_req_ready`` falls although every new
+       lookup hits
+     - moderate
+     - None in the RTL. The interface specification (lookup rate) states that
+       with *m* entries in use a slice takes at most 16 - *m* lookups in any
+       five cycles: 1,000 lookups per 1,000 cycles for 0 to 11 entries, then
+       800, 600, 400 and 200, and none at 16
+     - run ``directed_hits``: ``hits_per_kcycle_misses_N`` for 0, 4, 8 and
+       11 to 15 held misses, within 5% of the table
    * - L5
      - The interface specification had a one-page invalidation of every
        context walk every set, while the plan and the slices probe one set,
