@@ -15,11 +15,11 @@ include model/model.mk
 ci: ci-signoff ci-flow ci-early
 	@echo "ci: passed"
 
-# Check the lock, the design descriptions, the testbench, coverage and the mutants
+# Check the lock, the design descriptions, the testbench, coverage and the mutants of every level
 ci-signoff:
 	signoff run signoff/atc_top.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/atc_slice.toml --only lock,design,bench,coverage
-	signoff run signoff/atc_tracker.toml --only lock,design,bench,coverage
+	signoff run signoff/atc_slice.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/atc_tracker.toml --only lock,design,bench,coverage,mutants
 
 # Place the slice, hold it to the floorplan and scan targets, and prove it equal to the RTL
 ci-flow:
