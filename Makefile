@@ -16,12 +16,12 @@ include eco/eco.mk
 ci: ci-signoff ci-flow ci-early
 	@echo "ci: passed"
 
-# Check the lock, the design descriptions, the testbench, coverage and the mutants, and the B stepping's
-# design descriptions and testbench on its patched copy
+# Check the lock, the design descriptions, the testbench, coverage and the mutants of every level, and the
+# B stepping's design descriptions and testbench on its patched copy
 ci-signoff: eco
 	signoff run signoff/atc_top.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/atc_slice.toml --only lock,design,bench,coverage
-	signoff run signoff/atc_tracker.toml --only lock,design,bench,coverage
+	signoff run signoff/atc_slice.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/atc_tracker.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/atc_slice_b.toml --only lock,design,bench
 	signoff run signoff/atc_top_b.toml --only lock,design,bench
 

@@ -86,12 +86,12 @@
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=registers",
-   "+test=directed_fill +then=directed_hits",
-   "+test=directed_storm +then=directed_input_flush",
+   "+test=directed_fill",
+   "+test=directed_storm",
    "+test=directed_completion",
-   "+test=directed_retire +then=directed_no_context",
-   "+test=directed_link +then=directed_write",
-   "+test=directed_context +then=directed_write_refill_race"
+   "+test=directed_retire,directed_flush_queue,directed_bound,long_retire,directed_all_contexts,directed_drain,directed_no_context",
+   "+test=directed_link,directed_write",
+   "+test=directed_context,directed_input_flush,directed_hits,directed_write_refill_race"
   ]
  },
  "spec": "doc/interface.rst",

@@ -22,7 +22,7 @@ override.
    * - Command
      - Action
    * - ``make bench``
-     - Builds the bench in Verilator and runs all fourteen runs, with their
+     - Builds the bench in Verilator and runs all nineteen runs, with their
        figures and run times
    * - ``make bench-NAME``
      - Runs one run, for example ``make bench-directed_fill``
@@ -45,10 +45,9 @@ binary directly, for example
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - The run, from the table of runs below
-   * - ``+then=NAME,NAME``
-     - Further runs in the same simulation, each after a core reset and
-       with a new reference model that keeps the error count
+     - The run, from the table of runs below. Several names separated by
+       commas run one after the other, each from both resets with a new
+       reference model, and the watchdog restarts for each
    * - ``+period_ns=P``
      - ``clk`` period in ns, 1.0 when absent. Sign-off appends
        ``+period_ns=1`` to every run
@@ -59,13 +58,19 @@ binary directly, for example
    * - ``+trace``
      - Prints every lookup, response and descriptor with its cycle
    * - ``+retire_delay=N``
-     - Cycles from a response to its retirement in the workload, 8 when
-       absent
+     - Cycles from a response to its retirement in ``workload`` (8 when
+       absent) and ``long_retire`` (1,000 when absent)
    * - ``+range_pct=N``
      - Share of the workload's background invalidations that cover a range,
        0 when absent
    * - ``+watchdog_cycles=N``
      - The run fails after this many ``clk`` cycles, 60,000 when absent
+   * - ``+walk_cycles=N``
+     - Longest walk that the reference model allows an invalidation or flush
+       ahead of a request, 520 when absent
+   * - ``+slice_slack=N``
+     - Cycles that the reference model allows for lookup responses ahead of
+       a slice's acknowledge, for each request, 16 when absent
 
 Structure
 ---------
@@ -87,6 +92,10 @@ Structure
      - ``tb/atc_tb_tests_slice.svh``
      - The tasks of ``directed_hits`` and ``directed_input_flush``, included
        beside the other tests
+   * - Invalidation tests
+     - ``tb/atc_tb_tests_invalidate.svh``
+     - The runs of the review of the later changes and of the access log,
+       included in ``atc_tb``
    * - Reference model
      - ``tb/atc_tb_pkg.sv``
      - Page tables, grants, contexts, outstanding lookups, accesses and
@@ -200,9 +209,19 @@ The other checks cover the descriptors, registers and resets.
        the interface specification (Lookup rate) and must come within 5% of
        it.
    * - Invalidation time
-     - A one-page invalidation with nothing to wait for completes within 64
-       cycles of the edge that accepts its request. The bound is provisional
-       until the specification states one.
+     - Every completion is due by the later of two times, as the interface
+       specification gives them (Invalidation timing): 9 edges after the
+       last retirement of an access that the request may wait for, and the
+       time that it would take alone behind the requests ahead of it. An
+       access may be waited for when it was answered before the completion,
+       its context number is the request's or the request covers every
+       context, and its page bits 15:0 agree above the range size. The time
+       alone counts each request ahead by its kind, a walk as 520 cycles,
+       and 16 cycles for each request's slice acknowledges. Descriptors on
+       ``tl_tx`` from 9 cycles before the due time add their listed delays.
+       A completion after that fails as late, so a log entry that matches a
+       request it should not shows even though it only delays the
+       completion.
    * - Core reset
      - From the fourth ``clk`` edge after ``rst_n`` falls until its release,
        ``lk_req_ready``, ``tl_rx_ready``, ``lk_rsp_valid`` and ``tl_tx_valid``
@@ -361,8 +380,72 @@ Runs
      - L4
      - ``hits_per_kcycle_misses_N`` for each number N of held misses
 
-The sign-off command accepts at most twelve runs in a bench, so its design
-check fails on these fourteen (``bench/runs``) until runs are combined.
+   * - ``directed_flush_queue``
+     - A flush of a context waits for the completion of its miss in slice 2,
+       and 32 invalidations, one on every ITag, for a valid, the flushing and
+       an unknown PASID, queue behind it. All 32 must be accepted with
+       ``tl_rx_ready`` low for no more than one cycle at a time, none may
+       complete ahead of the flush, and the held translation completion must
+       then be accepted. The flush and all 32 invalidations must finish.
+     - L1
+     - ``tl_rx_ready_low_max``
+   * - ``directed_bound``
+     - A one-page invalidation with nothing ahead must complete within 64
+       cycles. Context 7 is then flushed while its miss waits 400 cycles for
+       its completion, and a one-page invalidation of another PASID follows
+       the ``CONTEXT`` write. It must complete within 64 cycles of the later
+       of 266 cycles after the write and 41 cycles after the completion (40
+       and one waiting lookup). Last, the same with no miss outstanding but
+       an access of context 7 held until the invalidation has completed,
+       within 266 + 64 cycles of the write.
+     - L2
+     - ``invalidation_bound_cycles``, ``invalidation_behind_flush_cycles``,
+       ``invalidation_behind_walk_cycles``
+   * - ``long_retire``
+     - The workload's traffic from 64 pages a slice, with every access
+       retired 1,000 cycles after its response. After 2,500 cycles a
+       4,000-cycle window is measured, and the rate must be within 5% of
+       1,000 x 56 / (1,000 + 7) lookups per 1,000 cycles.
+     - L3
+     - ``long_retire_lookups_per_kcycle``,
+       ``long_retire_expected_per_kcycle``
+   * - ``directed_all_contexts``
+     - One-page invalidations of every context, without a PASID and with
+       ``global`` set, must complete within 64 cycles, and one covering
+       every page of every context is timed. Then one page cached in two contexts and an unrelated page
+       are each held by an access, and a one-page invalidation without a
+       PASID must wait until both contexts' accesses have retired.
+     - L5
+     - ``invalidation_all_contexts_cycles``,
+       ``invalidation_global_page_cycles``,
+       ``invalidation_all_contexts_walk_cycles``
+   * - ``directed_drain``
+     - In each slice, accesses of one context are held on the upper seven
+       handles of every quarter of the handle pool, and then on the lower
+       seven, one access per page, first with context 31 and then with
+       context 0, so that every context bit of a log entry is seen high and
+       low. Hits in the other three slices meanwhile turn over the handles
+       parked in their lanes, so that every handle of the half can be held.
+       One at a time, invalidations that cover none of them (another
+       page of the context, the page in the other context, or a range of a
+       context without accesses) must complete while they are held, with
+       hits in the slice that retire 60 cycles after their responses. A flush
+       of the context without accesses must finish too. Then each held page
+       is changed and invalidated, the accesses retire one at a time in
+       random order, and each completion must come 9 cycles after its own
+       access's retirement. Last, in each slice, lookups keep a range walk
+       at half speed while the other three slices are idle, and the page
+       being looked up lies in set 0xF0.
+     - access log
+     -
+
+Sign-off allows twelve runs of a bench, so the design descriptions give
+``directed_context`` and the two slice runs as a single run,
+``+test=directed_context,directed_input_flush,directed_hits``, and
+``directed_retire`` and the five runs above as another,
+``+test=directed_retire,directed_flush_queue,directed_bound,long_retire,directed_all_contexts,directed_drain``.
+Each test of such a run starts from both resets and a new model. ``make
+bench`` runs each test alone.
 
 S4 of the second review (when a read or write counts as retired) is a
 rule for the DMA engines. The engine model retires each access a fixed time
@@ -443,7 +526,7 @@ thread each. ``TRACKER_ENTRIES`` is 56.
 Together the first twelve runs take about 9 s in Verilator and 11 s in the
 simulator, where every run passes as well. The two slice runs were measured
 in the bench check of ``signoff run signoff/atc_slice.toml`` on the bench of
-commit 514ab6d, which passed all fourteen runs, as did the same check of
+commit 514ab6d, which passed all nineteen runs, as did the same check of
 ``atc_top``. They add about 3.5 s in Verilator and pass in the simulator
 too.
 
@@ -516,6 +599,30 @@ more in reserve than it needs, ``directed_hits`` fails its hit-rate check
 with 12 to 15 misses held (667, 501, 334 and 0 lookups per 1,000 cycles).
 With a flush that probes the wrong context, ``directed_input_flush`` fails
 because a new PASID in the flushed context gets the old translations.
+The faults below were planted together in one copy of the RTL, the queue
+limit at 31 and then at 30, and only the four runs of the review of the
+later changes were run against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault planted
+     - Runs that fail
+   * - ``TRACKER_ENTRIES`` is 48
+     - ``long_retire`` (48 lookups per 1,000 cycles against 55.6)
+   * - A one-page invalidation of every context walks every set
+     - ``directed_all_contexts`` (276 cycles, and the completion-time rule:
+       239 cycles late)
+   * - The tracker reads no queue entry while a flush waits for accesses of
+       its context
+     - ``directed_bound`` (693 cycles after the bound)
+   * - The invalidation queue refuses a request when it holds 31
+     - none: the 32nd request waits in the parser's output register, so the
+       translation completion behind it still transfers
+   * - The invalidation queue refuses a request when it holds 30
+     - ``directed_flush_queue`` (the translation completion waits behind the
+       32nd request, and the flush never finishes)
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -582,6 +689,9 @@ confirmed by planting the same change in a copy of the RTL.
 
 With these checks a sign-off run of ``atc_top`` caught 28 of the 30 mutants
 over all modules (26 needed) and 18 of the 20 in control logic (14 needed).
+With the five invalidation runs added, ``signoff run signoff/atc_top.toml
+--only mutants`` at commit 766ff2a gives the same figures and the same four
+survivors.
 
 Mutant 26 does not depend on ``TRACKER_ENTRIES``, because the picker chooses
 among the 32 ITags whose drain vectors are empty. It needs two ITags on
@@ -616,6 +726,19 @@ caught 24 of 30 mutants over all modules and 15 of 20 in control logic.
 ``directed_hits`` and ``directed_input_flush`` catch the five below. Each
 catch is the mutation check's own run of the mutant. None of them was
 planted by hand.
+Tracker draw
+~~~~~~~~~~~~
+
+The draw on ``atc_tracker`` caught 22 of 30 over all modules and 15 of 20 in
+control logic before the invalidation runs. Most of its survivors made a log
+entry match an invalidation that it should not, which only delays a
+completion, and no check bounded that delay. With the completion-time rule
+of the reference model and the five runs above, ``signoff run
+signoff/atc_tracker.toml --only design,bench,coverage,mutants`` at commit
+132737d passes all four checks and catches 28 of 30 over all modules (26
+needed) and 16 of 20 in control logic (14 needed). ``signoff run
+signoff/atc_top.toml --only design,bench`` passes at the same commit. The table lists the
+earlier survivors that are now caught, with the first check that fails.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +797,63 @@ when a fill's write pass waits for a probe of its set, 104 less often and
 110 more often. Every probe after an invalidation's first one finds the
 entries of that invalidation already marked stale, so no case was found in
 which the changed wait alters an outcome, and no test is written for them.
+   * - 2
+     - Log entry 27 matches every context
+     - ``directed_drain``
+     - Invalidations that cover no held access must not wait for one
+   * - 9
+     - The tracker takes slice 1's acknowledge as always given
+     - ``directed_drain``
+     - Invalidation completion (accesses of the old page still unretired)
+   * - 13
+     - Log entry 21 is written in every cycle, so it stays valid with
+       context 0 and page 0
+     - ``directed_all_contexts``, ``directed_drain``
+     - A walk of every context never completes
+   * - 15
+     - Invalidations of every context compare one context only
+     - ``directed_all_contexts``
+     - Invalidation completion
+   * - 16
+     - Log entry 13 loses context bit 3 of an allocation from slice 3
+     - ``directed_drain``
+     - Invalidation completion (context 31)
+   * - 24
+     - Log entry 11 matches every page of its context
+     - ``directed_drain``
+     - Invalidation completion
+   * - 94
+     - The requester ID of ITag 1 is written while the queue's head is not
+       taken, and not when it is
+     - ``directed_drain``
+     - Invalidation completion (requester ID)
+
+In an earlier draw, at commit d06a476, mutant 2 also failed the
+completion-time rule, with a completion 28 cycles late behind a hit that
+retired late. At commit 34fc98f mutant 16 was caught in one of two draws,
+because handle 13 could stay parked in an idle lane's queue. The access-log
+run now turns those handles over, and holds handle 13 from slice 3.
+
+Six survivors remain:
+
+* 18 (over all modules): one log entry inverts its compare for an allocation
+  from slice 3 in the compare cycle itself. It shows only when that handle
+  is allocated by slice 3 in exactly the cycle of some invalidation's
+  compare and retires late, and ``directed_drain`` does not hit that cycle
+  for this entry.
+* 23 (over all modules) and 100 (control): a flush keeps the tracker's
+  preference for flushes. The order changes only when a flush and a queued
+  request become ready in the same cycle right after another flush. The
+  bench cannot place a ``CONTEXT`` write's effect in the core domain to the
+  cycle, so it cannot create that tie on purpose, and the interface
+  specification leaves the order of such a tie free.
+* 93 and 107 (control): the registers after the done pulse of a flush and
+  the broadcast valid lose their reset. Both take their reset values one
+  cycle into a core reset, while the slices, which reset a cycle earlier,
+  ignore any broadcast, so nothing changes at the pins.
+* 105 (control): the compare no longer requires a broadcast in progress.
+  The four acknowledges only follow a broadcast and are consumed by its
+  compare, so they are never all present while the tracker is idle.
 
 Coverage
 ~~~~~~~~
@@ -722,6 +902,16 @@ fault that comes a little early there is not caught. The first cycle after a
 core reset is taken as the first cycle with ``lk_req_ready`` high. The first
 register access after a fabric reset starts on the third ``hclk`` edge after
 ``hresetn`` rises, when the two-flop synchronizer has released the slave.
+
+The completion-time rule is only as tight as the time alone that the model
+gives a request. It allows 16 cycles for each request's slice acknowledges
+and 520 cycles for any walk ahead, so in the random runs a completion that
+waits a few cycles for an access it does not cover passes. The model also
+stops judging completion times while a flush is busy, while 44 or more
+accesses are unretired (a lane may then wait for a free handle, and a slice's
+acknowledge with it), and until every request received meanwhile has
+completed. The runs that hold an over-matched access for hundreds of cycles,
+in ``directed_drain``, are the ones that find such faults.
 
 B stepping bench
 ----------------
@@ -800,7 +990,6 @@ patched ``tb/bench.mk`` there, all seventeen runs. ``make bench-b-on-a``
 applies only the testbench patch, in ``build/eco/a``, and runs the B bench
 on the A RTL, where it must fail. The design descriptions
 ``designs/atc_slice_b.json`` and ``designs/atc_top_b.json`` name the patched
-copies. A design description allows twelve runs, so each of the three B runs,
-and the A runs ``directed_hits`` and ``directed_input_flush``, follows another
-run in the same simulation (``+then=NAME``), after a core reset and with a new
-reference model that keeps the error count.
+copies. A design description allows twelve runs, so the B descriptions list the
+three B runs after other runs of the same simulation, in the comma-separated
+form of ``+test``.

@@ -18,7 +18,7 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
          if ($value$plusargs("seed=%d", seed))
              void'($urandom(seed));
          if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -229,6 +232,15 @@
+@@ -231,6 +234,15 @@
              m.fail($sformatf("%s (%h) reads %h, expected %h", what, addr, data, expected));
      endtask
  
@@ -34,7 +34,7 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
      // Write a register and move the model with it
      task automatic reg_write(input logic [31:0] addr, input logic [31:0] data);
          logic [31:0] unused;
-@@ -424,7 +436,7 @@
+@@ -426,7 +438,7 @@
          wait_ready(40);
          cycles(2);
          reg_expect(REG_ID, ID_VALUE, "ID");
@@ -43,7 +43,7 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
      endtask
  
      task automatic wait_ready(input int limit);
-@@ -458,7 +470,7 @@
+@@ -460,7 +472,7 @@
          reg_expect(REG_FAULTS, 32'(m.faults_seen), "FAULTS");
          reg_expect(REG_MISSES, 32'(m.requests_seen), "MISSES");
          reg_expect(REG_INVALIDATIONS, 32'(m.completions_seen), "INVALIDATIONS");
@@ -52,20 +52,20 @@ diff -ruN a/tb/atc_tb.sv b/tb/atc_tb.sv
          progress($sformatf("%0d lookups, %0d faults, %0d translation requests, %0d invalidation completions",
                             m.lookups_accepted, m.faults_seen, m.requests_seen, m.completions_seen));
      endtask
-@@ -476,6 +488,7 @@
- 
+@@ -483,6 +495,7 @@
      `include "atc_tb_tests.svh"
      `include "atc_tb_tests_slice.svh"
+     `include "atc_tb_tests_invalidate.svh"
 +    `include "atc_tb_stepping_tests.svh"
  
-     // Start another test in the same run, from a new model and a power-up reset
-     task automatic restart(input string name);
-@@ -512,6 +525,9 @@
-             "registers":           test_registers();
-             "directed_input_flush": test_input_flush();
-             "directed_hits":        test_hits();
-+            "directed_write":      test_write();
-+            "directed_no_context": test_no_context();
+     // Start the next test of a list from both resets, with a new model
+     task automatic next_test();
+@@ -540,6 +553,9 @@
+             "long_retire":           test_long_retire();
+             "directed_all_contexts": test_all_contexts();
+             "directed_drain":        test_drain();
++            "directed_write":        test_write();
++            "directed_no_context":   test_no_context();
 +            "directed_write_refill_race": test_write_refill_race();
              default:               m.fail($sformatf("unknown test %s", name));
          endcase
@@ -105,7 +105,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
      endclass
  
      class access;
-@@ -247,6 +254,7 @@
+@@ -250,6 +257,7 @@
  
          // Translation requests by PASID and page, cleared by the tests
          int requested [key_t];
@@ -113,7 +113,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
  
          // Counters since the last core reset
          longint lookups_accepted;
-@@ -254,6 +262,7 @@
+@@ -257,6 +265,7 @@
          longint requests_seen;
          longint completions_seen;
          bit [31:0] status_must;
@@ -121,7 +121,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
          longint window_first = NEVER;
          longint window_last = NEVER;
          longint window_lookups;
-@@ -431,6 +440,7 @@
+@@ -436,6 +445,7 @@
              requests_seen = 0;
              completions_seen = 0;
              status_must = 32'h0;
@@ -129,7 +129,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
          endfunction
  
          // Lookups
-@@ -468,7 +478,11 @@
+@@ -473,7 +483,11 @@
                      if (g.sent >= l.accepted)
                          return 1;
                  end else if (g.version.dead > l.accepted) begin
@@ -142,7 +142,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
                          return 1;
                  end
              end
-@@ -533,6 +547,9 @@
+@@ -538,6 +552,9 @@
                  return null;
              end
              pending[port][tag] = null;
@@ -152,7 +152,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
              latency = int'(t - l.accepted);
              if (latency < 3)
                  fail($sformatf("port %0d tag %0d answered after only %0d cycles", port, tag, latency));
-@@ -642,6 +659,8 @@
+@@ -655,6 +672,8 @@
              page = d[99:48];
              requests_seen++;
              requested[make_key(pasid, page)]++;
@@ -161,7 +161,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
              if (trace)
                  $display("[%0d] request tag %h pasid %h page %h nowrite %0d", t, tag, pasid, page, d[47]);
              if (d[46:0] != 47'h0)
-@@ -667,6 +686,20 @@
+@@ -680,6 +699,20 @@
                                 pasid, page));
          endfunction
  
@@ -182,7 +182,7 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
          function bit waiting_for(input bit [19:0] pasid, input bit [51:0] page);
              for (int p = 0; p < 8; p++)
                  for (int g = 0; g < 8; g++)
-@@ -692,6 +725,15 @@
+@@ -705,6 +738,15 @@
              n = contexts_matching(inv.pasid);
              inv.all_ctx = !inv.pasid_present || inv.global_flag || n > 1;
              inv.no_context = !inv.all_ctx && n == 0;
@@ -195,9 +195,9 @@ diff -ruN a/tb/atc_tb_pkg.sv b/tb/atc_tb_pkg.sv
 +                status_may[ST_NO_CONTEXT] = 1'b1;
 +            else if (inv.no_context)
 +                status_must[ST_NO_CONTEXT] = 1'b1;
-             if (inv_pending[inv.itag] != null)
-                 fail($sformatf("bench reused itag %0d", inv.itag));
-             inv_pending[inv.itag] = inv;
+             for (int c = 31; c >= 0; c--)
+                 if ((ctx_valid[c] || ctx_flushing[c]) && ctx_pasid[c] == inv.pasid)
+                     inv.ctx = c;
 diff -ruN a/tb/atc_tb_stepping_tests.svh b/tb/atc_tb_stepping_tests.svh
 --- a/tb/atc_tb_stepping_tests.svh
 +++ b/tb/atc_tb_stepping_tests.svh
@@ -805,21 +805,22 @@ diff -ruN a/tb/atc_tb_tests_slice.svh b/tb/atc_tb_tests_slice.svh
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -8,7 +8,7 @@
+@@ -8,7 +8,8 @@
  BENCH_DIR   ?= build/bench
  BENCH_TOP   := atc_tb
  BENCH_FILES := tb/atc_tb_pkg.sv tb/atc_dma_engine.sv tb/atc_tl_model.sv tb/atc_ahb_master.sv tb/atc_tb.sv
--BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh tb/atc_tb_tests_slice.svh
-+BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh tb/atc_tb_tests_slice.svh tb/atc_tb_stepping_tests.svh
+-BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh tb/atc_tb_tests_slice.svh tb/atc_tb_tests_invalidate.svh
++BENCH_DEPS  := $(BENCH_FILES) tb/atc_tb_tests.svh tb/atc_tb_tests_slice.svh tb/atc_tb_tests_invalidate.svh \
++               tb/atc_tb_stepping_tests.svh
  BENCH_RTL   := $(wildcard rtl/*.v) $(wildcard sim/models/*.v) $(wildcard sim/cells/*.v)
  BENCH_BIN   := $(BENCH_DIR)/obj/V$(BENCH_TOP)
  BENCH_CYCLE := +period_ns=1
-@@ -16,7 +16,7 @@
- # Runs and their plusargs; the clock period always comes last
+@@ -17,7 +18,7 @@
  BENCH_RUNS := workload random stress core_reset fabric_reset registers directed_fill directed_storm \
                directed_completion directed_retire directed_link directed_context \
--              directed_input_flush directed_hits
-+              directed_input_flush directed_hits directed_write directed_no_context directed_write_refill_race
+               directed_input_flush directed_hits directed_flush_queue directed_bound long_retire \
+-              directed_all_contexts directed_drain
++              directed_all_contexts directed_drain directed_write directed_no_context directed_write_refill_race
  
  $(foreach run,$(BENCH_RUNS),$(eval PLUSARGS_$(run) := +test=$(run)))
  

@@ -67,8 +67,8 @@ everything that names those tools.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design descriptions, testbench and mutants; the slice flow through placement with its floorplan check and equivalence proof; the early sign-off of every level |
-| `make bench` | The fourteen testbench runs in Verilator |
-| `make bench-b` | The B stepping's testbench, seventeen runs, on the RTL and testbench patched from `eco/` |
+| `make bench` | The nineteen testbench runs in Verilator, one simulation each |
+| `make bench-b` | The B stepping's testbench on the RTL and testbench patched from `eco/` |
 | `make eco-count` | Both steppings' slice and top synthesized, and the cells behind the registers that the B changes reach counted |
 | `make model` | The two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make handoff` | Every level to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
