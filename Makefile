@@ -43,15 +43,16 @@ bump-sources: build/top/2_power.odb
 	python3 flow/bump_sources.py build/top/bump_sources.toml signoff/atc_top.toml
 	python3 flow/bump_sources.py build/top/bump_sources.toml signoff/atc_top_b.toml
 
-# Rebuild every level to GDS, sign each off, partitions first, and run the project's own scripts
-signoff: handoff
+# Rebuild every level of both steppings, sign each off, partitions first, and run the project's own scripts
+signoff: handoff handoff-b
 	python3 flow/bump_sources.py build/top/bump_sources.toml signoff/atc_top.toml --check
 	@failed=0; \
 	for level in atc_slice atc_tracker atc_top; do \
 	    signoff run signoff/$$level.toml || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) checks || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of 4 steps failed"; exit 1; fi
+	$(MAKE) signoff-b || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of 5 steps failed"; exit 1; fi
 
 # Shrink the routed top's picture for the README
 doc-picture: build/top/routed.png
