@@ -217,3 +217,80 @@ own unless the run is a sign-off run.
      - 
      - 167 nets rerouted
      - b-stepping-eco
+   * - Top with M8, M9 and pads rebuilt on the routed layout
+     - 1f22f27
+     - top
+     - power, ir (drop 1.34% and 1.52%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top-power-grid
+   * - Top rebuilt with M6 every 5.4 um
+     - 1f22f27
+     - top
+     - power, ir (drop 1.91% and 1.87%)
+     - +11.3
+     - 0
+     - +10.1
+     - 
+     - 0 (router)
+     - 8,930 hold buffers
+     - top-power-grid
+   * - Top with M5 every 5.4 um
+     - 1f22f27
+     - top
+     - global route, stopped
+     - -52.7
+     - 
+     - -16.0
+     - 58 tracks
+     - 
+     - 
+     - top-power-grid
+   * - Top with M5 placed by the partitions, chains by leaf, hold from routing on
+     - 6208db1
+     - top
+     - full sign-off (FAIL: clocks, electrical, design, record)
+     - +11.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 6,185 hold buffers, drop 0.61% and 0.67%
+     - top-power-grid, top-hold-causes
+   * - Top without the input port step, scan enable tree repaired
+     - 5f9909b
+     - top
+     - clocks, electrical, slack (PASS)
+     - +39.8 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 
+     - 0
+     - 7,822 hold buffers
+     - top-hold-causes
+   * - Final sign-off of the tracker
+     - 7cbcebb
+     - tracker
+     - full sign-off, SIGNOFF PASS
+     - +40.7 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 
+     - 0
+     - 49.2% utilization, 28 of 30 mutants
+     - signoff-excerpts
+   * - Final sign-off of the slice
+     - 7cbcebb
+     - slice
+     - full sign-off, SIGNOFF PASS
+     - +18.2 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 
+     - 0
+     - 71.7% utilization, 27 of 30 mutants
+     - signoff-excerpts

@@ -1,11 +1,30 @@
 name,figure,value
 atc_slice,bench_cycles,7623
+atc_slice,bench_hits_per_kcycle_misses_0,1000
+atc_slice,bench_hits_per_kcycle_misses_11,1000
+atc_slice,bench_hits_per_kcycle_misses_12,800
+atc_slice,bench_hits_per_kcycle_misses_13,600
+atc_slice,bench_hits_per_kcycle_misses_14,400
+atc_slice,bench_hits_per_kcycle_misses_15,200
+atc_slice,bench_hits_per_kcycle_misses_4,1000
+atc_slice,bench_hits_per_kcycle_misses_8,1000
+atc_slice,bench_invalidation_all_contexts_cycles,21
+atc_slice,bench_invalidation_all_contexts_walk_cycles,276
+atc_slice,bench_invalidation_behind_flush_cycles,432
+atc_slice,bench_invalidation_behind_walk_cycles,277
+atc_slice,bench_invalidation_bound_cycles,21
+atc_slice,bench_invalidation_global_page_cycles,21
 atc_slice,bench_invalidation_page_cycles,21
 atc_slice,bench_invalidation_range_cycles,276
+atc_slice,bench_long_retire_expected_per_kcycle,55
+atc_slice,bench_long_retire_hit_pct,59
+atc_slice,bench_long_retire_latency_max,1999
+atc_slice,bench_long_retire_lookups_per_kcycle,56
 atc_slice,bench_lookups_per_kcycle,3614
 atc_slice,bench_lookups_per_kcycle_random,2981
 atc_slice,bench_random_hit_pct,97
 atc_slice,bench_random_latency_max,76
+atc_slice,bench_tl_rx_ready_low_max,1
 atc_slice,bench_window_end_ns,7455
 atc_slice,bench_window_start_ns,3455
 atc_slice,bench_workload_hit_pct,97
@@ -47,12 +66,31 @@ atc_top,synth_cells,27543
 atc_top,timed_endpoints,33079
 atc_top,wire_length_um,470236
 atc_tracker,bench_cycles,7623
+atc_tracker,bench_hits_per_kcycle_misses_0,1000
+atc_tracker,bench_hits_per_kcycle_misses_11,1000
+atc_tracker,bench_hits_per_kcycle_misses_12,800
+atc_tracker,bench_hits_per_kcycle_misses_13,600
+atc_tracker,bench_hits_per_kcycle_misses_14,400
+atc_tracker,bench_hits_per_kcycle_misses_15,200
+atc_tracker,bench_hits_per_kcycle_misses_4,1000
+atc_tracker,bench_hits_per_kcycle_misses_8,1000
+atc_tracker,bench_invalidation_all_contexts_cycles,21
+atc_tracker,bench_invalidation_all_contexts_walk_cycles,276
+atc_tracker,bench_invalidation_behind_flush_cycles,432
+atc_tracker,bench_invalidation_behind_walk_cycles,277
+atc_tracker,bench_invalidation_bound_cycles,21
+atc_tracker,bench_invalidation_global_page_cycles,21
 atc_tracker,bench_invalidation_page_cycles,21
 atc_tracker,bench_invalidation_range_cycles,276
+atc_tracker,bench_long_retire_expected_per_kcycle,55
+atc_tracker,bench_long_retire_hit_pct,59
+atc_tracker,bench_long_retire_latency_max,1999
+atc_tracker,bench_long_retire_lookups_per_kcycle,56
 atc_tracker,bench_lookups_per_kcycle,3614
 atc_tracker,bench_lookups_per_kcycle_random,2981
 atc_tracker,bench_random_hit_pct,97
 atc_tracker,bench_random_latency_max,76
+atc_tracker,bench_tl_rx_ready_low_max,1
 atc_tracker,bench_window_end_ns,7455
 atc_tracker,bench_window_start_ns,3455
 atc_tracker,bench_workload_hit_pct,97

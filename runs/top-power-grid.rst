@@ -80,7 +80,8 @@ tree stage centres each ``BUFx24`` clock buffer on an M5 strap.
      - 4.7 mV
 
 The partitions' supply pins and M7 straps did not move, so the partitions were
-not rerun. With their last figures (0.45% in the slice, 0.41% in the
-tracker), the worst total per rail is 1.12% against 2%. Static drop only: no
+not rerun. The final full sign-off of the top (commit 5f9909b's layout, after
+the scan enable repair) read 0.58% on VDD and 0.70% on VSS, and with the
+partitions' 0.45% and 0.41% the worst total per rail is 1.15% against 2%. Static drop only: no
 dynamic or current density analysis was run, and the bumps are ideal
 supplies, with no package or bump resistance.
