@@ -294,3 +294,14 @@ own unless the run is a sign-off run.
      - 0
      - 71.7% utilization, 27 of 30 mutants
      - signoff-excerpts
+   * - Final sign-off of the top
+     - 73acd21
+     - top
+     - full sign-off, SIGNOFF PASS
+     - +39.8 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 
+     - 0
+     - drop 0.58% and 0.70%, 28 of 30 mutants
+     - signoff-excerpts, top-power-grid

@@ -13,47 +13,56 @@ invalidation tracker (`atc_tracker`), 22 SRAMs in all.
 
 The picture is the routed top, with the four slices around the spine and the
 tracker in its middle (`make doc-picture`, from the flow run of commit
-8df5567). `doc/atc_slice.png` and `doc/atc_tracker.png` show the routed
+5f9909b). `doc/atc_slice.png` and `doc/atc_tracker.png` show the routed
 partitions.
 
 ## Status
 
-The design is **not signed off**. Every level has been synthesized, placed,
-given its clock tree, routed and streamed to GDS, and a full `signoff run`
-has been made of each level. The last runs were OPEN at the top (27 checks passed; open on its drop
-and on the partitions), OPEN at the tracker (26 passed; open on mutants) and
-FAIL at the slice only for a pending row its drop no longer needs (25 passed;
-open on mutants). The top passes timing, DRC and LVS.
-The misses stand in `signoff/pending` with their figures. The RTL is frozen
-as of commit 9a100a1, its last change: from there on an RTL change needs a
-reason from a report, a review or a failing test.
+**A stepping.** Every level gives SIGNOFF PASS in its full sign-off run
+(`signoff run signoff/LEVEL.toml --record`: slice 28 checks, tracker 28, top
+29, with the top's levels check reading both partitions' runs), and the project's own scripts (scan shift through all 37
+chains, four-state reset check, flat timing in both modes at every corner,
+targets) pass on the same layouts. These runs were made in the working build
+of commits 7cbcebb to 73acd21 (the A inputs are the same across them), from
+layouts that `make handoff` built: the slices and the tracker as built from
+commit 8df5567 and the top from commit 5f9909b. One `make signoff` from a clean
+clone has not been run yet. The RTL is frozen as of commit 9a100a1.
 
-Figures come from the layouts of commit 8df5567, built by `make handoff`,
-and the sign-off runs recorded at commit 83a5614 (`runs/signoff.csv`,
-`runs/signoff-excerpts.rst`).
+**B stepping.** Not signed off. The slice's change takes 18 spare gates, keeps
+71.8 ps on the S3 decision endpoints (374.3 ps in A), routes with no
+violation, leaves every layer below V1 unchanged and is proved equal to the
+patched RTL. The top's change takes 56 spare cells against 30 and misses setup
+by 215.5 ps, because the cone script maps the whole resynthesized register
+read-back multiplexer instead of patching the A one (`signoff/pending`). Both
+B levels pass the lock, design, bench, frozen and equivalence groups; their
+full sign-off has not been run. The B testbench passes all its runs on the B
+RTL and fails on the A RTL. No release has been made: 1.0 waits for the B top
+and for a clean-clone `make signoff` of both steppings.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | slice +18.2 ps, tracker +40.7 ps, top +42.6 ps; flat +40.0 ps | `signoff run` of each level; `make flat-timing` |
-| Hold at every corner | slice +9.5 ps, tracker +9.0 ps, top +9.2 ps; flat +10.2 ps | same |
-| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | 442.0 ps, 87.3 ps at SS | `make flat-timing` |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | slice +18.2 ps, tracker +40.7 ps, top +39.8 ps; flat +22.3 ps | `signoff run` of each level; `make flat-timing` |
+| Hold at every corner | slice +9.5 ps, tracker +9.0 ps, top +9.6 ps; flat +10.2 ps | same |
+| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | 444.7 ps, 81.7 ps at SS | `make flat-timing` |
 | Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random traffic 2,981) | sign-off's bench figures |
 | Hit latency, at most 9 cycles | 9 | testbench, every run |
 | Outline about 2:1, channels at most 10 um | 2.11, 8.64 um | `make targets` |
+| Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 | `signoff run` of each level |
 | Utilization 53% slice, 48% tracker | 52.5%, 48.2% | `make targets` |
-| SLVT at most 35% of cells | 5.1%, 1.1%, 6.0% (slice, tracker, top) | `make targets` |
-| Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.20%; at most 11.8 um | `make targets` |
-| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | slice 0.45%, tracker 0.41%, **top 10.56%**, **11.01% in all** | `signoff run` of each level; `make targets` |
-| Mutants caught, 85% overall and 70% in control | top 28 of 30 and 18 of 20; slice 28 of 30 and 16 of 20; **tracker 22 of 30** | same; the slice's from its mutation check alone on the bench of commit 514ab6d |
-| Coverage, 90% of lines and branches | pass at every level (top 98.5% and 98.0%) | same; the top's from its coverage check alone on the bench of commit 514ab6d |
-| About 109,000 placed cells | **190,822** placed with four slices, from 134,918 synthesized | `make cell-origins`; the plan's Sizing section |
+| SLVT at most 35% of cells | 5.1%, 1.1%, 3.4% (slice, tracker, top) | `make targets` |
+| Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.26%; at most 11.6 um | `make targets` |
+| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | slice 0.45%, tracker 0.41%, top 0.70%, 1.15% in all | `signoff run` of each level; `make targets` |
+| Mutants caught, 85% overall and 70% in control | slice 27 of 30 and 16 of 20, tracker 28 of 30 and 16 of 20, top 28 of 30 and 18 of 20 | `signoff run` of each level |
+| Coverage, 90% of lines and branches | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% | same |
+| About 109,000 placed cells | **188,777** placed with four slices, from 134,918 synthesized | `make cell-origins`; the plan's Sizing section |
+| B stepping: at most 30 gates a change, new flops on the nearest leaf and chain, XOR clean below V1 | slice 18 gates, XOR clean; **top 56 cells, setup -215.5 ps** | `make eco-check`; `runs/b-stepping-eco.rst` |
 
-Figures in bold miss their target. The top's drop comes from its M7 to M9
-grid and the bump feed. The design is 24% above its cell estimate at
-synthesis, with nothing cut or padded, and 75% above it once placed, routed
-and repaired. Hold and slew repair buffers at the top make up 19,289 of the
-difference. `runs/` keeps the table of runs and a record of each
-run that decided something.
+Figures in bold miss their target. The A stepping is therefore signed off by its level runs, though not yet by
+one clean-clone `make signoff`. The design is 24% above its cell estimate
+at synthesis, with nothing cut or padded, and 73% above it once placed,
+routed and repaired; hold and slew repair buffers at the top make up 17,142
+of the difference. `runs/` keeps the table of runs and a record of each run
+that decided something; `runs/signoff.csv` holds the recorded figures.
 
 ## Building
 
