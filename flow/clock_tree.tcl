@@ -302,6 +302,15 @@ proc scan_successor {net} {
     }
     return {}
 }
+proc scan_chain {port_net} {
+    set flops {}
+    lassign [scan_successor $port_net] kind next
+    while {$kind eq "flop"} {
+        lappend flops $next
+        lassign [scan_successor [[$next findITerm QN] getNet]] kind next
+    }
+    return [list $kind $next $flops]
+}
 proc drop_floating {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return
@@ -330,16 +339,11 @@ if {[info exists restitch_by_leaf]} {
 
         # Trace the chain from its port
         set port_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
-        lassign [scan_successor $port_net] kind first
-        set head_net [[$first findITerm SI] getNet]
-        set flops {}
-        while {$kind eq "flop"} {
-            lappend flops $first
-            lassign [scan_successor [[$first findITerm QN] getNet]] kind first
-        }
-        if {$kind ne "port" || [$first getName] ne "scan_out\[$bit\]" || [llength $flops] != $length} {
+        lassign [scan_chain $port_net] kind end flops
+        if {$kind ne "port" || [$end getName] ne "scan_out\[$bit\]" || [llength $flops] != $length} {
             error "scan chain $bit does not trace from scan_in to scan_out over $length flops"
         }
+        set head_net [[[lindex $flops 0] findITerm SI] getNet]
         set tail_net [[[lindex $flops end] findITerm QN] getNet]
 
         # Group the flops by leaf clock net, keeping synchronizer pairs and the order of first appearance
@@ -400,12 +404,7 @@ if {[info exists restitch_by_leaf]} {
         }
 
         # Trace the chain again and check the new order
-        lassign [scan_successor $port_net] kind first
-        set traced {}
-        while {$kind eq "flop"} {
-            lappend traced $first
-            lassign [scan_successor [[$first findITerm QN] getNet]] kind first
-        }
+        lassign [scan_chain $port_net] kind end traced
         if {$kind ne "port" || $traced ne $ordered} {
             error "scan chain $bit does not trace in its new order"
         }
