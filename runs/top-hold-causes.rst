@@ -20,7 +20,9 @@ ports was tried and taken back:
 * Once the tree is built, each chain of the top is relinked so that the flops
   of one leaf follow each other, keeping its members, its length and each
   synchronizer pair. Over the eight chains the links between two leaves fell
-  from 4,558 to 904. The scan shift simulation passes through every chain.
+  from 4,558 to 904 in the first layout with it, and from 4,744 to 1,008 in
+  the final one. The restitch's own trace check failed, as it must, on a
+  chain list that gave one chain a flop too many. The scan shift simulation passes through every chain.
 * Hold is repaired from global routing on, so that a path is padded once,
   against routed clock wires.
 * Every register that captured a core-clock input port was moved from its leaf

@@ -85,3 +85,12 @@ the scan enable repair) read 0.58% on VDD and 0.70% on VSS, and with the
 partitions' 0.45% and 0.41% the worst total per rail is 1.15% against 2%. Static drop only: no
 dynamic or current density analysis was run, and the bumps are ideal
 supplies, with no package or bump resistance.
+
+The grid stage's own checks were each seen to fail on a bad input: a bump
+slot of 21.7 um (``bump site VDD at 42.06 um lies on no M9 strap of its
+net``), 1.8 um straps (``the via arrays are sized for 1.6 um M8 and M9
+straps, not 1.8 um``) and a site placed at the core's edge by hand (``bump
+pad VDD at 4.16, 52.16 um leaves the core``). ``flow/bump_sources.py
+--check`` failed on the configuration before its feed points were copied in
+(``signoff/atc_top.toml differs``).
+
