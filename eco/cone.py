@@ -5,6 +5,7 @@ import argparse
 import glob
 import gzip
 import hashlib
+import itertools
 import json
 import os
 import re
@@ -308,11 +309,12 @@ class Simulator:
     """Random-pattern signature of every net. Registers, macros and ports get the same patterns
     in both netlists by name, so equal logic gives equal signatures."""
 
-    def __init__(self, netlist, sequential):
+    def __init__(self, netlist, sequential, forced=None):
         self.netlist = netlist
         self.sequential = sequential
         self.memo = {}
         self.functions = {}
+        self.forced = forced or {}
 
     def comb_outputs(self, kind):
         pins = self.netlist.library.get(kind, {})
@@ -342,7 +344,9 @@ class Simulator:
             name, pin = self.netlist.driver[net]
             kind, pins = self.netlist.cells[name]
             if self.leaf(name, kind):
-                value = random_vector("reg %s %s" % (register_key(name), pin))
+                value = self.forced.get((register_key(name), pin))
+                if value is None:
+                    value = random_vector("reg %s %s" % (register_key(name), pin))
             else:
                 values = {input_pin: self.key(input_net) for input_pin, input_net in self.inputs(kind, pins)}
                 value = self.function(kind, pin)(values) & MASK
@@ -407,6 +411,7 @@ def main():
     parser.add_argument("--routed", help="routed A netlist, whose nets the patch may use")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--lib", action="append", default=[], help="Liberty file (repeat)")
+    parser.add_argument("--limit", type=int, default=30, help="spare cells that the change may take")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
@@ -458,199 +463,415 @@ def main():
             print("cone: gone %s/%s" % endpoint)
         raise SystemExit("cone: a metal-only change cannot remove registers or ports")
 
-    # Walk back from each changed endpoint until a net that the A netlist already has
-    new_cells = set()
-    new_flops = {}
-    boundary = {}
 
-    def collect(net):
-        key = after_hasher.key(net)
-        if key in known and (balanced(key) or net in after.ports or net.startswith("1'b")):
-            boundary[net] = known[key]
-            return
-        if (MASK ^ key) in known and balanced(key):
-            boundary[net] = ["~" + name for name in known[MASK ^ key]]
-            return
-        if net not in after.driver:
-            raise SystemExit("cone: net %s of the B netlist has no driver and no A counterpart" % net)
-        name, pin = after.driver[net]
-        kind, pins = after.cells[name]
-        if name in new_cells or name in new_flops:
-            return
-        if after_hasher.leaf(name, kind):
-            if kind not in sequential or not function_of(kind).startswith("DFF"):
-                raise SystemExit("cone: new cell %s (%s) is neither logic nor a flop" % (name, kind))
-            new_flops[name] = kind
+    # Walk back from each changed endpoint until a net that the A netlist already has, except where a patch
+    # of the A logic stands for the endpoint, and map the new logic onto the spare functions
+    def build(patches, label):
+        new_cells = set()
+        new_flops = {name: after.cells[name][0] for name in new_registers}
+        boundary = {}
+
+        def collect(net):
+            key = after_hasher.key(net)
+            if key in known and (balanced(key) or net in after.ports or net.startswith("1'b")):
+                boundary[net] = known[key]
+                return
+            if (MASK ^ key) in known and balanced(key):
+                boundary[net] = ["~" + name for name in known[MASK ^ key]]
+                return
+            if net not in after.driver:
+                raise SystemExit("cone: net %s of the B netlist has no driver and no A counterpart" % net)
+            name, pin = after.driver[net]
+            kind, pins = after.cells[name]
+            if name in new_cells or name in new_flops:
+                return
+            if after_hasher.leaf(name, kind):
+                if kind not in sequential or not function_of(kind).startswith("DFF"):
+                    raise SystemExit("cone: new cell %s (%s) is neither logic nor a flop" % (name, kind))
+                new_flops[name] = kind
+                for input_pin, input_net in after_hasher.inputs(kind, pins):
+                    collect(input_net)
+                return
+            new_cells.add(name)
             for input_pin, input_net in after_hasher.inputs(kind, pins):
                 collect(input_net)
-            return
-        new_cells.add(name)
-        for input_pin, input_net in after_hasher.inputs(kind, pins):
-            collect(input_net)
 
-    for endpoint in changed:
-        collect(after_ends[endpoint][2])
-    print("cone: %d new logic cells and %d new flops in the B netlist, %d boundary nets" % (len(new_cells), len(new_flops), len(boundary)))
+        for endpoint in changed:
+            if endpoint in patches:
+                boundary.update(patches[endpoint]["inputs"])
+            else:
+                collect(after_ends[endpoint][2])
+        print("cone: %s: %d new logic cells and %d new flops in the B netlist, %d boundary nets, %d registers patched" % (
+            label, len(new_cells), len(new_flops), len(boundary), len(patches)))
 
-    # Write the new logic as a module of plain expressions, cut at the flops
-    os.makedirs(arguments.out, exist_ok=True)
-    names = {}
+        # Write the new logic as a module of plain expressions, cut at the flops
+        os.makedirs(arguments.out, exist_ok=True)
+        names = {}
 
-    def port_name(net):
-        if net not in names:
-            names[net] = "n%d" % len(names)
-        return names[net]
+        def port_name(net):
+            if net not in names:
+                names[net] = "n%d" % len(names)
+            return names[net]
 
-    inputs = sorted(set(boundary) | {after.cells[flop][1]["QN"] for flop in new_flops})
-    outputs = []
-    for endpoint in changed:
-        outputs.append(after_ends[endpoint][2])
-    for flop in sorted(new_flops):
-        kind, pins = after.cells[flop]
-        for pin, net in after_hasher.inputs(kind, pins):
-            outputs.append(net)
-    # A net that matches an inverted A net enters as that net, through an inverter of the patch
-    inverted = sorted(net for net in boundary if boundary[net][0].startswith("~"))
-    outputs = sorted(set(outputs) - (set(inputs) - set(inverted)))
-    ports = [("inv:" + net if net in inverted else net) for net in inputs]
-    lines = ["module eco_patch (%s);" % ", ".join(port_name(net) for net in ports + outputs)]
-    lines += ["  input %s;" % port_name(net) for net in ports]
-    lines += ["  output %s;" % port_name(net) for net in outputs]
-    wires = set(outputs)
-    for net in inverted:
-        if net not in wires:
-            wires.add(net)
-            lines.append("  wire %s;" % port_name(net))
-        lines.append("  assign %s = ~%s;" % (port_name(net), port_name("inv:" + net)))
-    inputs = [net for net in inputs if net not in inverted]
-    for name in sorted(new_cells):
-        kind, pins = after.cells[name]
-        for pin, net in sorted(pins.items()):
-            if net not in inputs and net not in outputs and net not in wires:
+        inputs = sorted(set(boundary) | {after.cells[flop][1]["QN"] for flop in new_flops})
+        outputs = []
+        for endpoint in changed:
+            outputs.append(patches[endpoint]["out"] if endpoint in patches else after_ends[endpoint][2])
+        for flop in sorted(new_flops):
+            kind, pins = after.cells[flop]
+            for pin, net in after_hasher.inputs(kind, pins):
+                outputs.append(net)
+        # A net that matches an inverted A net enters as that net, through an inverter of the patch
+        inverted = sorted(net for net in boundary if boundary[net][0].startswith("~"))
+        outputs = sorted(set(outputs) - (set(inputs) - set(inverted)))
+        ports = [("inv:" + net if net in inverted else net) for net in inputs]
+        lines = ["module eco_patch (%s);" % ", ".join(port_name(net) for net in ports + outputs)]
+        lines += ["  input %s;" % port_name(net) for net in ports]
+        lines += ["  output %s;" % port_name(net) for net in outputs]
+        wires = set(outputs)
+        for net in inverted:
+            if net not in wires:
                 wires.add(net)
                 lines.append("  wire %s;" % port_name(net))
-    for name in sorted(new_cells):
-        kind, pins = after.cells[name]
-        nets = {pin: port_name(net) for pin, net in pins.items() if after.direction(kind, pin) == "input"}
-        for pin, net in pins.items():
-            if after.direction(kind, pin) != "output":
-                continue
-            function = library[kind][pin].get("function")
-            if not function:
-                raise SystemExit("cone: %s has no function on %s" % (kind, pin))
-            lines.append("  assign %s = %s;" % (port_name(net), verilog_expression(function, nets)))
-    lines.append("endmodule")
-    with open(os.path.join(arguments.out, "patch_b.v"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+            lines.append("  assign %s = ~%s;" % (port_name(net), port_name("inv:" + net)))
+        inputs = [net for net in inputs if net not in inverted]
+        for name in sorted(new_cells):
+            kind, pins = after.cells[name]
+            for pin, net in sorted(pins.items()):
+                if net not in inputs and net not in outputs and net not in wires:
+                    wires.add(net)
+                    lines.append("  wire %s;" % port_name(net))
+        for name in sorted(new_cells):
+            kind, pins = after.cells[name]
+            nets = {pin: port_name(net) for pin, net in pins.items() if after.direction(kind, pin) == "input"}
+            for pin, net in pins.items():
+                if after.direction(kind, pin) != "output":
+                    continue
+                function = library[kind][pin].get("function")
+                if not function:
+                    raise SystemExit("cone: %s has no function on %s" % (kind, pin))
+                lines.append("  assign %s = %s;" % (port_name(net), verilog_expression(function, nets)))
+        for endpoint in changed:
+            if endpoint in patches:
+                patch = patches[endpoint]
+                terms = {key: port_name(net) for key, net in patch["nets"].items()}
+                lines.append("  assign %s = %s;" % (port_name(patch["out"]), patch["expression"].format(**terms)))
+        lines.append("endmodule")
+        with open(os.path.join(arguments.out, "patch_b_%s.v" % label), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
 
-    # Map the new logic onto the spare functions, and keep the mapping that needs the fewest clusters
-    best = None
-    for gate_set in GATE_SETS:
-        target = os.path.join(arguments.out, "patch_%s.json" % gate_set.replace(",", "_").lower())
-        script = "; ".join([
-            "read_verilog %s" % os.path.join(arguments.out, "patch_b.v"),
-            "hierarchy -top eco_patch", "proc", "opt", "techmap", "opt -fast",
-            "abc -g %s" % gate_set, "opt_clean -purge", "write_json %s" % target,
-        ])
-        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
-        if result.returncode != 0:
-            print(result.stderr[-2000:])
-            raise SystemExit("cone: mapping onto spare functions failed")
-        with open(target) as handle:
-            mapped = json.load(handle)["modules"]["eco_patch"]
-        counts = {}
-        for cell in mapped["cells"].values():
-            counts[cell["type"]] = counts.get(cell["type"], 0) + 1
-        clusters = max([-(-count // CLUSTER_SHARE.get(kind, 1)) for kind, count in counts.items()] or [0])
-        print("cone: gates %s give %d cells over %d clusters" % (gate_set, len(mapped["cells"]), clusters))
-        if best is None or (clusters, len(mapped["cells"])) < best[0]:
-            best = ((clusters, len(mapped["cells"])), mapped)
-    module = best[1]
+        # Map the new logic onto the spare functions, and keep the mapping that needs the fewest clusters
+        best = None
+        for gate_set in GATE_SETS:
+            target = os.path.join(arguments.out, "patch_%s_%s.json" % (label, gate_set.replace(",", "_").lower()))
+            script = "; ".join([
+                "read_verilog %s" % os.path.join(arguments.out, "patch_b_%s.v" % label),
+                "hierarchy -top eco_patch", "proc", "opt", "techmap", "opt -fast",
+                "abc -g %s" % gate_set, "opt_clean -purge", "write_json %s" % target,
+            ])
+            result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+            if result.returncode != 0:
+                print(result.stderr[-2000:])
+                raise SystemExit("cone: mapping onto spare functions failed")
+            with open(target) as handle:
+                mapped = json.load(handle)["modules"]["eco_patch"]
+            counts = {}
+            for cell in mapped["cells"].values():
+                counts[cell["type"]] = counts.get(cell["type"], 0) + 1
+            clusters = max([-(-count // CLUSTER_SHARE.get(kind, 1)) for kind, count in counts.items()] or [0])
+            print("cone: %s: gates %s give %d cells over %d clusters" % (label, gate_set, len(mapped["cells"]), clusters))
+            if best is None or (clusters, len(mapped["cells"])) < best[0]:
+                best = ((clusters, len(mapped["cells"])), mapped)
+        module = best[1]
+        size = best[0]
 
-    # Name each bit of the mapped module: a port of the patch, or a new internal net
-    reverse = {value: key for key, value in names.items()}
-    bit_name = {}
-    for direction in ("input", "output"):
-        for port, entry in module["ports"].items():
-            if entry["direction"] == direction and entry["bits"][0] not in bit_name:
-                bit_name[entry["bits"][0]] = reverse[port]
-    for netname, entry in module["netnames"].items():
-        for bit in entry["bits"]:
-            if bit not in bit_name and not isinstance(bit, str):
-                bit_name[bit] = None
+        # Name each bit of the mapped module: a port of the patch, or a new internal net
+        reverse = {value: key for key, value in names.items()}
+        bit_name = {}
+        for direction in ("input", "output"):
+            for port, entry in module["ports"].items():
+                if entry["direction"] == direction and entry["bits"][0] not in bit_name:
+                    bit_name[entry["bits"][0]] = reverse[port]
+        for netname, entry in module["netnames"].items():
+            for bit in entry["bits"]:
+                if bit not in bit_name and not isinstance(bit, str):
+                    bit_name[bit] = None
 
-    def reference(bit):
-        if isinstance(bit, str):
-            return "const:%s" % bit
-        net = bit_name.get(bit)
-        if net is None:
+        def reference(bit):
+            if isinstance(bit, str):
+                return "const:%s" % bit
+            net = bit_name.get(bit)
+            if net is None:
+                return "new:eco_net_%d" % bit
+            if net.startswith("inv:"):
+                return "existing:%s" % ",".join(sorted(set(name[1:] for name in boundary[net[4:]])))
+            if net in boundary:
+                return "existing:%s" % ",".join(sorted(set(boundary[net])))
+            if net in inputs:
+                return "flop:%s" % after.driver[net][0]
             return "new:eco_net_%d" % bit
-        if net.startswith("inv:"):
-            return "existing:%s" % ",".join(sorted(set(name[1:] for name in boundary[net[4:]])))
-        if net in boundary:
-            return "existing:%s" % ",".join(sorted(set(boundary[net])))
-        if net in inputs:
-            return "flop:%s" % after.driver[net][0]
-        return "new:eco_net_%d" % bit
 
-    # An output driven straight from an input or another output is a plain reconnection
-    aliases = {}
-    for port, entry in module["ports"].items():
-        if entry["direction"] == "output":
-            aliases[reverse[port]] = entry["bits"][0]
+        # An output driven straight from an input or another output is a plain reconnection
+        aliases = {}
+        for port, entry in module["ports"].items():
+            if entry["direction"] == "output":
+                aliases[reverse[port]] = entry["bits"][0]
 
-    gates = []
-    for cell_name, cell in sorted(module["cells"].items()):
-        if cell["type"] not in SPARE_GATES:
-            raise SystemExit("cone: the mapper left a %s" % cell["type"])
-        master, pin_map = SPARE_GATES[cell["type"]]
-        pins = []
-        output = None
-        for pin, bits in sorted(cell["connections"].items()):
-            if pin == "Y":
-                output = bits[0]
+        gates = []
+        for cell_name, cell in sorted(module["cells"].items()):
+            if cell["type"] not in SPARE_GATES:
+                raise SystemExit("cone: the mapper left a %s" % cell["type"])
+            master, pin_map = SPARE_GATES[cell["type"]]
+            pins = []
+            output = None
+            for pin, bits in sorted(cell["connections"].items()):
+                if pin == "Y":
+                    output = bits[0]
+                else:
+                    pins.append((pin_map[pin], reference(bits[0])))
+            gates.append((master, pins, output))
+
+        # Write the change list for the ECO stage, one Tcl list a line
+        def quote(text):
+            return "{%s}" % text
+
+        records = []
+        for master, pins, output in gates:
+            items = ["gate", master]
+            for pin, ref in pins:
+                items += [pin, ref]
+            items += ["Y", "new:eco_net_%d" % output]
+            records.append(" ".join(quote(item) for item in items))
+        for flop in sorted(new_flops):
+            kind, pins = after.cells[flop]
+            items = ["flop", flop]
+            for pin, net in after_hasher.inputs(kind, pins):
+                if pin == "CLK":
+                    if net not in boundary:
+                        raise SystemExit("cone: new flop %s has a new clock" % flop)
+                    items += [pin, "clock:%s" % ",".join(sorted(set(boundary[net])))]
+                else:
+                    if (register_key(flop), pin) in patches:
+                        net = patches[(register_key(flop), pin)]["out"]
+                    items += [pin, reference(aliases[net]) if net in aliases else reference_of_input(net, names, module, boundary, after)]
+            items += ["QN", "new:%s" % flop]
+            records.append(" ".join(quote(item) for item in items))
+        for endpoint in changed:
+            key, name, net = after_ends[endpoint]
+            if name in new_flops:
+                continue
+            if endpoint in patches:
+                net = patches[endpoint]["out"]
+            if net in aliases:
+                ref = reference(aliases[net])
             else:
-                pins.append((pin_map[pin], reference(bits[0])))
-        gates.append((master, pins, output))
+                ref = reference_of_input(net, names, module, boundary, after)
+            if endpoint[0] == "port":
+                records.append(" ".join(quote(item) for item in ["port", net, ref]))
+                continue
+            old_name = before_ends[endpoint][1]
+            records.append(" ".join(quote(item) for item in ["connect", old_name, endpoint[1], ref]))
+        return {"size": size, "records": records, "gates": gates, "new_flops": new_flops, "new_cells": new_cells,
+                "boundary": boundary, "patched": sorted("%s/%s" % endpoint for endpoint in patches), "label": label}
 
-    # Write the change list for the ECO stage, one Tcl list a line
-    def quote(text):
-        return "{%s}" % text
 
-    records = []
-    for master, pins, output in gates:
-        items = ["gate", master]
-        for pin, ref in pins:
-            items += [pin, ref]
-        items += ["Y", "new:eco_net_%d" % output]
-        records.append(" ".join(quote(item) for item in items))
-    for flop in sorted(new_flops):
-        kind, pins = after.cells[flop]
-        items = ["flop", flop]
-        for pin, net in after_hasher.inputs(kind, pins):
-            if pin == "CLK":
-                if net not in boundary:
-                    raise SystemExit("cone: new flop %s has a new clock" % flop)
-                items += [pin, "clock:%s" % ",".join(sorted(set(boundary[net])))]
-            else:
-                items += [pin, reference(aliases[net]) if net in aliases else reference_of_input(net, names, module, boundary, after)]
-        items += ["QN", "new:%s" % flop]
-        records.append(" ".join(quote(item) for item in items))
-    for endpoint in changed:
-        key, name, net = after_ends[endpoint]
-        if name in new_flops:
-            continue
-        if net in aliases:
-            ref = reference(aliases[net])
+    # Patch mode: keep the A logic of a changed register and add only the difference behind it. With the new
+    # flops' states as variables (Q, the complement of the spare flop's QN), the B function is the A one combined with the terms of a Reed-Muller form
+    # of the difference, each a product of new flops and a function of A nets, which a search finds among
+    # the nets of both cones (one net, or a product of two or three, either polarity). Where the difference
+    # only sets bits the A function leaves clear (or only clears bits it sets), each term need only hold where
+    # the A function is clear (or set). The result must give the B signature exactly, or the register keeps
+    # the walk.
+    new_registers = sorted(name for name, (kind, pins) in after.cells.items()
+                           if after_hasher.leaf(name, kind) and kind in sequential
+                           and (register_key(name), "D") in after_ends and (register_key(name), "D") not in before_ends)
+    variables = [after.cells[name][1]["QN"] for name in new_registers]
+    assignments = list(itertools.product((0, 1), repeat=len(variables)))
+    forced = [Simulator(after, sequential, {(register_key(name), "QN"): (0 if bit else MASK)
+                                            for name, bit in zip(new_registers, assignment)})
+              for assignment in assignments]
+    pseudo = {}
+
+    def pseudo_net(value):
+        if value not in pseudo:
+            pseudo[value] = "patch_net_%d" % len(pseudo)
+        return pseudo[value]
+
+    def cone_values(netlist, hasher, net, limit=4000):
+        order = [net]
+        seen = {net}
+        index = 0
+        while index < len(order) and len(order) < limit:
+            driver = netlist.driver.get(order[index])
+            index += 1
+            if driver is None:
+                continue
+            kind, pins = netlist.cells[driver[0]]
+            if hasher.leaf(driver[0], kind):
+                continue
+            for pin, input_net in hasher.inputs(kind, pins):
+                if input_net not in seen and not input_net.startswith("1'b"):
+                    seen.add(input_net)
+                    order.append(input_net)
+        return [hasher.key(net) for net in order]
+
+    def product(target, care, candidates):
+        """Literals whose product equals the target where care is set"""
+        needed = target & care
+        cover = []
+        for value in candidates:
+            for polarity, literal in ((1, value), (0, MASK ^ value)):
+                if needed & ~literal & MASK == 0:
+                    cover.append((value, polarity, literal))
+        # The tightest literals first: those set least often outside the target
+        cover.sort(key=lambda item: ((item[2] & ~target & care & MASK).bit_count(), item[0], item[1]))
+        cover = cover[:400]
+        for item in cover:
+            if (item[2] ^ target) & care == 0:
+                return [item[:2]]
+        for i in range(len(cover)):
+            for j in range(i + 1, len(cover)):
+                if ((cover[i][2] & cover[j][2]) ^ target) & care == 0:
+                    return [cover[i][:2], cover[j][:2]]
+        small = cover[:80]
+        for i in range(len(small)):
+            for j in range(i + 1, len(small)):
+                pair = small[i][2] & small[j][2]
+                for k in range(j + 1, len(small)):
+                    if ((pair & small[k][2]) ^ target) & care == 0:
+                        return [small[i][:2], small[j][:2], small[k][:2]]
+        return None
+
+    def realize(target, care, candidates):
+        """Expression and value of a function of A nets that equals the target where care is set"""
+        if target & care == 0:
+            return "1'b0", 0
+        if (MASK ^ target) & care == 0:
+            return "1'b1", MASK
+        for polarity, goal in ((1, target), (0, MASK ^ target)):
+            literals = product(goal, care, candidates)
+            if literals is None:
+                continue
+            # Take a complemented literal from a net of that polarity where the A layout has one
+            literals = [(MASK ^ value, 1) if not bit and balanced(value) and (MASK ^ value) in known else (value, bit)
+                        for value, bit in literals]
+            text = " & ".join(("{%s}" if bit else "~{%s}") % pseudo_net(value) for value, bit in literals)
+            value = MASK
+            for item, bit in literals:
+                value &= item if bit else MASK ^ item
+            if polarity:
+                return "(%s)" % text, value
+            return "~(%s)" % text, MASK ^ value
+        return None
+
+    def plan_patch(endpoint, bypass):
+        key_b, name_b, net_b = after_ends[endpoint]
+        if endpoint in before_ends:
+            key_a, name_a, net_a = before_ends[endpoint]
+            if name_a not in routed.cells or endpoint[1] not in routed.cells[name_a][1]:
+                return None
+            routed_net = routed.cells[name_a][1][endpoint[1]]
+            value_a = routed_hasher.key(routed_net)
+            if value_a != key_a or value_a not in known:
+                return None
+            values = cone_values(routed, routed_hasher, routed_net) + cone_values(after, after_hasher, net_b)
         else:
-            ref = reference_of_input(net, names, module, boundary, after)
-        if endpoint[0] == "port":
-            records.append(" ".join(quote(item) for item in ["port", net, ref]))
-            continue
-        old_name = before_ends[endpoint][1]
-        records.append(" ".join(quote(item) for item in ["connect", old_name, endpoint[1], ref]))
+            # A new flop's input is the sum of its terms alone
+            key_a = value_a = None
+            values = cone_values(after, after_hasher, net_b)
+        candidates = sorted({value for value in values if value in known and balanced(value)})
+        if key_a is None:
+            key_a = 0
+            mode, care, join = "|", MASK, "%s%s"
+        elif (key_a ^ key_b) & key_a == 0:
+            mode, care, join = "|", MASK ^ key_a, "{%s} | (%s)"
+        elif (key_a ^ key_b) & ~key_a & MASK == 0:
+            mode, care, join = "&~", key_a, "{%s} & ~(%s)"
+        else:
+            mode, care, join = "^", MASK, "{%s} ^ (%s)"
+        cofactors = [forced_hasher.key(net_b) ^ key_a for forced_hasher in forced]
+        terms = []
+        for subset in assignments:
+            coefficient = 0
+            for index, assignment in enumerate(assignments):
+                if all(bit <= limit for bit, limit in zip(assignment, subset)):
+                    coefficient ^= cofactors[index]
+            if coefficient & care == 0:
+                continue
+            found = realize(coefficient, care, candidates)
+            if found is None:
+                print("cone: patch of %s/%s found no term for flops %s" % (endpoint + (subset,)))
+                return None
+            text, value = found
+            factors = [text] if text != "1'b1" else []
+            for variable, bit in zip(variables, subset):
+                if bit:
+                    factors.append("~{%s}" % ("flop_%d" % variables.index(variable)))
+                    value &= MASK ^ after_hasher.key(variable)
+            terms.append(("(%s)" % " & ".join(factors or ["1'b1"]), value))
+        if not terms:
+            return None
+        disjoint = all(terms[i][1] & terms[j][1] & care == 0 for i in range(len(terms)) for j in range(i + 1, len(terms)))
+        total = 0
+        for text, value in terms:
+            total = (total | value) if disjoint else (total ^ value)
+        result = {"|": key_a | total, "&~": key_a & ~total & MASK, "^": key_a ^ total}[mode]
+        if result != key_b:
+            print("cone: patch of %s/%s does not give the B function" % endpoint)
+            return None
+        if value_a is None:
+            expression = join % ("", (" | " if disjoint else " ^ ").join(text for text, value in terms))
+            nets, inputs = {}, {}
+        else:
+            # Take the A function from the register's own input net, or from ahead of the inverter that drives
+            # it, so that the patch gate stands in that inverter's stage instead of adding one behind it
+            a_net, a_text = routed_net, "{a}"
+            driver = routed.driver.get(routed_net) if bypass else None
+            if driver is not None:
+                kind, pins = routed.cells[driver[0]]
+                feeds = routed_hasher.inputs(kind, pins)
+                if function_of(kind) == "INV" and len(feeds) == 1 and routed_hasher.key(feeds[0][1]) == MASK ^ value_a:
+                    a_net, a_text = feeds[0][1], "~{a}"
+            expression = join.replace("{%s}", a_text) % (" | " if disjoint else " ^ ").join(text for text, value in terms)
+            nets = {"a": "patch_a_%s_%s" % endpoint}
+            inputs = {nets["a"]: [a_net]}
+        for value, net in pseudo.items():
+            if "{%s}" % net in expression:
+                nets[net] = net
+                inputs[net] = known[value]
+        for index, variable in enumerate(variables):
+            nets["flop_%d" % index] = variable
+        print("cone: patch of %s/%s: A function %s %d terms" % (endpoint + (mode, len(terms))))
+        return {"out": "patch_out_%s_%s" % endpoint, "expression": expression, "nets": nets, "inputs": inputs}
+
+    # Build the walk and the patches, taken at the register's input or ahead of the inverter that drives it.
+    # Of those within the cell limit, keep the bypass, which keeps each rewired register's stage count, then
+    # the patch, then the walk; where none is within it, keep the fewest cells, then the fewest clusters.
+    os.makedirs(arguments.out, exist_ok=True)
+    results = [build({}, "walk")]
+    for bypass in (False, True):
+        patches = {}
+        if len(variables) <= 4:
+            for endpoint in changed:
+                if endpoint[0] != "port" and (endpoint in before_ends or endpoint[1] == "D"):
+                    patch = plan_patch(endpoint, bypass)
+                    if patch is not None:
+                        patches[endpoint] = patch
+        if patches:
+            results.append(build(patches, "bypass" if bypass else "patch"))
+    def cells(result):
+        return len(result["gates"]) + len(result["new_flops"])
+
+    within = [result for result in results if cells(result) <= arguments.limit]
+    if within:
+        chosen = within[-1]
+    else:
+        chosen = min(reversed(results), key=lambda result: (cells(result), result["size"]))
+    print("cone: kept the %s, %d gates%s" % (chosen["label"], len(chosen["gates"]),
+          ", with %s patched" % ", ".join(chosen["patched"]) if chosen["patched"] else ""))
+    gates, new_flops, new_cells, boundary = chosen["gates"], chosen["new_flops"], chosen["new_cells"], chosen["boundary"]
     with open(os.path.join(arguments.out, "changes.tcl.txt"), "w") as handle:
-        handle.write("\n".join(records) + "\n")
+        handle.write("\n".join(chosen["records"]) + "\n")
 
     # Report the count
     counts = {}
@@ -661,6 +882,7 @@ def main():
         "new_cells_b": len(new_cells),
         "new_flops": sorted(new_flops),
         "boundary_nets": len(boundary),
+        "patched_registers": chosen["patched"],
         "spare_gates": counts,
         "gate_count": len(gates) + len(new_flops),
     }
@@ -668,6 +890,7 @@ def main():
         json.dump(summary, handle, indent=1)
     print("cone: %d gates on spare functions (%s) and %d flops" % (
         len(gates), ", ".join("%d %s" % (count, master) for master, count in sorted(counts.items())), len(new_flops)))
+
 
 
 def reference_of_input(net, names, module, boundary, after):

@@ -318,15 +318,24 @@ foreach record $flops {
     }
     puts $report "clock [$spare getName] [$nearest getName] [format %.1f $nearest_distance]"
 
-    # Stitch the flop into the nearest chain when its scan input is still parked on its own output: between a
-    # scan flop and the scan input that its output drives straight, so the rest of the chain stays as it is
+    # Stitch the flop into the nearest chain of its own clock when its scan input is still parked on its own
+    # output: between a scan flop of that clock (not another spare) and the scan input that its output drives
+    # straight, so the rest of the chain stays as it is
+    set domain {}
+    foreach leaf [clock_leaves $root] {
+        dict set domain [$leaf getName] 1
+    }
     set scan_pin [$spare findITerm SI]
     set output [[$spare findITerm QN] getNet]
     if {[$scan_pin getNet] eq $output || [$scan_pin getNet] eq "NULL"} {
         set previous ""
         set previous_distance 1e9
         foreach inst [$block getInsts] {
-            if {$inst eq $spare || ![string match SDF* [[$inst getMaster] getName]]} {
+            if {$inst eq $spare || ![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+                continue
+            }
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$clock_net eq "NULL" || ![dict exists $domain [$clock_net getName]]} {
                 continue
             }
             set chain_net [[$inst findITerm QN] getNet]
@@ -369,6 +378,23 @@ foreach record $flops {
     dict set flop_pins $name $pins
 }
 
+# Places of the registers that each new net feeds, so that the gate driving a rewired register sits between
+# its inputs and that register rather than near the anchor alone
+set load_places {}
+foreach record $connects {
+    lassign $record name pin reference
+    if {[string match new:* $reference]} {
+        dict lappend load_places [string range $reference 4 end] [centre [$block findInst $name]]
+    }
+}
+dict for {name pins} $flop_pins {
+    foreach {pin reference} $pins {
+        if {$pin ni {CLK QN} && [string match new:* $reference]} {
+            dict lappend load_places [string range $reference 4 end] [centre [dict get $flop_cells $name]]
+        }
+    }
+}
+
 # Place each gate on the nearest free spare of its function, inputs first
 set placed {}
 set pending $gates
@@ -379,7 +405,9 @@ while {[llength $pending]} {
         lassign $record function
         set pins [lrange $record 1 end]
         set ready 1
-        set points [list $anchor]
+        # A gate that drives a rewired register stands between its inputs and that register, without the anchor
+        set output [string range [dict get $pins Y] 4 end]
+        set points [expr {[dict exists $load_places $output] ? {} : [list $anchor]}]
         foreach {pin reference} $pins {
             if {$pin eq "Y"} {
                 continue
@@ -403,6 +431,9 @@ while {[llength $pending]} {
         if {!$ready} {
             lappend waiting $record
             continue
+        }
+        if {[dict exists $load_places $output]} {
+            lappend points {*}[dict get $load_places $output]
         }
         set x [expr {[::tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
         set y [expr {[::tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]

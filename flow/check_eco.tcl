@@ -265,10 +265,19 @@ foreach flop $flops {
         fail "$name is on no scan chain"
         continue
     }
+    # The nearest scan flop of the same clock, since a chain crosses clocks only through a lockup latch
+    set domain {}
+    foreach leaf [clock_leaves $root] {
+        dict set domain [$leaf getName] 1
+    }
     set closest ""
     set closest_distance 1e9
     foreach {other chain} $chain_of {
         if {$other eq $name || [string match spare_* $other]} {
+            continue
+        }
+        set clock_net [[[$after findInst $other] findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || ![dict exists $domain [$clock_net getName]]} {
             continue
         }
         set d [distance [centre [$after findInst $other]] [centre $flop]]
@@ -278,11 +287,15 @@ foreach flop $flops {
         }
     }
     set previous [source_of [[$flop findITerm SI] getNet]]
+    if {$closest eq ""} {
+        fail "$name has no scan flop of its clock to be stitched beside"
+        continue
+    }
     if {[dict get $chain_of $name] ne [dict get $chain_of $closest]} {
-        fail "$name is on chain [dict get $chain_of $name], the nearest scan flop $closest on [dict get $chain_of $closest]"
+        fail "$name is on chain [dict get $chain_of $name], the nearest scan flop of its clock $closest on [dict get $chain_of $closest]"
     } else {
         set previous_name [expr {[lindex $previous 0] eq "flop" ? [[lindex $previous 1] getName] : [lindex $previous end]}]
-        puts "check_eco: $name on chain [dict get $chain_of $name] after $previous_name, with the nearest scan flop $closest"
+        puts "check_eco: $name on chain [dict get $chain_of $name] after $previous_name, with the nearest scan flop of its clock $closest"
     }
 }
 
