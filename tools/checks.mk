@@ -47,14 +47,18 @@ $(CHECKS_DIR)/cells/kit/models.done:
 	touch $@
 
 # Scan shift through every chain of a level's final netlist, in Verilator; $(1) is the level and $(2) its modules,
-# the first of them on top
+# the first of them on top. SCAN_NETLIST_$(1)_MODULE and SCAN_CHAINS_$(1)_MODULE name other inputs than the A
+# build's final netlist and chain lengths, as the B stepping's checks do.
+scan_netlist = $(or $(SCAN_NETLIST_$(1)_$(2)),build/$(CHECKS_FOLDER_$(2))/11_finish.v)
+scan_chains = $(or $(SCAN_CHAINS_$(1)_$(2)),build/$(CHECKS_FOLDER_$(2))/scan_chains.txt)
+
 define scan_level
 scan-$(1): $(CHECKS_DIR)/cells/liberty_cells.v
 	@echo "scan: $(1), copying the final netlists"
 	@rm -f $(CHECKS_DIR)/scan_$(1).txt
 	@mkdir -p $(CHECKS_DIR)/scan_$(1)/net
-	@$(foreach module,$(2),$(call checks_copy,build/$(CHECKS_FOLDER_$(module))/11_finish.v,$(CHECKS_DIR)/scan_$(1)/in/$(module).v) && \
-	    $(call checks_copy,build/$(CHECKS_FOLDER_$(module))/scan_chains.txt,$(CHECKS_DIR)/scan_$(1)/in/$(module).chains.txt) &&) true \
+	@$(foreach module,$(2),$(call checks_copy,$(call scan_netlist,$(1),$(module)),$(CHECKS_DIR)/scan_$(1)/in/$(module).v) && \
+	    $(call checks_copy,$(call scan_chains,$(1),$(module)),$(CHECKS_DIR)/scan_$(1)/in/$(module).chains.txt) &&) true \
 	    || { echo "fail   scan_$(1)  missing input" > $(CHECKS_DIR)/scan_$(1).txt; exit 1; }
 	python3 tb/atc_scan_prep.py --top $(firstword $(2)) --out $(CHECKS_DIR)/scan_$(1) \
 	    --cells $(CHECKS_DIR)/cells/liberty_cells.v --cells sim/cells/ICGx1_ASAP7_75t_R.v \
@@ -124,35 +128,40 @@ xcheck: $(CHECKS_DIR)/cells/kit/models.done
 	cat $(CHECKS_DIR)/xcheck.txt; \
 	[ $$failed -eq 0 ] || { echo "xcheck: FAILED"; exit 1; }
 
-# Flat timing of the top over the partitions' netlists and parasitics, one session for each mode and corner
+# Flat timing of the top over the partitions' netlists and parasitics, one session for each mode and corner;
+# $(1) is the target, $(2) the hand-off views, $(3) the checks subfolder and $(4) the results file
 CHECKS_FLAT_INPUTS := $(foreach level,top slice tracker,build/$(level)/views/atc_$(level).v \
     $(foreach corner,$(CHECKS_CORNERS),build/$(level)/views/atc_$(level).$(corner).spef))
 
-flat-timing:
+define flat_timing
+$(1):
 	@echo "flat timing: copying the hand-off views"
-	@rm -f $(CHECKS_DIR)/flat_timing.txt
-	@$(foreach file,$(CHECKS_FLAT_INPUTS),$(call checks_copy,$(file),$(CHECKS_DIR)/flat/in/$(notdir $(file))) &&) true \
-	    || { echo "fail   flat_inputs  missing hand-off views" > $(CHECKS_DIR)/flat_timing.txt; exit 1; }
+	@rm -f $(CHECKS_DIR)/$(4)
+	@$$(foreach file,$(2),$$(call checks_copy,$$(file),$(CHECKS_DIR)/$(3)/in/$$(notdir $$(file))) &&) true \
+	    || { echo "fail   flat_inputs  missing hand-off views" > $(CHECKS_DIR)/$(4); exit 1; }
 	@for mode in $(CHECKS_MODES); do \
 	    for corner in $(CHECKS_CORNERS); do \
-	        report=$(CHECKS_DIR)/flat/$$mode.$$corner.txt; \
-	        rm -f $$report; \
-	        echo "flat timing: $$mode mode at $$corner"; \
-	        CORNER=$$corner MODE=$$mode INPUTS=$(CHECKS_DIR)/flat/in REPORT=$$report timeout 1800 \
-	            $(CHECKS_LAYPNR) -log $(CHECKS_DIR)/flat/$$mode.$$corner.log flow/flat_timing.tcl > /dev/null; \
-	        status=$$?; \
-	        if [ -s $$report ]; then \
-	            cat $$report >> $(CHECKS_DIR)/flat_timing.txt; \
+	        report=$(CHECKS_DIR)/$(3)/$$$$mode.$$$$corner.txt; \
+	        rm -f $$$$report; \
+	        echo "flat timing: $$$$mode mode at $$$$corner"; \
+	        CORNER=$$$$corner MODE=$$$$mode INPUTS=$(CHECKS_DIR)/$(3)/in REPORT=$$$$report timeout 1800 \
+	            $(CHECKS_LAYPNR) -log $(CHECKS_DIR)/$(3)/$$$$mode.$$$$corner.log flow/flat_timing.tcl > /dev/null; \
+	        status=$$$$?; \
+	        if [ -s $$$$report ]; then \
+	            cat $$$$report >> $(CHECKS_DIR)/$(4); \
 	        else \
-	            echo "fail   flat_session_$${mode}_$$corner  exit $$status, no results" >> $(CHECKS_DIR)/flat_timing.txt; \
+	            echo "fail   flat_session_$$$${mode}_$$$$corner  exit $$$$status, no results" >> $(CHECKS_DIR)/$(4); \
 	        fi; \
-	        if [ $$status -ne 0 ] && ! grep -q "^fail" $$report 2>/dev/null; then \
-	            echo "fail   flat_session_$${mode}_$$corner  exit $$status" >> $(CHECKS_DIR)/flat_timing.txt; \
+	        if [ $$$$status -ne 0 ] && ! grep -q "^fail" $$$$report 2>/dev/null; then \
+	            echo "fail   flat_session_$$$${mode}_$$$$corner  exit $$$$status" >> $(CHECKS_DIR)/$(4); \
 	        fi; \
 	    done; \
 	done
-	@cat $(CHECKS_DIR)/flat_timing.txt
-	@! grep -q "^fail" $(CHECKS_DIR)/flat_timing.txt || { echo "flat timing: FAILED"; exit 1; }
+	@cat $(CHECKS_DIR)/$(4)
+	@! grep -q "^fail" $(CHECKS_DIR)/$(4) || { echo "flat timing: FAILED"; exit 1; }
+endef
+
+$(eval $(call flat_timing,flat-timing,$(CHECKS_FLAT_INPUTS),flat,flat_timing.txt))
 
 # Targets that sign-off does not measure: the floorplan check on each final layout without its fill, then the
 # outline, the channels and the IR-drop shares
