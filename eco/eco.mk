@@ -186,7 +186,41 @@ build/eco/tracker/views/atc_tracker.lef: $(ECO_A)/tracker/views/atc_tracker.lef
 
 ECO_VIEWS := $(foreach level,slice tracker top,build/eco/$(level)/views/atc_$(level).lef)
 
-.PHONY: eco-views handoff-b signoff-b
+.PHONY: eco-views handoff-b signoff-b checks-b frozen-except
+
+# The project's own scripts on the B stepping: scan shift through every chain of the B slice and of the B top
+# with its B slices and A tracker, against chain lengths that count the spare flops that the ECO stitched in, and flat timing of the B top over the B slices in both modes at every corner
+build/eco/%/scan_chains.txt: $(ECO_A)/%/scan_chains.txt eco/chains.py FORCE
+	python3 eco/chains.py $< build/eco/$*/eco.log build/eco/$*/check.log $@
+
+SCAN_NETLIST_b_slice_atc_slice := build/eco/slice/eco.v
+SCAN_CHAINS_b_slice_atc_slice := build/eco/slice/scan_chains.txt
+SCAN_NETLIST_b_top_atc_top := build/eco/top/eco.v
+SCAN_NETLIST_b_top_atc_slice := build/eco/slice/eco.v
+SCAN_NETLIST_b_top_atc_tracker := $(ECO_A)/tracker/11_finish.v
+SCAN_CHAINS_b_top_atc_top := build/eco/top/scan_chains.txt
+SCAN_CHAINS_b_top_atc_slice := build/eco/slice/scan_chains.txt
+SCAN_CHAINS_b_top_atc_tracker := $(ECO_A)/tracker/scan_chains.txt
+SCAN_DEFINES_b_top := -DSCAN_TWO_CLOCKS
+
+scan-b_slice: build/eco/slice/scan_chains.txt
+scan-b_top: build/eco/slice/scan_chains.txt build/eco/top/scan_chains.txt
+
+$(eval $(call scan_level,b_slice,atc_slice))
+$(eval $(call scan_level,b_top,atc_top atc_slice atc_tracker))
+
+ECO_FLAT_INPUTS := $(foreach level,top slice tracker,build/eco/$(level)/views/atc_$(level).v \
+    $(foreach corner,$(CHECKS_CORNERS),build/eco/$(level)/views/atc_$(level).$(corner).spef))
+
+$(eval $(call flat_timing,flat-timing-b,$(ECO_FLAT_INPUTS),flat_b,flat_timing_b.txt))
+
+checks-b:
+	@failed=0; \
+	for target in scan-b_slice scan-b_top flat-timing-b; do \
+	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "checks-b: $$failed of 3 failed"; exit 1; fi; \
+	echo "checks-b: passed"
 
 eco-views: $(ECO_VIEWS)
 
@@ -194,12 +228,25 @@ eco-views: $(ECO_VIEWS)
 handoff-b: eco-check eco-views
 	@echo "handoff-b: B stepping layouts and views in build/eco"
 
-# Sign off both B levels, slice first, and run the ECO check, counting every failure
+# The ECO stage writes the B layout's DEF and netlist with its database
+build/eco/slice/11_finish.def build/eco/slice/eco.v: build/eco/slice/eco.odb ;
+build/eco/top/11_finish.def build/eco/top/eco.v: build/eco/top/eco.odb ;
+
+# Copy the nets whose M1 or V1 each ECO changed into its B configuration's frozen exceptions
+frozen-except: build/eco/slice/11_finish.def build/eco/top/11_finish.def
+	python3 eco/frozen_except.py $(ECO_A)/slice/11_finish.def build/eco/slice/11_finish.def signoff/atc_slice_b.toml
+	python3 eco/frozen_except.py $(ECO_A)/top/11_finish.def build/eco/top/11_finish.def signoff/atc_top_b.toml
+
+# Sign off both B levels, slice first, and run the ECO check and the B stepping's own scripts, counting every
+# failure
 signoff-b: eco-slice eco-top eco-views build/eco/tracker/atc_tracker.gds
 	python3 flow/bump_sources.py $(ECO_A)/top/bump_sources.toml signoff/atc_top_b.toml --check
+	python3 eco/frozen_except.py $(ECO_A)/slice/11_finish.def build/eco/slice/11_finish.def signoff/atc_slice_b.toml --check
+	python3 eco/frozen_except.py $(ECO_A)/top/11_finish.def build/eco/top/11_finish.def signoff/atc_top_b.toml --check
 	@failed=0; \
 	for level in atc_slice_b atc_top_b; do \
 	    signoff run signoff/$$level.toml -D a_build=$(ECO_A) || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) --no-print-directory eco-check || failed=$$((failed + 1)); \
-	if [ $$failed -ne 0 ]; then echo "signoff-b: $$failed of 3 steps failed"; exit 1; fi
+	$(MAKE) --no-print-directory checks-b || failed=$$((failed + 1)); \
+	if [ $$failed -ne 0 ]; then echo "signoff-b: $$failed of 4 steps failed"; exit 1; fi

@@ -16,13 +16,14 @@ gds = "build/eco/slice/atc_slice.gds"
 start = "$a_build/slice/11_finish.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
 layers = ["M1"]
-# The spare cells in use keep their places, so only the nets that reach them are listed
+# The spare cells in use keep their places, so only nets are listed: those whose M1 shapes or V1 cuts differ
+# between the A and B layouts, which eco/frozen_except.py copies here (make frozen-except)
 except = [
     "eco_net_*", "_06700_", "_11138_", "_11140_", "_11145_", "_22667_", "_22668_", "_23040_", "net2596",
     "net2763", "net2821", "net2899", "net2964", "net2970", "spare_24_low", "spare_36_low", "spare_51_low",
     "spare_58_low", "spare_9_low"
 ]
-reason = "the B stepping connects spare cells with new wires from V1 up, and the VIA12 cuts of these nets land on M1 pins that stay as they are"
+reason = "the B stepping connects spare cells with new wires from V1 up; the VIA12 cuts of these nets, the rewired ones and any neighbour that the router moved, land on M1 pins that stay as they are"
 
 [[mode]]
 name = "func"
