@@ -124,9 +124,9 @@ layouts: ``make handoff-b`` applies the two RTL patches of ``eco/`` to a copy
 of the RTL, connects spare cells in the slice and the top from V1 up, and
 writes the B layouts and views under ``build/eco/``. It starts from the A
 databases in ``build/``, or from a copy named by ``ECO_A``. The tracker is the
-same in both steppings. Note that the B top does not yet meet its ECO limits
-(it uses more spare cells than the 30 allowed and misses setup on three
-register read-back paths), so its views are not ready for chip timing.
+same in both steppings. The B slice uses 18 spare gates and the B top 28
+gates and 2 flops, within the 30 cells allowed for each change, and the B top
+meets setup over the B slices at every corner (``runs/b-stepping-eco.rst``).
 
 You pick a stepping by the set of views that you take. Both steppings have
 the same ports, pin shapes, outline, blockages and supply connections (the
@@ -176,5 +176,6 @@ The top is about 429 by 203 um and is fed at bump sites on its M9 straps.
 The lookup and retirement pins are on the south edge, the transaction-layer,
 clock and scan pins on the north edge, and the AHB-Lite pins with ``hclk``,
 ``hresetn`` and ``irq`` on the west edge. Signals use M2 to M7. The static
-drop inside the block has not yet met its share of the budget; see the
-README.
+drop inside the block, measured by sign-off from those bump sites, is 1.15% of
+the supply in all (slice 0.45%, tracker 0.41%, top 0.70%), within the 2%
+budget; the README names the runs.

@@ -305,3 +305,58 @@ own unless the run is a sign-off run.
      - 0
      - drop 0.58% and 0.70%, 28 of 30 mutants
      - signoff-excerpts, top-power-grid
+   * - B stepping ECO, patch of the A logic ahead of its inverter
+     - fae8405
+     - top
+     - ECO, GDS, XOR, ECO check (pass)
+     - +8.0 (changed paths +8.0)
+     - 0
+     - +10.2
+     - 
+     - 0 (router)
+     - 28 spare gates, 2 spare flops
+     - b-stepping-eco
+   * - B stepping ECO, patch at the register's input
+     - fae8405
+     - top
+     - ECO, GDS
+     - -69.9
+     - 
+     - +10.2
+     - 
+     - 0 (router)
+     - 27 spare gates, 2 spare flops
+     - b-stepping-eco
+   * - B stepping ECO, same walk as before
+     - fae8405
+     - slice
+     - ECO, GDS, XOR, ECO check (pass)
+     - +2.7 (changed paths +73.6)
+     - 0
+     - +10.0
+     - 
+     - 0 (router)
+     - 18 spare gates
+     - b-stepping-eco
+   * - Light sign-off of the B top
+     - 0478122
+     - top
+     - slack, electrical, corners, frozen (PARTIAL, all pass)
+     - +16.6 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 
+     - 
+     - 74 nets rerouted
+     - b-stepping-eco
+   * - The project's scripts on the B stepping
+     - 0478122
+     - top
+     - scan shift of 37 chains, flat timing in both modes at every corner
+     - +8.0 (flat)
+     - 0
+     - +10.2 (flat)
+     - 
+     - 
+     - 
+     - b-stepping-eco
