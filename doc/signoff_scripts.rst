@@ -187,6 +187,38 @@ How each script was seen to fail
      - No sign-off report with ``ir_drop_pct`` yet
      - ``fail ir_drop_total_pct missing``
 
+The B stepping's scripts
+------------------------
+
+``make checks-b`` runs the same scan shift and flat timing on the B
+stepping, from ``build/eco/``: ``scan-b_slice`` shifts every chain of the B
+slice, ``scan-b_top`` every chain of the B top with its B slices and the A
+tracker, and ``flat-timing-b`` times the B top over the B slices in both modes
+at every corner. The result files are ``scan_b_slice.txt``,
+``scan_b_top.txt`` and ``flat_timing_b.txt``, with the A keys.
+``make signoff-b`` runs them after the two B sign-off runs and the ECO check.
+
+Three short scripts go with them:
+
+* ``eco/chains.py`` gives the B chain lengths: the A lengths, plus each flop
+  that the ECO stitched in, on the chain that the ECO check found it on. It
+  fails on a check log that shows no passed check, or where the stitched
+  flops and the flops found on chains do not match.
+* ``eco/frozen_except.py`` lists, for each B configuration's ``[frozen]``
+  table, the nets whose M1 shapes or V1 cuts differ by place between the A
+  and B layouts (``make frozen-except``); with ``--check`` it fails where the
+  configuration holds another list.
+* ``flow/check_eco.tcl`` holds each change to its spare cells, each new flop
+  to the nearest clock leaf and to the chain of the nearest scan flop of its
+  own clock, and is followed by the GDS XOR below V1 of every level
+  (``make eco-check``).
+
+Each was seen to fail: ``eco/chains.py`` on the log of a failing ECO check
+(``chains: ... does not show a passed ECO check``), ``eco/frozen_except.py
+--check`` on the B top's configuration as it stood before the top's ECO was
+made again, and the ECO check on a copy of the B top with a new flop moved
+into a chain of the host clock (``runs/b-stepping-eco.rst``).
+
 Equivalence of the placed slice
 -------------------------------
 
