@@ -236,15 +236,15 @@ Equivalence
 
 ``make equiv-eco-slice`` proved the slice's B layout netlist equal to the
 patched RTL in 13 s, with a checked certificate. ``make equiv-eco-top`` did
-not end with an answer. Its search for a relation between the registers used
-up its share of the 600 s budget (exit 2, ``INCONCLUSIVE``). Three more runs
-of the same job did not settle it either:
+not end with an answer: its search for a relation between the registers used
+up its share of the 600 s budget. Three more runs of the same job did not
+settle it either:
 
 * a 2,700 s budget, stopped after 1,740 s with the search still at work;
-* ``control_rule: off``, which the machine's notes give for two clocks:
-  exit 2 at 535 s;
-* ``unread: spare``, which the checker refused (exit 4), because it wants a
-  reset on every register.
+* the guard against pulses on clocks and resets switched off, which the
+  machine's notes give for two clocks: no answer at 535 s;
+* unread registers allowed as spares, which the checker refused, since it
+  wants a reset on every register for that.
 
 The checker names the cause. Twenty-three registers of the golden design
 have no partner, among them ``u_ahb.held_wdata[23:20]``, which synthesis
