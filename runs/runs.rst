@@ -360,3 +360,36 @@ own unless the run is a sign-off run.
      - 
      - 
      - b-stepping-eco
+   * - Release run, ``make signoff`` in a clean clone
+     - 0478122
+     - slice, tracker, top
+     - full sign-off, SIGNOFF PASS at each; ``make checks`` passed
+     - +18.2, +40.7, +39.8 (sign-off)
+     - 0
+     - +9.5, +9.0, +9.6 (sign-off)
+     - 
+     - 0
+     - figures equal to the record
+     - release-1.0
+   * - Release run, B slice, ``--record``
+     - 0478122
+     - slice (B)
+     - full sign-off, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 
+     - 0
+     - 47 nets rerouted, 27 of 30 mutants
+     - release-1.0
+   * - Release run, B top, ``--record``
+     - 0478122
+     - top (B)
+     - full sign-off, SIGNOFF PASS
+     - +16.6 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 
+     - 0
+     - 74 nets rerouted, 28 of 30 mutants
+     - release-1.0

@@ -41,6 +41,48 @@ atc_slice,setup_slack_ns,0.018173
 atc_slice,synth_cells,22651
 atc_slice,timed_endpoints,25898
 atc_slice,wire_length_um,226332
+atc_slice_b,bench_cycles,7623
+atc_slice_b,bench_hits_per_kcycle_misses_0,1000
+atc_slice_b,bench_hits_per_kcycle_misses_11,1000
+atc_slice_b,bench_hits_per_kcycle_misses_12,800
+atc_slice_b,bench_hits_per_kcycle_misses_13,600
+atc_slice_b,bench_hits_per_kcycle_misses_14,400
+atc_slice_b,bench_hits_per_kcycle_misses_15,200
+atc_slice_b,bench_hits_per_kcycle_misses_4,1000
+atc_slice_b,bench_hits_per_kcycle_misses_8,1000
+atc_slice_b,bench_invalidation_all_contexts_cycles,21
+atc_slice_b,bench_invalidation_all_contexts_walk_cycles,276
+atc_slice_b,bench_invalidation_behind_flush_cycles,432
+atc_slice_b,bench_invalidation_behind_walk_cycles,277
+atc_slice_b,bench_invalidation_bound_cycles,21
+atc_slice_b,bench_invalidation_global_page_cycles,21
+atc_slice_b,bench_invalidation_page_cycles,21
+atc_slice_b,bench_invalidation_range_cycles,276
+atc_slice_b,bench_long_retire_expected_per_kcycle,55
+atc_slice_b,bench_long_retire_hit_pct,59
+atc_slice_b,bench_long_retire_latency_max,1999
+atc_slice_b,bench_long_retire_lookups_per_kcycle,56
+atc_slice_b,bench_lookups_per_kcycle,3614
+atc_slice_b,bench_lookups_per_kcycle_random,2981
+atc_slice_b,bench_random_hit_pct,97
+atc_slice_b,bench_random_latency_max,76
+atc_slice_b,bench_tl_rx_ready_low_max,1
+atc_slice_b,bench_window_end_ns,7455
+atc_slice_b,bench_window_start_ns,3455
+atc_slice_b,bench_workload_hit_pct,97
+atc_slice_b,bench_workload_latency_max,55
+atc_slice_b,cell_area_um2,4446.93
+atc_slice_b,core_area_um2,14484.8
+atc_slice_b,die_area_um2,15027
+atc_slice_b,excepted_endpoints,0
+atc_slice_b,exceptions,2
+atc_slice_b,hold_slack_ns,0.0101
+atc_slice_b,period_ns,1
+atc_slice_b,power_mw,48.3767
+atc_slice_b,setup_slack_ns,0.019148
+atc_slice_b,synth_cells,22695
+atc_slice_b,timed_endpoints,25898
+atc_slice_b,wire_length_um,226731
 atc_top,bench_cycles,7623
 atc_top,bench_hits_per_kcycle_misses_0,1000
 atc_top,bench_hits_per_kcycle_misses_11,1000
@@ -84,6 +126,49 @@ atc_top,setup_slack_ns,0.039794
 atc_top,synth_cells,27543
 atc_top,timed_endpoints,33079
 atc_top,wire_length_um,474607
+atc_top_b,bench_cycles,7623
+atc_top_b,bench_hits_per_kcycle_misses_0,1000
+atc_top_b,bench_hits_per_kcycle_misses_11,1000
+atc_top_b,bench_hits_per_kcycle_misses_12,800
+atc_top_b,bench_hits_per_kcycle_misses_13,600
+atc_top_b,bench_hits_per_kcycle_misses_14,400
+atc_top_b,bench_hits_per_kcycle_misses_15,200
+atc_top_b,bench_hits_per_kcycle_misses_4,1000
+atc_top_b,bench_hits_per_kcycle_misses_8,1000
+atc_top_b,bench_invalidation_all_contexts_cycles,21
+atc_top_b,bench_invalidation_all_contexts_walk_cycles,276
+atc_top_b,bench_invalidation_behind_flush_cycles,432
+atc_top_b,bench_invalidation_behind_walk_cycles,277
+atc_top_b,bench_invalidation_bound_cycles,21
+atc_top_b,bench_invalidation_global_page_cycles,21
+atc_top_b,bench_invalidation_page_cycles,21
+atc_top_b,bench_invalidation_range_cycles,276
+atc_top_b,bench_long_retire_expected_per_kcycle,55
+atc_top_b,bench_long_retire_hit_pct,59
+atc_top_b,bench_long_retire_latency_max,1999
+atc_top_b,bench_long_retire_lookups_per_kcycle,56
+atc_top_b,bench_lookups_per_kcycle,3614
+atc_top_b,bench_lookups_per_kcycle_random,2981
+atc_top_b,bench_random_hit_pct,97
+atc_top_b,bench_random_latency_max,76
+atc_top_b,bench_tl_rx_ready_low_max,1
+atc_top_b,bench_window_end_ns,7455
+atc_top_b,bench_window_start_ns,3455
+atc_top_b,bench_workload_hit_pct,97
+atc_top_b,bench_workload_latency_max,55
+atc_top_b,cell_area_um2,7050.33
+atc_top_b,core_area_um2,84473.5
+atc_top_b,die_area_um2,87187
+atc_top_b,excepted_endpoints,5653
+atc_top_b,exceptions,15
+atc_top_b,hold_slack_ns,0.009593
+atc_top_b,max_delays_ns,1
+atc_top_b,period_ns,1
+atc_top_b,power_mw,223.194
+atc_top_b,setup_slack_ns,0.016641
+atc_top_b,synth_cells,27643
+atc_top_b,timed_endpoints,33083
+atc_top_b,wire_length_um,475233
 atc_tracker,bench_cycles,7623
 atc_tracker,bench_hits_per_kcycle_misses_0,1000
 atc_tracker,bench_hits_per_kcycle_misses_11,1000
