@@ -64,9 +64,10 @@ the B levels with them, as it does the A levels. So the release is not one
 uninterrupted ``make signoff``: the A part is, and the B part is its recipe
 run step by step.
 
-The lock check is N/A in the clone, which has no ``../shared/lock`` beside
-it; ``signoff run signoff/LEVEL.toml --only lock`` in the working tree
-passed for all five configurations on the same day.
+The lock check is N/A in the clone, which has no locked limits beside it to
+compare with; ``signoff run signoff/LEVEL.toml --only lock`` in the working
+tree passed for all five configurations on the same day. The lock's N/A line
+is left out of the verdict lines below.
 
 A stepping
 ----------
@@ -80,7 +81,6 @@ The top's verdict lines:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
@@ -157,7 +157,6 @@ the B slices' runs. The B top's verdict lines:
 ::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 61 s
    PASS  placement    4 of 4 items passed, 64 s
