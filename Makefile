@@ -1,6 +1,6 @@
 # ATS translation cache build
 
-.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins hold-buffers bump-sources clean
+.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins hold-buffers repair-buffers power-split bump-sources clean
 
 all: handoff
 
@@ -107,6 +107,21 @@ hold-buffers:
 	        $(call layout_script,build/top/hold_buffers.$$corner.log,flow/hold_buffers.tcl) \
 	            || { tail -3 build/top/hold_buffers.$$corner.log; exit 1; }; \
 	    grep -h "hold buffers:" build/top/hold_buffers.$$corner.log | tail -1; \
+	done
+
+# Sort the top's slew, capacitance and length repair buffers by the nets they were added on
+repair-buffers:
+	@test -f build/top/11_finish.odb || { echo "repair-buffers: no build/top/11_finish.odb"; exit 1; }
+	@LEVEL=atc_top BUILD=build/top $(call layout_script,build/top/repair_buffers.log,flow/repair_buffers.tcl) \
+	    || { tail -3 build/top/repair_buffers.log; exit 1; }
+	@cat build/top/repair_buffers.txt
+
+# Split each level's sign-off power on the workload by the kind of cell, from the sign-off runs in build/signoff
+power-split:
+	@for level in atc_slice atc_tracker atc_top atc_slice_b atc_top_b; do \
+	    test -d build/signoff/$$level || { echo "power-split: no build/signoff/$$level, not split"; continue; }; \
+	    echo "power-split: $$level"; \
+	    python3 flow/power_split.py build/signoff/$$level --check || exit 1; \
 	done
 
 # Compare the locked limits
