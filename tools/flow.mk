@@ -39,42 +39,42 @@ build/$(1)/synth.v: build/$(1)/synth.sum
 	$(GATESYN) tools/synth.tcl $(2) build/$(1) > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; exit 1)
 	@grep -h FLOW-040 build/$(1)/synth.log || true
 
-build/$(1)/1_floorplan.sum: FORCE build/$(1)/synth.v flow/floorplan_$(1).tcl flow/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc $(3)
+build/$(1)/1_floorplan.sum: FORCE build/$(1)/synth.v flow/floorplan_$(1).tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON) constraints/$(2).func.sdc $(3)
 	$$(checksum)
 
 build/$(1)/1_floorplan.odb: build/$(1)/1_floorplan.sum
 	@echo "floorplan of $(2)"
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/1_floorplan.log flow/floorplan_$(1).tcl > /dev/null
 
-build/$(1)/2_power.sum: FORCE build/$(1)/1_floorplan.odb flow/power.tcl flow/$(2).tcl $(FLOW_COMMON)
+build/$(1)/2_power.sum: FORCE build/$(1)/1_floorplan.odb flow/power.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON)
 	$$(checksum)
 
 build/$(1)/2_power.odb: build/$(1)/2_power.sum
 	@echo "power grid of $(2)"
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/2_power.log flow/power.tcl > /dev/null
 
-build/$(1)/3_taps.sum: FORCE build/$(1)/2_power.odb flow/taps.tcl flow/$(2).tcl $(FLOW_COMMON)
+build/$(1)/3_taps.sum: FORCE build/$(1)/2_power.odb flow/taps.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON)
 	$$(checksum)
 
 build/$(1)/3_taps.odb: build/$(1)/3_taps.sum
 	@echo "taps of $(2)"
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/3_taps.log flow/taps.tcl > /dev/null
 
-build/$(1)/4_scan_swap.sum: FORCE build/$(1)/3_taps.odb flow/scan_swap.tcl flow/$(2).tcl $(FLOW_COMMON)
+build/$(1)/4_scan_swap.sum: FORCE build/$(1)/3_taps.odb flow/scan_swap.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON)
 	$$(checksum)
 
 build/$(1)/4_scan_swap.odb: build/$(1)/4_scan_swap.sum
 	@echo "scan swap of $(2)"
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/4_scan_swap.log flow/scan_swap.tcl > /dev/null
 
-build/$(1)/5_spares.sum: FORCE build/$(1)/4_scan_swap.odb flow/spares.tcl flow/$(2).tcl $(FLOW_COMMON)
+build/$(1)/5_spares.sum: FORCE build/$(1)/4_scan_swap.odb flow/spares.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON)
 	$$(checksum)
 
 build/$(1)/5_spares.odb: build/$(1)/5_spares.sum
 	@echo "spare cells of $(2)"
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/5_spares.log flow/spares.tcl > /dev/null
 
-build/$(1)/6_global_place.sum: FORCE build/$(1)/5_spares.odb flow/global_place.tcl flow/$(2).tcl $(FLOW_COMMON)
+build/$(1)/6_global_place.sum: FORCE build/$(1)/5_spares.odb flow/global_place.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON)
 	$$(checksum)
 
 build/$(1)/6_global_place.odb: build/$(1)/6_global_place.sum
@@ -91,14 +91,14 @@ build/$(1)/6_checks.ok: build/$(1)/6_checks.sum
 		|| (grep -E "ERROR|fail|macro|supply" build/$(1)/6_checks.log | head -20; exit 1)
 	touch $$@
 
-build/$(1)/7_scan_stitch.sum: FORCE build/$(1)/6_checks.ok build/$(1)/6_global_place.odb flow/scan_stitch.tcl flow/$(2).tcl $(FLOW_COMMON)
+build/$(1)/7_scan_stitch.sum: FORCE build/$(1)/6_checks.ok build/$(1)/6_global_place.odb flow/scan_stitch.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON)
 	$$(checksum)
 
 build/$(1)/7_scan_stitch.odb: build/$(1)/7_scan_stitch.sum
 	@echo "scan stitching of $(2)"
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/7_scan_stitch.log flow/scan_stitch.tcl > /dev/null
 
-build/$(1)/8_detail_place.sum: FORCE build/$(1)/7_scan_stitch.odb flow/detail_place.tcl flow/$(2).tcl $(FLOW_COMMON)
+build/$(1)/8_detail_place.sum: FORCE build/$(1)/7_scan_stitch.odb flow/detail_place.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON)
 	$$(checksum)
 
 build/$(1)/8_detail_place.odb: build/$(1)/8_detail_place.sum
@@ -106,7 +106,7 @@ build/$(1)/8_detail_place.odb: build/$(1)/8_detail_place.sum
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/8_detail_place.log flow/detail_place.tcl > /dev/null
 	@head -3 build/$(1)/8_detail_place.timing.txt
 
-build/$(1)/check.sum: FORCE build/$(1)/8_detail_place.odb flow/check_floorplan.tcl flow/$(2).tcl $(FLOW_COMMON)
+build/$(1)/check.sum: FORCE build/$(1)/8_detail_place.odb flow/check_floorplan.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON)
 	$$(checksum)
 
 build/$(1)/check.txt: build/$(1)/check.sum
@@ -134,7 +134,7 @@ endef
 # $(4) their layouts
 define flow_finish
 
-build/$(1)/9_clock_tree.sum: FORCE build/$(1)/8_detail_place.odb flow/clock_tree.tcl flow/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc $(3)
+build/$(1)/9_clock_tree.sum: FORCE build/$(1)/8_detail_place.odb flow/clock_tree.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON) constraints/$(2).func.sdc $(3)
 	$$(checksum)
 
 build/$(1)/9_clock_tree.odb: build/$(1)/9_clock_tree.sum
@@ -142,7 +142,7 @@ build/$(1)/9_clock_tree.odb: build/$(1)/9_clock_tree.sum
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/9_clock_tree.log flow/clock_tree.tcl > /dev/null
 	@grep -E "^(worst|tns)" build/$(1)/9_clock_tree.timing.txt | tail -3
 
-build/$(1)/10_route.sum: FORCE build/$(1)/9_clock_tree.odb flow/route.tcl flow/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc
+build/$(1)/10_route.sum: FORCE build/$(1)/9_clock_tree.odb flow/route.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON) constraints/$(2).func.sdc
 	$$(checksum)
 
 build/$(1)/10_route.odb: build/$(1)/10_route.sum
@@ -150,7 +150,7 @@ build/$(1)/10_route.odb: build/$(1)/10_route.sum
 	LEVEL=$(2) BUILD=build/$(1) $(LAYPNR) -log build/$(1)/10_route.log flow/route.tcl > /dev/null
 	@grep -E "^global route" build/$(1)/10_route.log
 
-build/$(1)/11_finish.sum: FORCE build/$(1)/10_route.odb flow/finish.tcl flow/$(2).tcl $(FLOW_COMMON) constraints/$(2).func.sdc
+build/$(1)/11_finish.sum: FORCE build/$(1)/10_route.odb flow/finish.tcl flow/$(2).tcl $(wildcard tools/hooks/$(2).tcl) $(FLOW_COMMON) constraints/$(2).func.sdc
 	$$(checksum)
 
 build/$(1)/11_finish.odb: build/$(1)/11_finish.sum
