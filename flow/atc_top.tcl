@@ -52,16 +52,33 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set clock_skew 40
 set gates_to_registers 1
 set strap_buffers {BUFx24_ASAP7_75t_L}
+# Core-clock data inputs, whose capturing registers get their clock gates one level higher in the tree, stronger
+# gates and stronger leaf buffers (flow/clock_tree.tcl)
+set port_clock_inputs {lk_req_valid* lk_req_data* rt_valid* rt_handle* tl_rx_valid tl_rx_data* tl_tx_ready tl_tx_np_ready}
+set port_gate_cell ICGx3_ASAP7_75t_R
+set port_gate_levels 1
+set port_clock_stages 2
+# Largest lead over the mean register clock arrival, at the slow corner on placement wires, that a move may give;
+# sign-off holds port registers to 50 ps either way, and read 53.1 ps where the placement wires gave 52.8 ps
+set port_clock_lead 30
+# Clock gates and leaf buffers of registers more than this many ps after the mean at the slow corner, on placement
+# wires, are made stronger too, so that the earlier port registers leave the flat skew under 100 ps
+set late_gate_lag 25
+set port_leaf_buffer BUFx8_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
 # Repair hold from global routing on, where the clock wires have their routes. Estimated at the tree, the skew
 # between the top's branches came out different enough that the tree stage and the routing stage each padded
 # about 4,500 paths, many of them twice.
 set hold_after_routing 1
-# Repair the scan enable tree at global routing with scan_en free, and its own paths left out of that round.
-# Both modes hold scan_en constant, and repair leaves a constant net alone, yet the sign-off holds its pins to
-# the slew limit and read up to 81 of them 3% to 16% over it once hold buffers had crowded the tree. The slew
-# margin in percent covers the step from global routes to extracted wires.
+# Read the constraints once the global routes are estimated (flow/route.tcl)
+set ports_after_global_route 1
+# Repair hold on the extracted wires of the finishing stage alone (flow/route.tcl)
+set hold_after_detail_route 1
+# Repair the scan enable tree at global routing with scan_en free. Both modes hold scan_en constant, and repair
+# leaves a constant net alone, yet the sign-off holds its pins to the slew limit and read up to 81 of them 3% to
+# 16% over it once hold buffers had crowded the tree. The slew margin in percent covers the step from global
+# routes to extracted wires.
 set case_port_repair 5
 
 # Routing
@@ -77,3 +94,6 @@ set bump_slot 21.6
 set pad_fingers 3
 set pad_length 16.0
 set pad_gap 1.1
+
+# Settings that name the router's own commands and options
+source tools/hooks/atc_top.tcl

@@ -236,6 +236,273 @@ if {[llength $partitions]} {
     detailed_placement
 }
 
+# Clock the registers that capture the core clock's input ports earlier, where the level asks for it. Their
+# data may change at the mean clock arrival (a minimum input delay of 0 ps), while the tree put them behind a
+# clock gate, the gate's fan-out buffer and a leaf buffer loaded with 14 to 20 registers, about 30 ps after the
+# mean at the fast corner. Instead of padding every bit, each clock gate whose registers are mostly port
+# registers takes its clock from one level higher in the tree and is made stronger, and their leaf buffers are
+# made stronger; an ungated port register's leaf buffer moves one level up. The advance that this needs, and
+# the room that the paths through these registers have for it, are derived in the plan's clock section.
+proc clock_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+proc clock_input {inst} {
+    set term [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    return [$term getNet]
+}
+proc move_clock_input {inst levels} {
+    # Connect a clock cell's input to the net the given number of levels up, past buffers alone
+    set upper [clock_input $inst]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [clock_driver $upper]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set upper [[$driver findITerm A] getNet]
+    }
+    set term [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set former [$term getNet]
+    $term disconnect
+    $term connect $upper
+    dict set ::clock_moves [$inst getName] [list $term $former]
+    return 1
+}
+proc registers_behind {net} {
+    # The registers behind a clock net, past buffers and clock gates
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+if {[info exists port_clock_inputs]} {
+    set ::clock_moves {}
+    set_propagated_clock [all_clocks]
+    unset_timing_derate
+    estimate_parasitics -placement
+    set port_registers {}
+    foreach endpoint [get_fanout -from [get_ports $port_clock_inputs] -endpoints_only -flat] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+        if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+            dict set port_registers [$inst getName] $inst
+        }
+    }
+    proc port_arrivals {registers} {
+        set arrivals {}
+        foreach inst $registers {
+            set arrival [late_arrival [get_pins [$inst getName]/CLK]]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        return [lsort -real $arrivals]
+    }
+    set before [port_arrivals [dict values $port_registers]]
+
+    # Take in the registers that the port registers feed directly, where the level asks for it, so that the
+    # paths between the two stages keep the skew they had
+    set followers {}
+    if {[info exists port_clock_stages] && $port_clock_stages > 1} {
+        set outputs {}
+        foreach inst [dict values $port_registers] {
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    lappend outputs [get_pins [$inst getName]/[[$term getMTerm] getName]]
+                }
+            }
+        }
+        foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+            if {[get_property $endpoint is_port] || [lindex [split [get_full_name $endpoint] /] end] eq "SI"} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+            if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && ![dict exists $port_registers [$inst getName]]} {
+                dict set followers [$inst getName] $inst
+            }
+        }
+    }
+    set stage_registers [dict merge $port_registers $followers]
+
+    # Sort the port registers' leaf buffers and clock gates, with the share of port registers behind each
+    set leaves {}
+    set gates {}
+    foreach inst [dict values $stage_registers] {
+        set leaf [clock_driver [[$inst findITerm CLK] getNet]]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+            continue
+        }
+        dict set leaves [$leaf getName] $leaf
+        set cell $leaf
+        for {set level 0} {$level < 3} {incr level} {
+            set cell [clock_driver [clock_input $cell]]
+            if {$cell eq "" || [string match ICG* [[$cell getMaster] getName]]} {
+                break
+            }
+        }
+        if {$cell ne "" && [string match ICG* [[$cell getMaster] getName]]} {
+            dict set gates [$cell getName] $cell
+        } else {
+            dict set ungated [$leaf getName] $leaf
+        }
+    }
+    proc port_share {net registers} {
+        # Share of the registers behind a clock net that capture input ports
+        set total 0
+        set ports 0
+        set nets [list $net]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                } elseif {[[$inst getMaster] isSequential]} {
+                    incr total
+                    if {[dict exists $registers [$inst getName]]} {
+                        incr ports
+                    }
+                }
+            }
+        }
+        return [expr {$total ? double($ports) / $total : 0.0}]
+    }
+    set moved_gates 0
+    dict for {name gate} $gates {
+        if {[port_share [[$gate findITerm GCLK] getNet] $stage_registers] < 0.5} {
+            continue
+        }
+        incr moved_gates [move_clock_input $gate $port_gate_levels]
+        if {[info exists port_gate_cell]} {
+            $gate swapMaster [[ord::get_db] findMaster $port_gate_cell]
+        }
+    }
+    set moved_leaves 0
+    if {[info exists ungated]} {
+        dict for {name leaf} $ungated {
+            if {[port_share [[$leaf findITerm Y] getNet] $stage_registers] >= 0.5} {
+                incr moved_leaves [move_clock_input $leaf 1]
+            }
+        }
+    }
+    set sized 0
+    dict for {name leaf} $leaves {
+        if {[info exists port_leaf_buffer] && [port_share [[$leaf findITerm Y] getNet] $stage_registers] >= 0.5} {
+            $leaf swapMaster [[ord::get_db] findMaster $port_leaf_buffer]
+            incr sized
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Take back each move that puts a register more than port_clock_lead ahead of the mean arrival of the
+    # clock's registers, which sign-off holds port registers to within 50 ps of
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [late_arrival $pin]
+        if {$arrival ne "" && [string match */CLK [get_full_name $pin]]} {
+            lappend arrivals $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set taken_back 0
+    set earliest $mean
+    dict for {name move} $::clock_moves {
+        lassign $move term former
+        set inst [$term getInst]
+        set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+        set behind [port_arrivals [registers_behind $net]]
+        if {![llength $behind]} {
+            error "clock tree: no register with a clock arrival behind [$inst getName]"
+        }
+        set first [lindex $behind 0]
+        if {$mean - $first > $port_clock_lead} {
+            $term disconnect
+            $term connect $former
+            incr taken_back
+        } else {
+            set earliest [expr {min($earliest, $first)}]
+        }
+    }
+    estimate_parasitics -placement
+
+    # Make the clock gates and leaf buffers of the latest registers stronger as well, where the level asks for it,
+    # so that the earlier port registers do not stretch the skew between the earliest and the latest register.
+    # Moving these gates up instead loaded the nets above them and made their neighbours the latest.
+    set late_sized 0
+    if {[info exists late_gate_lag]} {
+        set late_cells {}
+        foreach pin [all_registers -clock clk -clock_pins] {
+            set arrival [late_arrival $pin]
+            if {$arrival eq "" || $arrival - $mean <= $late_gate_lag || ![string match */CLK [get_full_name $pin]]} {
+                continue
+            }
+            set cell [clock_driver [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet]]
+            if {$cell ne "" && [string match BUF* [[$cell getMaster] getName]]} {
+                dict set late_cells [$cell getName] [list $cell $port_leaf_buffer]
+            }
+            for {set level 0} {$level < 3 && $cell ne ""} {incr level} {
+                if {[string match ICG* [[$cell getMaster] getName]]} {
+                    dict set late_cells [$cell getName] [list $cell $port_gate_cell]
+                    break
+                }
+                set cell [clock_driver [clock_input $cell]]
+            }
+        }
+        dict for {name item} $late_cells {
+            lassign $item cell master
+            if {[[$cell getMaster] getName] ne $master} {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                incr late_sized
+            }
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set latest 0.0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [late_arrival $pin]
+        if {$arrival ne "" && [string match */CLK [get_full_name $pin]]} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    puts "clock tree: $late_sized clock gates and leaf buffers of the latest registers made stronger, latest register\
+        [format %.1f [expr {$latest - $mean}]] ps after the mean"
+    puts "clock tree: mean register clock arrival at SS [format %.1f $mean] ps, $taken_back of [dict size $::clock_moves]\
+        moves taken back for a lead over [format %.1f $port_clock_lead] ps, earliest register behind a kept move\
+        [format %.1f [expr {$mean - $earliest}]] ps ahead"
+    set after [port_arrivals [dict values $port_registers]]
+    set middle_before [lindex $before [expr {[llength $before] / 2}]]
+    set middle_after [lindex $after [expr {[llength $after] / 2}]]
+    puts "clock tree: [dict size $port_registers] input port registers and [dict size $followers] behind them, $moved_gates of [dict size $gates] clock gates\
+        moved $port_gate_levels levels up, $moved_leaves ungated leaf buffers one level up, $sized leaf buffers made stronger;\
+        middle clock arrival at SS [format %.1f $middle_before] ps before, [format %.1f $middle_after] ps after"
+}
+
 # Centre the strongest clock buffers on an M5 strap of the level's grid where the level asks for it. Each draws
 # as much current as a row of logic, and the tree builder put the root at a row end beside the tracker, 9 um
 # past the last strap, where it read 13 mV of static drop through the rails alone.

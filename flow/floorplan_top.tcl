@@ -180,4 +180,7 @@ set_io_pin_constraint -region left:[format %.3f $channel_south]-[format %.3f $ch
 
 place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers north] -corner_avoidance 2.0 -min_distance 1 -min_distance_in_tracks
 
+# The level's settings for the router, which the database keeps for every later stage
+router_settings
+
 write_db $build/1_floorplan.odb
