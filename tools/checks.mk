@@ -61,7 +61,7 @@ scan-$(1): $(CHECKS_DIR)/cells/liberty_cells.v
 	    $(call checks_copy,$(call scan_chains,$(1),$(module)),$(CHECKS_DIR)/scan_$(1)/in/$(module).chains.txt) &&) true \
 	    || { echo "fail   scan_$(1)  missing input" > $(CHECKS_DIR)/scan_$(1).txt; exit 1; }
 	python3 tb/atc_scan_prep.py --top $(firstword $(2)) --out $(CHECKS_DIR)/scan_$(1) \
-	    --cells $(CHECKS_DIR)/cells/liberty_cells.v --cells sim/cells/ICGx1_ASAP7_75t_R.v \
+	    --cells $(CHECKS_DIR)/cells/liberty_cells.v $(foreach model,$(wildcard sim/cells/ICG*.v),--cells $(model)) \
 	    $(foreach model,$(wildcard sim/models/*.v),--cells $(model)) \
 	    $(foreach module,$(2),--netlist $(CHECKS_DIR)/scan_$(1)/in/$(module).v=$(CHECKS_DIR)/scan_$(1)/net/$(module).v \
 	        --lengths $(module)=$(CHECKS_DIR)/scan_$(1)/in/$(module).chains.txt) \
@@ -73,7 +73,7 @@ scan-$(1): $(CHECKS_DIR)/cells/liberty_cells.v
 	        --x-assign unique --x-initial unique --top-module atc_scan_tb \
 	        -DSCAN_DUT=$(firstword $(2)) $(SCAN_DEFINES_$(1)) -f $(CHECKS_DIR)/scan_$(1)/chains.f \
 	        --Mdir $(CHECKS_DIR)/scan_$(1)/obj tb/atc_scan_tb.sv $(foreach module,$(2),$(CHECKS_DIR)/scan_$(1)/net/$(module).v) \
-	        $(CHECKS_DIR)/cells/liberty_cells.v sim/cells/ICGx1_ASAP7_75t_R.v $(wildcard sim/models/*.v) \
+	        $(CHECKS_DIR)/cells/liberty_cells.v $(wildcard sim/cells/ICG*.v) $(wildcard sim/models/*.v) \
 	        > $(CHECKS_DIR)/scan_$(1)/build.log 2>&1 \
 	        || { tail -20 $(CHECKS_DIR)/scan_$(1)/build.log; echo "fail   scan_$(1)  no build" > $(CHECKS_DIR)/scan_$(1).txt; exit 1; }; \
 	fi
