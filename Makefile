@@ -54,9 +54,14 @@ signoff: handoff handoff-b
 	$(MAKE) signoff-b || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "signoff: $$failed of 5 steps failed"; exit 1; fi
 
-# Shrink the routed top's picture for the README
-doc-picture: build/top/routed.png
+# Draw the routed top's power grid from M5 up, with the M8 and M9 straps and the bump pads
+build/top/routed_grid.png: build/top/11_finish.odb flow/picture.tcl
+	GRID=1 STAGE=11_finish LEVEL=atc_top BUILD=build/top $(OPENROAD) -log build/top/grid_picture.log flow/picture.tcl > /dev/null
+
+# Shrink the routed top's pictures for the README
+doc-picture: build/top/routed.png build/top/routed_grid.png
 	convert build/top/routed.png -resize 900x doc/atc_top.png
+	convert build/top/routed_grid.png -resize 900x doc/atc_top_grid.png
 
 # Count the endpoints under each of the top's timing exceptions, and check that the partitions' scan inputs
 # reach only scan flops enabled by scan_en, which the top's false path on them rests on

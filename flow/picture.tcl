@@ -24,12 +24,28 @@ if {[info exists ::env(STAGE)]} {
 }
 read_def $build/$stage.def
 
-# Draw cells, macros and pins without the power grid, at 0.1 um a pixel so that rows of cells still show
-set resolution 0.1
-set image [file normalize $build/$name]
+# Draw cells, macros and pins without the power grid, at 0.1 um a pixel so that rows of cells still show. With
+# GRID set, draw the power grid and the cells from M5 up instead, at 0.25 um a pixel.
+if {[info exists ::env(GRID)]} {
+    set resolution 0.25
+    set image [file normalize $build/routed_grid.png]
+    set controls {
+        gui::set_display_controls {Nets/Signal} visible false
+        gui::set_display_controls {Nets/Clock} visible false
+        foreach layer {M1 V1 M2 V2 M3 V3 M4 V4} {
+            gui::set_display_controls "Layers/$layer" visible false
+        }
+    }
+} else {
+    set resolution 0.1
+    set image [file normalize $build/$name]
+    set controls {
+        gui::set_display_controls {Nets/Power} visible false
+        gui::set_display_controls {Nets/Ground} visible false
+        gui::set_display_controls {Misc/Instances/Names} visible true
+    }
+}
 gui::show "
-    gui::set_display_controls {Nets/Power} visible false
-    gui::set_display_controls {Nets/Ground} visible false
-    gui::set_display_controls {Misc/Instances/Names} visible true
+    $controls
     save_image -resolution $resolution $image
 " false
