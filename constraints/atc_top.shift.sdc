@@ -19,7 +19,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# Fabric ports and chain 29 at 40% of the shift period
+# Fabric ports and the fabric clock's chain (scan_in[36] to scan_out[36]) at 40% of the shift period
 set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] scan_in[36]}]
 set fabric_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[36]}]
 set_input_delay {*}$fabric -max 4000 $fabric_inputs
