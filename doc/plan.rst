@@ -179,6 +179,13 @@ the run records *Hold buffers at the top* and *Causes of the top's hold
 padding*) and 9,320 are slew repair buffers, 9,156 of them added once the wires
 are globally routed.
 
+Release 1.1 rebuilds the top alone, from commit 29423d0, and keeps the
+partitions' 1.0 layouts: it places 37,823 cells, of which 2,402 are hold
+buffers and 290 slew repair buffers, so the block holds 173,617 placed cells
+with four slices. The causes and the table by origin are in the run record
+*Repair buffers of the top: release 1.0 against 1.1*. The estimate of about
+109,000 stays missed: the four slices alone place 114,460.
+
 Clocks, modes and resets
 ------------------------
 
@@ -578,6 +585,28 @@ and 230 to 300 ps inside a partition, at most 600 ps to any flop or macro and
 at most 100 ps of skew. SRAM clock pins are taken off before the tree is built
 and then hang on a copy of the nearest register's leaf buffer, so the SRAMs
 are balanced with the flops. Clock wires are estimated on M5.
+
+At the top, the registers that capture the core clock's input ports are
+clocked ahead of where the tree builder puts them (release 1.1). Their data
+may change at the edge of the reference register that the port budgets count
+from (minimum input delay 0 ps) and reaches them through the port and its
+buffer in about 18 ps at the fast corner, so with 8 ps of hold uncertainty,
+1 to 7 ps of hold time and the flow's 10 ps margin they must be clocked at or
+a few ps ahead of that reference; the tree had put them 27 ps behind it,
+behind a clock gate, its fan-out buffer and a loaded ``BUFx4`` leaf. The
+paths into them have about 390 ps of setup slack at the slow corner (400 ps
+of input delay), so an advance costs nothing there. The registers that they
+feed directly (the second lookup stage and the receive parser's queue) are
+advanced with them, because those register-to-register paths have only 20
+to 30 ps of hold slack; the next boundary runs through the crossbar's logic
+and long wires. The clock tree stage moves the clock gates of these
+registers one level up the tree, makes the gates ``ICGx3`` and their leaves
+``BUFx8``, moves ungated leaves one level up, and takes back any move that
+puts a register more than 30 ps ahead of the mean arrival, since sign-off
+holds port registers within 50 ps of the mean and the flat skew is held to
+100 ps; the gates and leaves of the latest registers are made stronger too,
+so that the spread stays inside it. The run record *Repair buffers of the
+top: release 1.0 against 1.1* gives the paths, the attempts and the counts.
 
 Power
 ~~~~~

@@ -206,8 +206,11 @@ Three short scripts go with them:
   flops and the flops found on chains do not match.
 * ``eco/frozen_except.py`` lists, for each B configuration's ``[frozen]``
   table, the nets whose M1 shapes or V1 cuts differ by place between the A
-  and B layouts (``make frozen-except``); with ``--check`` it fails where the
-  configuration holds another list.
+  and B layouts, and the flops whose clock pin the ECO moved to another clock
+  net (a spare flop taken onto the nearest leaf of its clock; release 1.1)
+  (``make frozen-except``); with ``--check`` it fails where the
+  configuration holds another list, and on layouts whose NETS sections name
+  no clock pin.
 * ``flow/check_eco.tcl`` holds each change to its spare cells, each new flop
   to the nearest clock leaf and to the chain of the nearest scan flop of its
   own clock, and is followed by the GDS XOR below V1 of every level
@@ -216,8 +219,26 @@ Three short scripts go with them:
 Each was seen to fail: ``eco/chains.py`` on the log of a failing ECO check
 (``chains: ... does not show a passed ECO check``), ``eco/frozen_except.py
 --check`` on the B top's configuration as it stood before the top's ECO was
-made again, and the ECO check on a copy of the B top with a new flop moved
-into a chain of the host clock (``runs/b-stepping-eco.rst``).
+made again, and again on the B top's configuration of release 1.0 against the
+ECO on the 1.1 top, whose mask flop moved to another leaf, and the ECO check on
+a copy of the B top with a new flop moved into a chain of the host clock
+(``runs/b-stepping-eco.rst``).
+
+Records of the top's buffers and power
+--------------------------------------
+
+Two scripts report rather than judge, for the run record *Repair buffers of
+the top: release 1.0 against 1.1*. ``make repair-buffers``
+(``flow/repair_buffers.tcl``) sorts the top's slew, capacitance and length
+repair buffers by the net that the logic drives, through buffers and
+inverters, and stops on a repair buffer without such a net. ``make
+power-split`` (``flow/power_split.py``) splits each level's sign-off power by
+kind of cell from the run's per-instance table, and with ``--check`` fails
+unless the kinds add up to the run's total within 1%: it failed on a copy of
+the top's table cut to its first two instances (207.5 mW against 223.2 mW).
+The scan shift and four-state checks now take every clock gate model in
+``sim/cells``; the scan preparation stopped on the top's ``ICGx3`` gates,
+which had none, before the model was added.
 
 Equivalence of the placed slice
 -------------------------------

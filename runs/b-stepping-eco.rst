@@ -255,3 +255,48 @@ equiv and rtl checks stand in for it: they compare the B layout netlist with
 the synthesized patched RTL, and that netlist with the patched RTL, in the
 full sign-off of ``signoff/atc_top_b.toml``. The tools' own lines are in
 ``tools/eco-excerpts.rst``.
+
+Release 1.1: the ECO on the 1.1 top
+-----------------------------------
+
+Run: ``make handoff-b`` on the layouts of commit 29423d0 (the 1.1 A top, the
+1.0 partitions). The B slice is the 1.0 one: its A layout did not change, so
+its ECO, check and views were not rebuilt. The cone script found the same 28
+gates and 2 flops for the top's change. The flops went on ``spare_0_11``
+(mask) and ``spare_0_12`` (status), 2.2 and 3.7 um from the change's anchor;
+``spare_0_12`` sat on another clock leaf, so the ECO moved its clock pin to
+the nearest leaf of its clock (``clknet_leaf_126_clock_root_out`` to
+``clknet_leaf_124_clock_root_out``), a metal change above V1. The route is
+clean, ``make eco-check`` passed (30 spare cells of at most 30, each new flop
+on the nearest leaf and chain of its clock, XOR clean below V1 at every
+level), and the worst changed cell keeps 126.8 ps of setup at the slow
+corner and 28.6 ps of hold at the fast corner in the ECO stage's own timing.
+
+Sign-off's frozen check failed on the first B sign-off run, on
+``clock_tree: spare_0_12 (was on clkbuf_leaf_126_clock_root_out.Y, is on
+clkbuf_leaf_124_clock_root_out.Y)``. The move is the one that the B rules
+ask for, so ``eco/frozen_except.py`` now also lists the flops whose clock pin
+the ECO moved; its ``--check`` failed on the old list, and the B top's
+configuration was written again by ``make frozen-except``.
+
+The top's own equivalence proof ended without an answer again (exit 2, the
+search used up its share at 509 s). The report lists 11 reference registers
+without a partner, ``u_ahb.held_wdata[30:20]`` (cause: dead, synthesis removes
+them), and the candidate's 233 unused spare flops; 105 compare points rest on
+registers without partner, and random runs made 3,686 paired points differ
+without any port showing it. The 1.0 record counted "23 golden registers"; the
+checker's line counts registers of both designs on which no port rests. Two
+attempts at the cause, each on a copy outside the project:
+
+* the RTL of ``atc_ahb_slave`` holding only the write-data bits that a
+  register reads (``held_wdata[19:0]`` and ``[31]``), which takes the 11 dead
+  registers out of the reference: no reference register was left without a
+  partner, and the proof ended the same way at 533 s;
+* the register hints of the A top's synthesis instead of the B top's, since
+  the layout's registers come from the A synthesis: no answer at 537 s, with
+  the new mask flop now without a partner as well and 3,682 paired points
+  differing.
+
+The RTL was therefore not changed, and the row ``equiv_eco_top`` in
+``signoff/pending`` stays, with these attempts. Sign-off's equiv and rtl
+checks of the B top stand in for the proof, as in 1.0.

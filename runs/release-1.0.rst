@@ -3,8 +3,10 @@ Release 1.0 run
 
 Run: ``make signoff`` in a clean clone of commit 0478122, with an empty
 ``build/``, on 2026-12-21 from 09:59 UTC. The A sign-off configurations, the
-A RTL, constraints and flow are the same at every later commit; the later
-commits change records, documents and tool log excerpts only, apart from
+A RTL, constraints and flow are the same at every later commit up to cf15fc5
+(release 1.1 then changes the top's flow; see the record *Repair buffers of
+the top: release 1.0 against 1.1*); those commits change records, documents
+and tool log excerpts only, apart from
 ``runs/signoff.csv``, which gains the B rows that this run wrote, and
 ``signoff/pending``, which gains the row of the B top's own equivalence
 proof, a project item that no sign-off check judges.
