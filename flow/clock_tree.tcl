@@ -368,28 +368,14 @@ if {[info exists port_clock_inputs]} {
     }
     proc port_share {net registers} {
         # Share of the registers behind a clock net that capture input ports
-        set total 0
+        set behind [registers_behind $net]
         set ports 0
-        set nets [list $net]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            foreach term [$net getITerms] {
-                if {[$term isOutputSignal]} {
-                    continue
-                }
-                set inst [$term getInst]
-                if {[string match BUF* [[$inst getMaster] getName]]} {
-                    lappend nets [[$inst findITerm Y] getNet]
-                } elseif {[[$inst getMaster] isSequential]} {
-                    incr total
-                    if {[dict exists $registers [$inst getName]]} {
-                        incr ports
-                    }
-                }
+        foreach inst $behind {
+            if {[dict exists $registers [$inst getName]]} {
+                incr ports
             }
         }
-        return [expr {$total ? double($ports) / $total : 0.0}]
+        return [expr {[llength $behind] ? double($ports) / [llength $behind] : 0.0}]
     }
     set moved_gates 0
     dict for {name gate} $gates {

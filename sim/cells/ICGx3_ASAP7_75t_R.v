@@ -1,4 +1,4 @@
-// Simulation model of ICGx3_ASAP7_75t_R
+// Simulation model of ICGx3_ASAP7_75t_R, the same gate as ICGx1_ASAP7_75t_R with a stronger output
 
 module ICGx3_ASAP7_75t_R (
     input  wire CLK,
@@ -7,13 +7,6 @@ module ICGx3_ASAP7_75t_R (
     output wire GCLK
 );
 
-    reg enable_latched;
-
-    // Hold the enable through the high phase
-    always @(CLK or ENA or SE)
-        if (!CLK)
-            enable_latched = ENA | SE;
-
-    assign GCLK = CLK & enable_latched;
+    ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 
 endmodule
