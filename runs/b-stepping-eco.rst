@@ -300,3 +300,21 @@ attempts at the cause, each on a copy outside the project:
 The RTL was therefore not changed, and the row ``equiv_eco_top`` in
 ``signoff/pending`` stays, with these attempts. Sign-off's equiv and rtl
 checks of the B top stand in for the proof, as in 1.0.
+
+The B top's next sign-off run, with the new frozen list, failed its levels
+check: no run of the B slice had judged the B slice's GDS. ``make`` had
+streamed that GDS again from the same database (its DEF and netlist equal,
+byte for byte, those of the 1.0 run), and a GDS written again does not equal
+the old one byte for byte, so the 1.0 run of the B slice no longer named it;
+the power that run read from the B slice fell back to its views (28.2 mW in
+all). The B slice was therefore signed off again with ``--record``, and then
+the B top.
+The B slice's run gave SIGNOFF PASS with the figures of its 1.0 record, and
+the B top's then gave SIGNOFF PASS: setup +58.9 ps, hold +6.8 ps, static drop
+0.59%, 221.7 mW, 28 of 30 mutants (18 of 20 in control), its levels check
+reading both partitions' runs (``runs/signoff-excerpts.rst``). ``make
+checks-b`` passed on the same layouts: scan shift through the 6 chains of the
+B slice and the 37 of the B top, and flat timing of the B top over the B
+slices in both modes at every corner (setup +40.6 ps, hold +10.1 ps, skew
+92.6 ps at the slow corner).
+

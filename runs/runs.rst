@@ -393,3 +393,48 @@ own unless the run is a sign-off run.
      - 0
      - 74 nets rerouted, 28 of 30 mutants
      - release-1.0
+   * - Top, crosstalk cure off, reference read after global routing, hold on extracted wires, port registers clocked earlier
+     - 29423d0
+     - top
+     - GDS and views
+     - +45.8
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 37,823 placed cells, 2,402 hold and 290 slew repair buffers
+     - top-buffer-recovery
+   * - Sign-off of the 1.1 top, ``--record``
+     - 29423d0
+     - top
+     - full sign-off, SIGNOFF PASS
+     - +58.9 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 
+     - 0
+     - 221.7 mW; ``make checks`` passed (flat skew 92.6 ps)
+     - top-buffer-recovery
+   * - Sign-off of the B slice again, ``--record`` (its GDS streamed again)
+     - 3ecf672
+     - slice (B)
+     - full sign-off, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 
+     - 0
+     - figures equal to the 1.0 record; 27 of 30 mutants
+     - b-stepping-eco
+   * - Sign-off of the 1.1 B top, ``--record``
+     - 3ecf672
+     - top (B)
+     - full sign-off, SIGNOFF PASS
+     - +58.9 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 
+     - 0
+     - 30 spare cells, 221.7 mW, 28 of 30 mutants; ``make checks-b`` passed
+     - b-stepping-eco
+

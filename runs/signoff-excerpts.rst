@@ -128,3 +128,128 @@ atc_top
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       43 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS atc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+
+Release 1.1 work (working tree, ``--record``)
+---------------------------------------------
+
+The A top on the layouts of commit 29423d0, ``signoff run signoff/atc_top.toml --record``:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  crossings    8 of 8 items passed, 75 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  parasitics   3 of 3 items passed, 117 s
+   PASS  electrical   13 of 13 items passed, 117 s
+   PASS  slack        36 of 36 items passed, 117 s
+   PASS  corners      11 of 11 items passed, 125 s
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 172 s
+   PASS  rtl          6 of 6 items passed, 183 s
+   PASS  lvs          7 of 7 items passed, 405 s
+   PASS  clocks       16 of 16 items passed, 566 s
+   PASS  constrained  19 of 19 items passed, 566 s
+   PASS  exceptions   3 of 3 items passed, 566 s
+   PASS  sdc          21 of 21 items passed, 567 s
+   PASS  macros       11 of 11 items passed, 1177 s
+   PASS  routing      5 of 5 items passed, 1208 s
+   PASS  coverage     3 of 3 items passed, 1211 s
+   PASS  bench        16 of 16 items passed, 1248 s
+   PASS  gatesim      24 of 24 items passed, 1414 s
+   PASS  power        4 of 4 items passed, 1520 s
+   PASS  drc          3 of 3 items passed, 1676 s
+   PASS  ir           2 of 2 items passed, 1683 s
+   PASS  mutants      2 of 2 items passed, 1838 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       43 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The B slice signed off again, ``signoff run signoff/atc_slice_b.toml -D a_build=build --record``:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 30 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    6 of 6 items passed, 38 s
+   PASS  macros       11 of 11 items passed, 63 s
+   PASS  crossings    2 of 2 items passed, 70 s
+   PASS  parasitics   3 of 3 items passed, 93 s
+   PASS  electrical   13 of 13 items passed, 94 s
+   PASS  slack        36 of 36 items passed, 97 s
+   PASS  corners      11 of 11 items passed, 98 s
+   PASS  frozen       7 of 7 items passed, 100 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 110 s
+   PASS  lvs          7 of 7 items passed, 133 s
+   PASS  routing      5 of 5 items passed, 268 s
+   PASS  constrained  19 of 19 items passed, 318 s
+   PASS  exceptions   3 of 3 items passed, 318 s
+   PASS  clocks       10 of 10 items passed, 318 s
+   PASS  sdc          20 of 20 items passed, 318 s
+   PASS  rtl          6 of 6 items passed, 1112 s
+   PASS  bench        15 of 15 items passed, 1202 s
+   PASS  coverage     3 of 3 items passed, 1217 s
+   PASS  drc          3 of 3 items passed, 1263 s
+   PASS  mutants      2 of 2 items passed, 1453 s
+   PASS  gatesim      24 of 24 items passed, 2110 s
+   PASS  power        3 of 3 items passed, 2273 s
+   PASS  ir           2 of 2 items passed, 2308 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       42 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The B top on the 1.1 A top, ``signoff run signoff/atc_top_b.toml -D a_build=build --record``, with the
+frozen list that names the moved mask flop:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  crossings    8 of 8 items passed, 85 s
+   PASS  grid         7 of 7 items passed, 87 s
+   PASS  equiv        6 of 6 items passed, 105 s
+   PASS  parasitics   3 of 3 items passed, 120 s
+   PASS  electrical   13 of 13 items passed, 122 s
+   PASS  slack        36 of 36 items passed, 123 s
+   PASS  corners      11 of 11 items passed, 130 s
+   PASS  frozen       7 of 7 items passed, 134 s
+   PASS  design       14 of 14 items passed, 141 s
+   PASS  lvs          7 of 7 items passed, 416 s
+   PASS  clocks       16 of 16 items passed, 541 s
+   PASS  constrained  19 of 19 items passed, 541 s
+   PASS  exceptions   3 of 3 items passed, 541 s
+   PASS  sdc          21 of 21 items passed, 544 s
+   PASS  macros       11 of 11 items passed, 1171 s
+   PASS  bench        16 of 16 items passed, 1366 s
+   PASS  coverage     3 of 3 items passed, 1390 s
+   PASS  routing      5 of 5 items passed, 1419 s
+   PASS  rtl          6 of 6 items passed, 1468 s
+   PASS  drc          3 of 3 items passed, 2014 s
+   PASS  mutants      2 of 2 items passed, 2182 s
+   PASS  power        4 of 4 items passed, 2209 s
+   PASS  ir           2 of 2 items passed, 2314 s
+   PASS  gatesim      24 of 24 items passed, 2520 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       43 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record

@@ -7,8 +7,10 @@ in a clean clone, see the record *Release 1.0*): its layouts, read by
 its sign-off folders, read by ``make power-split``. The 1.1 figures come from
 the layouts that ``make handoff`` built from commit 29423d0 (the partitions
 are the 1.0 layouts, unchanged: their checkpoints were not rebuilt) and from
-the sign-off run of ``signoff/atc_top.toml`` with ``--record`` on them. Every
-count is of placed cells; taps, fill and the partitions are not counted.
+the sign-off run of ``signoff/atc_top.toml`` with ``--record`` on them. Commit
+3ecf672 later reworded the clock tree stage's register count; its clock tree
+database of the top is the same byte for byte. Every count is of placed
+cells; taps, fill and the partitions are not counted.
 
 Baseline: release 1.0
 ---------------------

@@ -12,75 +12,85 @@ invalidation tracker (`atc_tracker`), 22 SRAMs in all.
 ![Routed top level](doc/atc_top.png)
 
 The picture is the routed top, with the four slices around the spine and the
-tracker in its middle (`make doc-picture`, from the flow run of commit
-5f9909b). `doc/atc_slice.png` and `doc/atc_tracker.png` show the routed
-partitions.
+tracker in its middle (`make doc-picture`, from the layouts of commit
+29423d0). `doc/atc_top_grid.png` shows the same top's power grid from M5 up:
+the M8 and M9 straps every 2.7 um and the bump pads of seven M9 fingers.
+`doc/atc_slice.png` and `doc/atc_tracker.png` show the routed partitions.
 
 ## Status
 
-**Release 1.0** is built from commit 0478122; later commits change records and
-documents only. Its release run was `make signoff` in a clean clone of that
-commit (`runs/release-1.0.rst`). In that run every A level gave SIGNOFF PASS
-and matched its recorded figures, and the project's own scripts passed: scan
-shift through all 37 chains, the four-state reset check, flat timing in both
-modes at every corner, and the targets. The make target was stopped before the
-B sign-offs, because `runs/signoff.csv` had no B rows and their record check
-could only fail. The rest of `make signoff-b` was then run by hand on the same
-build, with `--record` on the two B sign-offs: SIGNOFF PASS for the B slice
-(28 checks) and the B top (29, its levels check reading the B slices' runs).
-Every level of both steppings thus gives SIGNOFF PASS on the release build,
-though not in one uninterrupted `make signoff`. The lock check, N/A in the
-clone, passes in the working tree. The design as a whole is not signed off
-against the requirements, because it misses the placed-cell estimate (below).
-The RTL of the A stepping is frozen as of commit 9a100a1.
+**Release 1.0** is built from commit 0478122 and stays buildable from it. Its
+release run was `make signoff` in a clean clone of that commit
+(`runs/release-1.0.rst`): every level of both steppings gave SIGNOFF PASS and
+the project's own scripts passed, though the B sign-offs were finished by hand
+on the same build.
 
-**Open.** The design places 188,777 cells with four slices against the
-requirements' "about 109,000" (`signoff/pending`, `placed_cells_total`);
-nothing was cut or padded. The project's own equivalence proof of the B top
-(`make equiv-eco-top`) ends without an answer, as the A top's did: the checker
-finds 23 reference registers that synthesis removed as unread, with 97 compare
-points resting on them. Sign-off's equiv and rtl checks of the B top pass in
-its full run and stand in for it. The slice's B proof passes.
+**Release 1.1 is prepared, not released.** It rebuilds the top, and the B top
+on it, to recover the top's repair buffers at their causes
+(`runs/top-buffer-recovery.rst`); the partitions keep their 1.0 layouts. The
+top places 37,823 cells instead of 52,983, with 2,402 hold buffers instead of
+7,822 and 290 slew repair buffers instead of 9,320, within the aims of 42,000,
+2,500 and 4,000. On the layouts of commit 29423d0 the A top gives SIGNOFF PASS
+with `--record`, and so does the B top, rebuilt on it by its own ECO and
+scripts (30 spare cells, XOR clean below V1 at every level), after the B slice
+was signed off again on its GDS as streamed for this build; `make checks` and
+`make checks-b` pass on the same layouts. Open for 1.1: the
+uninterrupted `make signoff` in a clean clone of one commit, which has not
+run (it takes about four hours), so there is no 1.1 release record and no 1.1
+release note yet.
+
+**Open, both releases.** The design places 173,617 cells with four slices
+(188,777 in 1.0) against the requirements' "about 109,000"
+(`signoff/pending`, `placed_cells_total`); the four slices alone place
+114,460, and nothing was cut or padded. The project's own equivalence proof of
+the B top (`make equiv-eco-top`) ends without an answer; the 11 reference
+registers that synthesis removes as unread (`u_ahb.held_wdata[30:20]`) are not
+its cause, since a copy of the RTL without them ended the same way (pending
+row `equiv_eco_top`, with what was tried). Sign-off's equiv and rtl checks of
+the B top pass and stand in for it; the slice's B proof passes.
 
 **B stepping.** The slice's change (a write that hits a read-only entry
 becomes a miss) takes 18 spare gates and leaves 73.6 ps on the S3 decision
-endpoints (374.3 ps in A; ECO run of commit fae8405 on the A build of
-d2bb801). The top's change (the no-context invalidation status and mask bits)
-takes 28 spare gates and the 2 spare flops that the A layout had already
-stitched on the nearest clock leaf and chain: 30 cells, the limit. Its worst
-changed path meets setup by 8.0 ps in the flow's timing (same ECO run) and the
-B top by 16.6 ps in sign-off's (release run, commit 0478122). Both routes are
-clean, no layer below V1 changes at any level (GDS XOR), and the B bench
-passes on the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
+endpoints (ECO run of commit fae8405; the slice is unchanged in 1.1). The
+top's change (the no-context invalidation status and mask bits) takes 28 spare
+gates and 2 spare flops on the 1.1 top, 30 cells, the limit; one flop moves to
+the nearest leaf of its clock. Both routes are clean, no layer below V1
+changes at any level (GDS XOR, `make eco-check`), and the B bench passes on
+the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 `runs/b-stepping-tests.rst`).
 
-| Target (specification) | Measured | Run (the release run of commit 0478122 unless named) |
+| Target (specification) | 1.0 (release run of commit 0478122) | 1.1 (commit 29423d0; the partitions' figures are 1.0's) |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +39.8 ps; flat +22.3 ps. B: slice +19.1 ps, top +16.6 ps; flat +8.0 ps | sign-off of each level, `make flat-timing`, `make flat-timing-b` |
-| Hold at every corner | A: +9.5, +9.0, +9.6 ps; flat +10.2 ps. B: slice +10.1 ps, top +9.6 ps; flat +10.2 ps | as above |
-| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 444.7 ps, 81.7 ps at SS; B: 444.8 ps, 81.7 ps | `make flat-timing`, `make flat-timing-b` |
-| Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random traffic 2,981) | bench figures of each level's sign-off |
-| Hit latency, at most 9 cycles | 9 | every bench run of each level's sign-off |
-| Outline about 2:1, channels at most 10 um | 2.11, 8.64 um | `make targets` |
-| Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 (the same in B) | sign-off of each level |
-| Utilization 53% slice, 48% tracker | 52.5%, 48.2% | `make targets` |
-| SLVT at most 35% of cells | 5.1%, 1.1%, 3.4% (slice, tracker, top) | `make targets` |
-| Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.26%; at most 11.6 um | `make targets` |
-| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.70%, 1.15% in all. B: slice 0.45%, top 0.70% | sign-off of each level, `make targets` |
-| Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | sign-off of each level |
-| Coverage, 90% of lines and branches | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% | sign-off of each A level |
-| About 109,000 placed cells | **188,777** placed with four slices, from 134,918 synthesized | `make cell-origins` on the build of commit d2bb801, whose layouts the release run rebuilt with the same figures (its sign-off counts the same 52,983 placed cells at the top); the plan's Sizing section |
-| B stepping: at most 30 cells a change, new flops on the nearest leaf and chain, XOR clean below V1 | slice 18 gates; top 28 gates and 2 flops; XOR clean at every level | `make eco-check`; `runs/b-stepping-eco.rst` |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +39.8 ps; flat +22.3 ps. B: slice +19.1 ps, top +16.6 ps; flat +8.0 ps | A top +58.9 ps (sign-off, `--record`); flat +40.0 ps (`make flat-timing`). B top +58.9 ps (sign-off, `--record`); flat +40.6 ps (`make flat-timing-b`) |
+| Hold at every corner | A: +9.5, +9.0, +9.6 ps; flat +10.2 ps. B: slice +10.1 ps, top +9.6 ps; flat +10.2 ps | A top +6.7 ps; flat +10.1 ps. B top +6.8 ps; flat +10.1 ps (same runs) |
+| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 444.7 ps, 81.7 ps at SS; B: 444.8 ps, 81.7 ps | A: 449.7 ps, 92.6 ps at SS; B: 449.8 ps, 92.6 ps (`make flat-timing`, `make flat-timing-b`) |
+| Top's placed cells, at most 42,000 (1.1 aim) | 52,983 | 37,823 (`make cell-origins`) |
+| Top's hold buffers, at most 2,500 (1.1 aim) | 7,822 | 2,402 (`make hold-buffers`) |
+| Top's slew repair buffers, at most 4,000 (1.1 aim) | 9,320 | 290 (`make repair-buffers`) |
+| Power on the workload | top 223.2 mW, its own cells 15.7 mW; slice 48.4 mW, tracker 14.0 mW | top 221.7 mW, its own cells 14.2 mW; B top 221.7 mW (sign-off, `make power-split`) |
+| Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random traffic 2,981) | 3,614 (random 2,981), the top's sign-off |
+| Hit latency, at most 9 cycles | 9 | 9 |
+| Outline about 2:1, channels at most 10 um | 2.11, 8.64 um | the same (`make targets`) |
+| Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 (the same in B) | the same |
+| SLVT at most 35% of cells | 5.1%, 1.1%, 3.4% (slice, tracker, top) | top 4.5% (`make targets`) |
+| Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.26%; at most 11.6 um | top 4.01%, at most 11.6 um (`make targets`) |
+| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.70%, 1.15% in all. B: slice 0.45%, top 0.70% | A top 0.59%, 1.03% in all; B top 0.59% |
+| Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | A top 28 of 30 and 18 of 20; B top 28 and 18 (sign-off) |
+| Coverage, 90% of lines and branches | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% | top 98.5% and 98.0% (the same RTL) |
+| About 109,000 placed cells | **188,777** placed with four slices, from 134,918 synthesized | **173,617** (`make cell-origins`) |
+| B stepping: at most 30 cells a change, new flops on the nearest leaf and chain, XOR clean below V1 | slice 18 gates; top 28 gates and 2 flops; XOR clean at every level | top 28 gates and 2 flops; XOR clean at every level (`make eco-check`) |
 
-Figures in bold miss their target. The release run's figures are in
-`runs/release-1.0.rst`; the A levels' match `runs/signoff.csv`, which now also
-holds the B levels' from the same run. The design is 24% above its cell
-estimate at synthesis, with nothing cut or padded, and 73% above it once
-placed, routed and repaired; hold and slew repair buffers at the top make up
-17,142 of the difference. `runs/` keeps the table of runs and a record of each
-run that decided something.
+Figures in bold miss their target. The 1.0 release run's figures are in
+`runs/release-1.0.rst`. `runs/signoff.csv` holds every level's recorded
+figures: the slice's, tracker's and B slice's from the 1.0 release run, the
+A and B top's from the 1.1 runs named above. The design is 24% above its cell
+estimate at synthesis, with nothing cut or padded, and 59% above it once
+placed, routed and repaired. `runs/` keeps the table of runs and a record of
+each run that decided something.
 
 ## Release notes
+
+**1.1**, not yet released: its release run has not been made (see Status).
 
 **1.0**, built from commit 0478122. It holds both steppings of every level.
 The A stepping is the block as specified. The B stepping is a metal-only
@@ -116,9 +126,12 @@ everything that names those tools.
 | `make frozen-except` | Copy the nets whose M1 or V1 each ECO changed into the B configurations' frozen exceptions |
 | `make equiv-eco-slice`, `make equiv-eco-top` | Prove a B layout netlist equal to the patched RTL |
 | `make checks` | The project's own sign-off scripts: scan shift, four-state reset check, flat timing, targets |
+| `make doc-picture` | The README's pictures of the routed top and of its power grid |
 | `make cell-origins` | Each level's placed cells by origin, from the stage checkpoints, into `build/LEVEL/cell_origins.txt` |
 | `make exceptions` | The endpoints under each of the top's timing exceptions, and the structural check behind its scan false path |
 | `make hold-buffers` | The top's hold buffers by path, after `make cell-origins` |
+| `make repair-buffers` | The top's slew, capacitance and length repair buffers by the net they were added on |
+| `make power-split` | Each level's sign-off power split by kind of cell, from the runs in `build/signoff` |
 | `signoff run signoff/LEVEL.toml` | Full sign-off of a level, after `make handoff` |
 | `make signoff` | Both steppings from a clean checkout: `make handoff` and `make handoff-b`, the sign-off of every A level, `make checks`, then `make signoff-b`; it fails when any step fails |
 
