@@ -82,8 +82,9 @@ the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 
 Figures in bold miss their target. The 1.0 release run's figures are in
 `runs/release-1.0.rst`. `runs/signoff.csv` holds every level's recorded
-figures: the slice's, tracker's and B slice's from the 1.0 release run, the
-A and B top's from the 1.1 runs named above. The design is 24% above its cell
+figures: the slice's and tracker's from the 1.0 release run, the B slice's
+from its 1.1 run (the same figures as in 1.0), and the A and B top's from the
+1.1 runs named above. The design is 24% above its cell
 estimate at synthesis, with nothing cut or padded, and 59% above it once
 placed, routed and repaired. `runs/` keeps the table of runs and a record of
 each run that decided something.
