@@ -535,3 +535,14 @@ more, and the logic 0.51 mW more; the stronger clock gates and leaves, the
 sharper clock edges at the registers and the setup repair's 375 more cells
 are where these changes lie, but this split was not taken further. The
 partitions' figure is read from their views and is the same in both.
+
+Rebuild from a clean clone
+--------------------------
+
+A clean clone of commit 9a3e11f, with the locked limits beside it and an
+empty ``build/``, rebuilt both steppings: ``make -j3 handoff`` in 3 min 46 s
+and ``make handoff-b`` in 5 min 57 s, on 2026-12-22 from 01:12 UTC. The final
+DEF of each of the five layouts (A slice, tracker and top; B slice and top)
+equals, byte for byte, the one that the sign-off runs above judged, and the
+lock check passes there for all five configurations. No sign-off ran in that
+clone: the uninterrupted ``make signoff`` of release 1.1 is still to be run.
