@@ -541,7 +541,7 @@ Rebuild from a clean clone
 
 A clean clone of commit 9a3e11f, with the locked limits beside it and an
 empty ``build/``, rebuilt both steppings: ``make -j3 handoff`` in 3 min 46 s
-and ``make handoff-b`` in 5 min 57 s, on 2026-12-22 from 01:12 UTC. The final
+and ``make handoff-b`` in 5 min 57 s, on 2026-12-22 after 01:00 UTC. The final
 DEF of each of the five layouts (A slice, tracker and top; B slice and top)
 equals, byte for byte, the one that the sign-off runs above judged, and the
 lock check passes there for all five configurations. No sign-off ran in that
