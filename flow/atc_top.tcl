@@ -58,8 +58,9 @@ set port_clock_inputs {lk_req_valid* lk_req_data* rt_valid* rt_handle* tl_rx_val
 set port_gate_cell ICGx3_ASAP7_75t_R
 set port_gate_levels 1
 set port_clock_stages 2
-# Largest lead over the mean register clock arrival, at the slow corner on placement wires, that a move may give;
-# sign-off holds port registers to 50 ps either way, and read 53.1 ps where the placement wires gave 52.8 ps
+# Largest lead over the mean register clock arrival, at the slow corner on placement wires, that a move may give.
+# Sign-off holds port registers to 50 ps either way, and read 53.1 ps where the placement wires gave 52.8 ps;
+# at 45 ps the flat skew came to 120.4 ps, at 30 ps (with the latest gates made stronger) to 92.6 ps.
 set port_clock_lead 30
 # Clock gates and leaf buffers of registers more than this many ps after the mean at the slow corner, on placement
 # wires, are made stronger too, so that the earlier port registers leave the flat skew under 100 ps
@@ -67,13 +68,12 @@ set late_gate_lag 25
 set port_leaf_buffer BUFx8_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
-# Repair hold from global routing on, where the clock wires have their routes. Estimated at the tree, the skew
-# between the top's branches came out different enough that the tree stage and the routing stage each padded
-# about 4,500 paths, many of them twice.
+# Repair no hold at the clock tree stage. Estimated at the tree, the skew between the top's branches came out
+# different enough that the tree stage and the routing stage each padded about 4,500 paths, many of them twice.
 set hold_after_routing 1
 # Read the constraints once the global routes are estimated (flow/route.tcl)
 set ports_after_global_route 1
-# Repair hold on the extracted wires of the finishing stage alone (flow/route.tcl)
+# Repair hold on extracted wires after detailed routing, not on the global routes (flow/route.tcl)
 set hold_after_detail_route 1
 # Repair the scan enable tree at global routing with scan_en free. Both modes hold scan_en constant, and repair
 # leaves a constant net alone, yet the sign-off holds its pins to the slew limit and read up to 81 of them 3% to
