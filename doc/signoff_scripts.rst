@@ -220,7 +220,8 @@ Each was seen to fail: ``eco/chains.py`` on the log of a failing ECO check
 (``chains: ... does not show a passed ECO check``), ``eco/frozen_except.py
 --check`` on the B top's configuration as it stood before the top's ECO was
 made again, and again on the B top's configuration of release 1.0 against the
-ECO on the 1.1 top, whose mask flop moved to another leaf, and the ECO check on
+ECO on the 1.1 top, whose mask flop moved to another leaf, and on a copy of the
+1.1 A top's layout with its clock pins renamed (``no CLK pin found``), and the ECO check on
 a copy of the B top with a new flop moved into a chain of the host clock
 (``runs/b-stepping-eco.rst``).
 

@@ -177,7 +177,6 @@ proc net_class {net loads} {
 
 # Group every repair buffer under its root net
 set roots {}
-set limits {}
 foreach inst [$block getInsts] {
     if {![is_repair $inst]} {
         continue
