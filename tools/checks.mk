@@ -14,7 +14,7 @@ CHECKS_FOLDER_atc_tracker := tracker
 
 .PHONY: checks scan-slice scan-tracker scan-top xcheck flat-timing targets
 
-checks: scan-slice scan-tracker scan-top xcheck flat-timing targets
+checks: scan-slice scan-tracker scan-top xcheck flat-timing targets equiv-top
 
 # Copy a build output into the checks folder when its content changed, and stop when it is missing
 checks_copy = { { test -f $(1) && mkdir -p $(dir $(2)) && { cmp -s $(1) $(2) || cp $(1) $(2); }; } || { echo "checks: missing $(1)"; false; }; }
