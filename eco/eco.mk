@@ -214,12 +214,13 @@ ECO_FLAT_INPUTS := $(foreach level,top slice tracker,build/eco/$(level)/views/at
 
 $(eval $(call flat_timing,flat-timing-b,$(ECO_FLAT_INPUTS),flat_b,flat_timing_b.txt))
 
+# The project's own scripts on the B stepping: scan shift, flat timing, and both B layouts' equivalence proofs
 checks-b:
 	@failed=0; \
-	for target in scan-b_slice scan-b_top flat-timing-b; do \
+	for target in scan-b_slice scan-b_top flat-timing-b equiv-eco-slice equiv-eco-top; do \
 	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "checks-b: $$failed of 3 failed"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "checks-b: $$failed of 5 failed"; exit 1; fi; \
 	echo "checks-b: passed"
 
 eco-views: $(ECO_VIEWS)
