@@ -195,7 +195,9 @@ stepping, from ``build/eco/``: ``scan-b_slice`` shifts every chain of the B
 slice, ``scan-b_top`` every chain of the B top with its B slices and the A
 tracker, and ``flat-timing-b`` times the B top over the B slices in both modes
 at every corner. The result files are ``scan_b_slice.txt``,
-``scan_b_top.txt`` and ``flat_timing_b.txt``, with the A keys.
+``scan_b_top.txt`` and ``flat_timing_b.txt``, with the A keys. It then
+proves both B layout netlists equal to the patched RTL (``equiv-eco-slice``,
+``equiv-eco-top``; see below).
 ``make signoff-b`` runs them after the two B sign-off runs and the ECO check.
 
 Three short scripts go with them:
@@ -250,3 +252,28 @@ equal with ``scan_en`` held at 0 and the reset applied for three cycles. CI
 runs it on the slice. On the slice of commit ef695d4 the proof took 6 s. It
 was seen to fail once: with one AND2 cell of the netlist changed into an OR2,
 the checker answered NOT-EQUIVALENT and the target stopped with exit 1.
+
+Equivalence of the routed top and the B layouts
+-----------------------------------------------
+
+``make equiv-top`` proves the A top's final netlist equal to the RTL, and
+``make equiv-eco-slice`` and ``make equiv-eco-top`` each B layout netlist
+equal to the patched RTL; ``make checks`` runs the first, ``make checks-b``
+the other two. ``flow/equiv_netlist.py`` prepares the netlist: it cuts the
+scan chain ends that the RTL ties low, and names each spare flop that the
+ECO took for a register after that register, from the ECO's list of
+changes, so that the proof can pair them; it fails on a chain end, port or
+spare flop that the netlist lacks. The reference is built from the level's
+RTL files, with the partitions as black boxes at the top. The job compares
+in functional mode (``scan_en`` at 0), from a reset of every reset input of
+the level held for four cycles, as the *Interface specification* (section
+Resets) asks of the integrator; for the top's two clocks the guard against
+pulses on clocks and resets is off, and sign-off's crossings check judges
+the crossings. Only an EQUIVALENT answer passes: NOT-EQUIVALENT and an
+answer not found within the 600 s budget both stop the target with exit 1.
+On the layouts of commit ee7acfb the three proofs took 5 to 12 s
+(record *B stepping ECO*, section Release 1.1: the top's equivalence
+proofs, at their cause). Seen failing: ``equiv-eco-top`` with the two
+spare flops' registers swapped in the list stopped with exit 1 after 455 s
+without an answer, and the preparation script stopped on a list naming a
+spare flop and a chain end that the netlist does not hold.

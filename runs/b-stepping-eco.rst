@@ -318,3 +318,117 @@ B slice and the 37 of the B top, and flat timing of the B top over the B
 slices in both modes at every corner (setup +40.6 ps, hold +10.1 ps, skew
 92.6 ps at the slow corner).
 
+
+Release 1.1: the top's equivalence proofs, at their cause
+---------------------------------------------------------
+
+Runs: the equivalence jobs below, on the layouts of commit ee7acfb (the 1.1
+A top and the B top built on it, the 1.0 partitions), on 2026-12-22; then the
+make targets of commit 547fe40 on the same layouts. The jobs that are not a
+make target were written from the target's own job file, with only the keys
+named changed, in a folder outside the project.
+
+The checker's list of what the job's reset sets gave the cause. The job held
+the core reset (``rst_n``) alone, for three cycles. The top's resets act
+synchronously, each behind a two-flop synchronizer in its own domain
+(*Interface specification*, section Resets), and the partitions' reset flops
+sit one cycle behind the core reset's synchronizer, so three cycles set 2 of
+the top's registers, the two of the core reset's synchronizer, and left 5,377
+unset; the fabric domain's reset (``hresetn``) was never asserted. The same
+section asks the integrator to hold both resets, with both clocks running,
+for at least four cycles. Held so, the reset sets 880 registers after four
+cycles and 1,154 after six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist against RTL
+     - Reset
+     - Pulse guard
+     - Spare flops named
+     - Answer
+   * - B top's layout against the patched RTL (``make equiv-eco-top`` of ee7acfb)
+     - core, 3 cycles
+     - on
+     - no
+     - none, 509 s (run of the previous section)
+   * - the same
+     - both, 6 cycles
+     - off
+     - no
+     - none, 468 s
+   * - A top's final netlist against the RTL
+     - core, 3 cycles
+     - on
+     - no
+     - none, 456 s
+   * - the same
+     - both, 6 cycles
+     - off
+     - no
+     - EQUIVALENT, under a minute
+   * - A top's synthesized netlist against the RTL
+     - both, 6 cycles
+     - off
+     - no
+     - EQUIVALENT, under a minute
+   * - B top's synthesized netlist against the patched RTL
+     - both, 6 cycles
+     - off
+     - no
+     - EQUIVALENT, under a minute
+   * - B top's layout against the A RTL, and the A top's final netlist against
+       the patched RTL
+     - both, 6 cycles
+     - off
+     - no
+     - NOT-EQUIVALENT, both at ``hrdata[0]`` (the ``ID`` register differs)
+   * - B top's layout against the patched RTL
+     - both, 6 and 4 cycles
+     - off
+     - yes
+     - EQUIVALENT, under a minute
+   * - the same
+     - both, 4 cycles
+     - on
+     - yes
+     - none, 450 s
+   * - the same
+     - core, 3 cycles
+     - on
+     - yes
+     - none, 456 s
+
+So the A top proves once both resets are held as the interface says and the
+pulse guard is off for its two clocks. The B top needs one thing more: its two
+new registers live in spare flops (``spare_0_11`` for the mask bit,
+``spare_0_12`` for the status bit), and with those names the search does not
+pair them with ``u_regs.mask_no_context`` and ``u_regs.status_no_context``.
+The ECO's own list of changes (``build/eco/top/changed.txt``) says which
+spare flop stands for which register; ``flow/equiv_netlist.py`` now names
+each such flop after its register in the copy of the netlist that the proof
+reads. A name changes nothing in the netlist's function, and the checker's
+certificate is checked on its own. The 11 dead write-data registers were not
+the cause: the passing proof has them in its reference as before.
+
+The routed-netlist targets (``make equiv-top``, new, for the A top;
+``make equiv-eco-slice`` and ``make equiv-eco-top``) now hold every reset of
+their level for four cycles, turn the pulse guard off for the top's two clocks
+(sign-off's crossings check judges the crossings), and name the ECO's spare
+flops. On the layouts of ee7acfb all three ended EQUIVALENT, with a checked
+certificate and only the filler, tap and decap cells dropped from the
+netlist (339,266 at the top). Their verdicts state the claim: in functional
+mode (``scan_en`` at 0), with registers free, from a reset; for the slice,
+four ticks of ``clk`` with ``rst_n`` low; for the top, with its two clocks,
+both resets applied at once with no tick counted, and the pulse guard off
+(*B stepping ECO: tool log excerpts*, last section). The B top's target took 12 s, including a
+rerun of its ECO stage (whose inputs' sums had changed in the working folder;
+28 gates, 2 flops, 4 reconnected pins, routed clean, as before), the A top's
+6 s and the B slice's 5 s. ``make checks`` now runs the A top's proof and ``make
+checks-b`` both B proofs; the row ``equiv_eco_top`` is gone from
+``signoff/pending``.
+
+Seen failing: ``make equiv-eco-top`` with the two flops' registers swapped
+in the ECO's list ended without an answer after 455 s and stopped with exit 1;
+``flow/equiv_netlist.py`` stopped with exit 1 on a list naming a spare flop
+that the netlist does not hold and a chain end that has no driver.

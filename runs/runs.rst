@@ -438,3 +438,15 @@ own unless the run is a sign-off run.
      - 30 spare cells, 221.7 mW, 28 of 30 mutants; ``make checks-b`` passed
      - b-stepping-eco
 
+   * - Equivalence proofs of the routed A top, B top and B slice against
+       their RTL (both resets, spare flops named)
+     - 547fe40 on the layouts of ee7acfb
+     - top, top (B), slice (B)
+     - EQUIVALENT, 5 to 12 s each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the B top's proof had ended without an answer since 1.0
+     - b-stepping-eco

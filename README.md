@@ -42,12 +42,18 @@ release note yet.
 **Open, both releases.** The design places 173,617 cells with four slices
 (188,777 in 1.0) against the requirements' "about 109,000"
 (`signoff/pending`, `placed_cells_total`); the four slices alone place
-114,460, and nothing was cut or padded. The project's own equivalence proof of
-the B top (`make equiv-eco-top`) ends without an answer; the 11 reference
-registers that synthesis removes as unread (`u_ahb.held_wdata[30:20]`) are not
-its cause, since a copy of the RTL without them ended the same way (pending
-row `equiv_eco_top`, with what was tried). Sign-off's equiv and rtl checks of
-the B top pass and stand in for it; the slice's B proof passes.
+114,460, and nothing was cut or padded.
+
+**Closed in 1.1: the top's own equivalence proofs.** The B top's proof (`make
+equiv-eco-top`), which had ended without an answer in 1.0 and on the 1.1
+layouts, ends EQUIVALENT, and so does a new proof of the A top's final
+netlist (`make equiv-top`). The cause was the job's reset: it held the core
+reset alone for three cycles, which set 2 of the top's registers; the
+interface asks for both resets, held for at least four cycles. The B top
+also needed its two spare flops named after the registers that they stand
+for, from the ECO's own list of changes. `make checks` and `make checks-b`
+now run these proofs (B stepping ECO record, last section; make targets of
+commit 547fe40 on the layouts of ee7acfb).
 
 **B stepping.** The slice's change (a write that hits a read-only entry
 becomes a miss) takes 18 spare gates and leaves 73.6 ps on the S3 decision
@@ -123,10 +129,10 @@ everything that names those tools.
 | `make handoff` | Every level to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make handoff-b` | The B stepping from the routed A levels (`ECO_A`, `build` by default): both ECOs, their checks, and every level's B layout and views under `build/eco/` |
 | `make signoff-b` | Sign-off of both B levels, the ECO check and `make checks-b`, after `make handoff` |
-| `make checks-b` | The project's scan shift (B slice; B top with B slices and the A tracker) and flat timing of the B top over the B slices |
+| `make checks-b` | The project's scan shift (B slice; B top with B slices and the A tracker), flat timing of the B top over the B slices, and both B levels' equivalence proofs |
 | `make frozen-except` | Copy the nets whose M1 or V1 each ECO changed into the B configurations' frozen exceptions |
-| `make equiv-eco-slice`, `make equiv-eco-top` | Prove a B layout netlist equal to the patched RTL |
-| `make checks` | The project's own sign-off scripts: scan shift, four-state reset check, flat timing, targets |
+| `make equiv-top`, `make equiv-eco-slice`, `make equiv-eco-top` | Prove the A top's final netlist equal to the RTL, and a B layout netlist equal to the patched RTL |
+| `make checks` | The project's own sign-off scripts: scan shift, four-state reset check, flat timing, targets, the A top's equivalence proof |
 | `make doc-picture` | The README's pictures of the routed top and of its power grid |
 | `make cell-origins` | Each level's placed cells by origin, from the stage checkpoints, into `build/LEVEL/cell_origins.txt` |
 | `make exceptions` | The endpoints under each of the top's timing exceptions, and the structural check behind its scan false path |
