@@ -450,3 +450,16 @@ own unless the run is a sign-off run.
      - 
      - the B top's proof had ended without an answer since 1.0
      - b-stepping-eco
+   * - Release 1.1: ``make -j3 signoff`` in a clean clone, uninterrupted,
+       2 h 50 min
+     - ad40f53
+     - all five configurations
+     - full sign-off, SIGNOFF PASS at every level; ``make checks``,
+       ``make eco-check`` and ``make checks-b`` passed
+     - +18.2, +40.7, +58.9; B +19.1, +58.9 (sign-off)
+     - 0
+     - +9.5, +9.0, +6.7; B +10.1, +6.8 (sign-off)
+     - 
+     - 0
+     - record check passed at every level; DEFs equal to the recorded layouts
+     - release-1.1

@@ -25,19 +25,18 @@ release run was `make signoff` in a clean clone of that commit
 the project's own scripts passed, though the B sign-offs were finished by hand
 on the same build.
 
-**Release 1.1 is prepared, not released.** It rebuilds the top, and the B top
-on it, to recover the top's repair buffers at their causes
+**Release 1.1** is built from commit ad40f53. Its release run was one
+uninterrupted `make signoff` in a clean clone of that commit, with the locked
+limits beside it (`runs/release-1.1.rst`, 2 h 50 min): every level of both
+steppings gave SIGNOFF PASS, each comparing its figures with
+`runs/signoff.csv` and passing the lock check, and `make checks`,
+`make eco-check` and `make checks-b` passed. 1.1 rebuilds the top, and the B
+top on it, to recover the top's repair buffers at their causes
 (`runs/top-buffer-recovery.rst`); the partitions keep their 1.0 layouts. The
 top places 37,823 cells instead of 52,983, with 2,402 hold buffers instead of
 7,822 and 290 slew repair buffers instead of 9,320, within the aims of 42,000,
-2,500 and 4,000. On the layouts of commit 29423d0 the A top gives SIGNOFF PASS
-with `--record`, and so does the B top, rebuilt on it by its own ECO and
-scripts (30 spare cells, XOR clean below V1 at every level), after the B slice
-was signed off again on its GDS as streamed for this build; `make checks` and
-`make checks-b` pass on the same layouts. Open for 1.1: the
-uninterrupted `make signoff` in a clean clone of one commit, which has not
-run (it takes about four hours), so there is no 1.1 release record and no 1.1
-release note yet.
+2,500 and 4,000. The B top is rebuilt on it by its own ECO and scripts (30
+spare cells, XOR clean below V1 at every level).
 
 **Open, both releases.** The design places 173,617 cells with four slices
 (188,777 in 1.0) against the requirements' "about 109,000"
@@ -49,11 +48,13 @@ equiv-eco-top`), which had ended without an answer in 1.0 and on the 1.1
 layouts, ends EQUIVALENT, and so does a new proof of the A top's final
 netlist (`make equiv-top`). The cause was the job's reset: it held the core
 reset alone for three cycles, which set 2 of the top's registers; the
-interface asks for both resets, held for at least four cycles. The B top
+interface asks for both resets, held for at least four cycles; and the
+guard against pulses on clocks and resets, with which the top's two clocks
+left the search without an answer, is now off for the top. The B top
 also needed its two spare flops named after the registers that they stand
 for, from the ECO's own list of changes. `make checks` and `make checks-b`
-now run these proofs (B stepping ECO record, last section; make targets of
-commit 547fe40 on the layouts of ee7acfb).
+now run these proofs, and all three passed in the 1.1 release run (B
+stepping ECO record, last section).
 
 **B stepping.** The slice's change (a write that hits a read-only entry
 becomes a miss) takes 18 spare gates and leaves 73.6 ps on the S3 decision
@@ -65,23 +66,23 @@ changes at any level (GDS XOR, `make eco-check`), and the B bench passes on
 the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 `runs/b-stepping-tests.rst`).
 
-| Target (specification) | 1.0 (release run of commit 0478122) | 1.1 (commit 29423d0; the partitions' figures are 1.0's) |
+| Target (specification) | 1.0 (release run of commit 0478122) | 1.1 (release run of commit ad40f53; the partitions' layouts are 1.0's) |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +39.8 ps; flat +22.3 ps. B: slice +19.1 ps, top +16.6 ps; flat +8.0 ps | A top +58.9 ps (sign-off, `--record`); flat +40.0 ps (`make flat-timing`). B top +58.9 ps (sign-off, `--record`); flat +40.6 ps (`make flat-timing-b`) |
-| Hold at every corner | A: +9.5, +9.0, +9.6 ps; flat +10.2 ps. B: slice +10.1 ps, top +9.6 ps; flat +10.2 ps | A top +6.7 ps; flat +10.1 ps. B top +6.8 ps; flat +10.1 ps (same runs) |
-| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 444.7 ps, 81.7 ps at SS; B: 444.8 ps, 81.7 ps | A: 449.7 ps, 92.6 ps at SS; B: 449.8 ps, 92.6 ps (`make flat-timing`, `make flat-timing-b`) |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +39.8 ps; flat +22.3 ps. B: slice +19.1 ps, top +16.6 ps; flat +8.0 ps | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps |
+| Hold at every corner | A: +9.5, +9.0, +9.6 ps; flat +10.2 ps. B: slice +10.1 ps, top +9.6 ps; flat +10.2 ps | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps |
+| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 444.7 ps, 81.7 ps at SS; B: 444.8 ps, 81.7 ps | A: 449.7 ps, 92.6 ps at SS; B: 449.8 ps, 92.6 ps |
 | Top's placed cells, at most 42,000 (1.1 aim) | 52,983 | 37,823 (`make cell-origins`) |
 | Top's hold buffers, at most 2,500 (1.1 aim) | 7,822 | 2,402 (`make hold-buffers`) |
 | Top's slew repair buffers, at most 4,000 (1.1 aim) | 9,320 | 290 (`make repair-buffers`) |
-| Power on the workload | top 223.2 mW, its own cells 15.7 mW; slice 48.4 mW, tracker 14.0 mW | top 221.7 mW, its own cells 14.2 mW; B top 221.7 mW (sign-off, `make power-split`) |
+| Power on the workload | top 223.2 mW, its own cells 15.7 mW; slice 48.4 mW, tracker 14.0 mW | top 221.7 mW, its own cells 14.2 mW (`make power-split` on the same layouts, commit 29423d0); slice 48.4 mW, tracker 14.0 mW; B top 221.7 mW |
 | Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random traffic 2,981) | 3,614 (random 2,981), the top's sign-off |
 | Hit latency, at most 9 cycles | 9 | 9 |
 | Outline about 2:1, channels at most 10 um | 2.11, 8.64 um | the same (`make targets`) |
 | Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 (the same in B) | the same |
 | SLVT at most 35% of cells | 5.1%, 1.1%, 3.4% (slice, tracker, top) | top 4.5% (`make targets`) |
 | Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.26%; at most 11.6 um | top 4.01%, at most 11.6 um (`make targets`) |
-| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.70%, 1.15% in all. B: slice 0.45%, top 0.70% | A top 0.59%, 1.03% in all; B top 0.59% |
-| Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | A top 28 of 30 and 18 of 20; B top 28 and 18 (sign-off) |
+| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.70%, 1.15% in all. B: slice 0.45%, top 0.70% | A: slice 0.45%, tracker 0.41%, top 0.59%, 1.03% in all. B: slice 0.45%, top 0.59% |
+| Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 |
 | Coverage, 90% of lines and branches | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% | top 98.5% and 98.0% (the same RTL) |
 | About 109,000 placed cells | **188,777** placed with four slices, from 134,918 synthesized | **173,617** (`make cell-origins`) |
 | B stepping: at most 30 cells a change, new flops on the nearest leaf and chain, XOR clean below V1 | slice 18 gates; top 28 gates and 2 flops; XOR clean at every level | top 28 gates and 2 flops; XOR clean at every level (`make eco-check`) |
@@ -89,15 +90,30 @@ the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 Figures in bold miss their target. The 1.0 release run's figures are in
 `runs/release-1.0.rst`. `runs/signoff.csv` holds every level's recorded
 figures: the slice's and tracker's from the 1.0 release run, the B slice's
-from its 1.1 run (the same figures as in 1.0), and the A and B top's from the
-1.1 runs named above. The design is 24% above its cell
+and the A and B top's from their 1.1 runs on the same layouts; the 1.1
+release run reproduced every one of them. The 1.1 column's figures come from
+that run (`runs/release-1.1.rst`) unless a make target is named; the placed
+cells and buffer counts come from the make targets named on the layouts of
+commit 29423d0, which the release run rebuilt byte for byte (DEF). The design is 24% above its cell
 estimate at synthesis, with nothing cut or padded, and 59% above it once
 placed, routed and repaired. `runs/` keeps the table of runs and a record of
 each run that decided something.
 
 ## Release notes
 
-**1.1**, not yet released: its release run has not been made (see Status).
+**1.1**, built from commit ad40f53. The top is rebuilt with 37,823 placed
+cells instead of 52,983: the router's own crosstalk repair, which no limit
+asks for, is off at the top (9,320 slew repair buffers become 290); the
+routing stage reads the top's constraints after global routing and repairs
+hold on extracted wires after detailed routing; the port registers and the
+registers they feed are clocked earlier by their own gates and leaves (7,822
+hold buffers become 2,402). The B top is rebuilt on the new top by the same
+ECO (the same function, `ID` 0x4154_4302). The partitions, the RTL, the
+testbench and every limit are unchanged. The top of both steppings now has
+an equivalence proof of its own (`make equiv-top`, `make equiv-eco-top`), run
+by `make checks` and `make checks-b`. Power on the workload: 221.7 mW at the
+top against 223.2 mW. Known limit: the placed-cell count against the
+estimate.
 
 **1.0**, built from commit 0478122. It holds both steppings of every level.
 The A stepping is the block as specified. The B stepping is a metal-only
