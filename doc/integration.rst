@@ -176,6 +176,7 @@ The top is about 429 by 203 um and is fed at bump sites on its M9 straps.
 The lookup and retirement pins are on the south edge, the transaction-layer,
 clock and scan pins on the north edge, and the AHB-Lite pins with ``hclk``,
 ``hresetn`` and ``irq`` on the west edge. Signals use M2 to M7. The static
-drop inside the block, measured by sign-off from those bump sites, is 1.15% of
-the supply in all (slice 0.45%, tracker 0.41%, top 0.70%), within the 2%
-budget; the README names the runs.
+drop inside the block, measured by sign-off from those bump sites, is 1.03% of
+the supply in all in release 1.1 (slice 0.45%, tracker 0.41%, top 0.59%;
+1.15% in release 1.0, with the top at 0.70%), within the 2% budget; the
+README names the runs.

@@ -545,4 +545,6 @@ and ``make handoff-b`` in 5 min 57 s, on 2026-12-22 after 01:00 UTC. The final
 DEF of each of the five layouts (A slice, tracker and top; B slice and top)
 equals, byte for byte, the one that the sign-off runs above judged, and the
 lock check passes there for all five configurations. No sign-off ran in that
-clone: the uninterrupted ``make signoff`` of release 1.1 is still to be run.
+clone. The uninterrupted ``make signoff`` of release 1.1 ran later in a clean
+clone of commit ad40f53 and passed at every level (record *Release 1.1 run*);
+its five DEFs equal these too.
