@@ -266,6 +266,8 @@ What this run does not show
 
 - The placed-cell count stays open: 173,617 with four slices against the
   requirements' "about 109,000" (``signoff/pending``, ``placed_cells_total``).
-- No continuous-integration run of ad40f53 was made on this machine. The
-  last one to pass was that of ee7acfb; since then the make files gained the
-  routed-netlist proofs, and the targets that ``make ci`` runs are unchanged.
+- Continuous integration ran afterwards, not as part of this run:
+  ``.ci/run`` in a clean clone of commit 0c29bcf (ad40f53 with records and
+  documents only added), outside the project's folder and with an empty
+  ``HOME``, passed (``ci: passed``, exit 0, 74 min); its lock check is N/A
+  there, as no locked limits stand beside that clone.
