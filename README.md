@@ -94,9 +94,9 @@ and the A and B top's from their 1.1 runs on the same layouts; the 1.1
 release run reproduced every one of them. The 1.1 column's figures come from
 that run (`runs/release-1.1.rst`) unless a make target is named; the placed
 cells and buffer counts come from the make targets named on the layouts of
-commit 29423d0, which the release run rebuilt byte for byte (DEF). The design is 24% above its cell
-estimate at synthesis, with nothing cut or padded, and 59% above it once
-placed, routed and repaired. `runs/` keeps the table of runs and a record of
+commit 29423d0, which the release run rebuilt byte for byte (DEF). The design
+is 24% above its cell estimate at synthesis, with nothing cut or padded, and
+59% above it once placed, routed and repaired. `runs/` keeps the table of runs and a record of
 each run that decided something.
 
 ## Release notes
