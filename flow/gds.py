@@ -89,5 +89,10 @@ if layout.top_cells() != [top]:
     print("gds: more than one top cell: %s" % ", ".join(cell.name for cell in layout.top_cells()))
     sys.exit(1)
 
-layout.write(os.path.join(build, level + ".gds"))
+# Write every timestamp as zero. The writer stamps the library and each cell with the time of writing, which made
+# two streams of one database differ.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(os.path.join(build, level + ".gds"), save)
 print("gds: wrote %s" % os.path.join(build, level + ".gds"))
