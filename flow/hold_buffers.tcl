@@ -35,7 +35,7 @@ proc is_hold {inst} {
     return [regexp {^hold[0-9]+$} [$inst getName]]
 }
 
-# Describe a pin by what it belongs to: a port, a partition pin or a cell pin
+# Describe a pin by what it belongs to: a port, a partition pin, a memory pin or a cell pin
 proc pin_kind {pin} {
     set name [get_full_name $pin]
     if {[get_property $pin is_port]} {
@@ -43,7 +43,8 @@ proc pin_kind {pin} {
     }
     set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
     if {[[$inst getMaster] isBlock]} {
-        return [list partition [regsub -all {\[[0-9]+\]} $name {}]]
+        set kind [expr {[string match atc_* [[$inst getMaster] getName]] ? "partition" : "memory"}]
+        return [list $kind [regsub -all {\[[0-9]+\]} $name {}]]
     }
     return [list cell [lindex [split $name /] end]]
 }
@@ -130,6 +131,10 @@ foreach inst [$block getInsts] {
         set class from_partition
     } elseif {$end_type eq "partition"} {
         set class to_partition
+    } elseif {$start_type eq "memory"} {
+        set class from_memory
+    } elseif {$end_type eq "memory"} {
+        set class to_memory
     } else {
         set class register_data
     }

@@ -1,16 +1,58 @@
-# Slew, capacitance and length repair buffers of a routed level, by the net they were added on
+# Slew, capacitance and length repair buffers of a routed level, by the net they were added on. With KIND set to
+# placement: the buffers that timing-driven global placement added, and the tie cells that repair split; with
+# KIND set to setup: the buffers that setup repair added from the clock tree stage on.
 
 set level $::env(LEVEL)
 set build $::env(BUILD)
+set kind [expr {[info exists ::env(KIND)] ? $::env(KIND) : "repair"}]
+if {$kind ni {repair placement setup}} {
+    error "repair buffers: unknown KIND $kind"
+}
 set checkpoint [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "11_finish"}]
 read_db $build/$checkpoint.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-puts "repair buffers: $build/$checkpoint.odb"
+puts "$kind buffers: $build/$checkpoint.odb"
 
-# A repair buffer by its name, and any buffer or inverter that a tree walk passes through
+# Read an instance list that the cell origin count wrote for a checkpoint
+proc stage_names {stage} {
+    set path $::build/origins/$stage.txt
+    if {![file readable $path]} {
+        error "no instance list $path, run the cell origin count first"
+    }
+    set names {}
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        dict set names [lindex $line 0] 1
+    }
+    close $handle
+    return $names
+}
+if {$kind in {placement setup}} {
+    set ::placed_names [stage_names 6_global_place]
+    set ::spared_names [stage_names 5_spares]
+    set ::stitched_names [stage_names 7_scan_stitch]
+    set ::detailed_names [stage_names 8_detail_place]
+}
+
+# A tie cell that repair split off before the tree: absent after scan stitching, present after detailed placement
+proc is_tie_copy {inst} {
+    return [expr {$::kind eq "placement" && [string match TIE* [[$inst getMaster] getName]]
+        && ![dict exists $::stitched_names [$inst getName]] && [dict exists $::detailed_names [$inst getName]]}]
+}
+
+# A repair buffer by its name, or with KIND placement a buffer that global placement added; and any buffer or
+# inverter that a tree walk passes through
 proc is_repair {inst} {
-    return [regexp {^(load_slew|max_length|max_cap|fanout)[0-9]+$} [$inst getName]]
+    set name [$inst getName]
+    if {$::kind eq "placement"} {
+        return [expr {([regexp {^(rebuffer|split)[0-9]+$} $name] && [dict exists $::placed_names $name]
+            && ![dict exists $::spared_names $name]) || [is_tie_copy $inst]}]
+    }
+    if {$::kind eq "setup"} {
+        return [expr {[regexp {^(rebuffer|split)[0-9]+$} $name] && ![dict exists $::detailed_names $name]}]
+    }
+    return [regexp {^(load_slew|max_length|max_cap|fanout)[0-9]+$} $name]
 }
 proc is_buffer {inst} {
     return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
@@ -49,8 +91,12 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Walk up from a repair buffer through buffers and inverters to the net that the logic drives, its root
+# Walk up from a repair buffer through buffers and inverters to the net that the logic drives, its root; a tie
+# cell's root is its own output
 proc root_net {inst} {
+    if {[is_tie_copy $inst]} {
+        return [output_net $inst]
+    }
     set net [input_net $inst]
     while {$net ne "NULL"} {
         lassign [net_driver $net] kind term
@@ -91,7 +137,10 @@ proc tree_loads {net} {
                 continue
             }
             lassign [centre $inst] x y
-            set kind [expr {[[$inst getMaster] isBlock] ? "partition" : "cell"}]
+            set kind cell
+            if {[[$inst getMaster] isBlock]} {
+                set kind [expr {[string match atc_* [[$inst getMaster] getName]] ? "partition" : "memory"}]
+            }
             lappend loads [list $kind [$inst getName]/[[$iterm getMTerm] getName] $x $y]
         }
         foreach bterm [$net getBTerms] {
@@ -102,6 +151,38 @@ proc tree_loads {net} {
         }
     }
     return $loads
+}
+
+# Name the class of a placement buffer's root net by where it runs: a tie cell's loads, a port, a memory or a
+# partition pin, a fan-out of 16 loads or more, a net longer than 60 um, or a short net
+proc placement_class {net loads hpwl} {
+    lassign [net_driver $net] kind term
+    if {$kind eq "iterm" && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+        return tie
+    }
+    if {$kind eq "bterm"} {
+        return input_port
+    }
+    foreach load $loads {
+        if {[lindex $load 0] eq "port"} {
+            return output_port
+        }
+    }
+    if {$kind eq "iterm" && [[[$term getInst] getMaster] isBlock]} {
+        return [expr {[string match atc_* [[[$term getInst] getMaster] getName]] ? "from_partition" : "from_memory"}]
+    }
+    foreach load $loads {
+        if {[lindex $load 0] in {memory partition}} {
+            return to_[lindex $load 0]
+        }
+    }
+    if {[llength $loads] >= 16} {
+        return fanout
+    }
+    if {$hpwl >= 60.0} {
+        return long_net
+    }
+    return short_net
 }
 
 # Name the class of a root net by its driver and loads
@@ -183,7 +264,7 @@ foreach inst [$block getInsts] {
     }
     set root [root_net $inst]
     if {$root eq "NULL"} {
-        error "repair buffer [$inst getName] has no root net"
+        error "$kind buffer [$inst getName] has no root net"
     }
     dict lappend roots [$root getId] $inst
 }
@@ -199,15 +280,14 @@ foreach inst [$block getInsts] {
 
 # Measure each root net's tree and add it to its class
 set rows {}
-set output [open $build/repair_buffers.tsv w]
+set output [open $build/${kind}_buffers.tsv w]
 puts $output [join {class root driver buffers limits loads hpwl_um at_block} \t]
 foreach id [dict keys $roots] {
     set net [odb::dbNet_getNet $block $id]
     set buffers [dict get $roots $id]
     set loads [tree_loads $net]
-    set class [net_class $net $loads]
-    lassign [net_driver $net] kind term
-    if {$kind eq "iterm"} {
+    lassign [net_driver $net] driver_kind term
+    if {$driver_kind eq "iterm"} {
         set driver [[$term getInst] getName]/[[$term getMTerm] getName]
         lassign [centre [$term getInst]] x0 y0
     } else {
@@ -223,6 +303,7 @@ foreach id [dict keys $roots] {
         lappend ys [lindex $load 3]
     }
     set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set class [expr {$kind eq "repair" ? [net_class $net $loads] : [placement_class $net $loads $hpwl]}]
     set over 0
     foreach box $blocks {
         lassign $box bx0 by0 bx1 by1
@@ -238,7 +319,11 @@ foreach id [dict keys $roots] {
     }
     set kinds {}
     foreach inst $buffers {
-        regexp {^([a-z_]+)[0-9]+$} [$inst getName] -> limit
+        if {[is_tie_copy $inst]} {
+            set limit tie
+        } elseif {![regexp {^([a-z_]+)[0-9]+$} [$inst getName] -> limit]} {
+            error "$kind buffer [$inst getName] has no repair name"
+        }
         dict incr kinds $limit
     }
     puts $output [join [list $class [$net getName] $driver [llength $buffers] $kinds [llength $loads] [format %.1f $hpwl] $over] \t]
@@ -255,9 +340,9 @@ proc median {values} {
 }
 
 # One line a class: nets, buffers, the middle and largest load count and length, and the limits named
-set report $build/repair_buffers.txt
+set report $build/${kind}_buffers.txt
 set handle [open $report w]
-puts $handle "Repair buffers of $level by root net, from $build/$checkpoint.odb"
+puts $handle "[string totitle $kind] buffers of $level by root net, from $build/$checkpoint.odb"
 puts $handle [format "%-18s %6s %8s %9s %9s %9s %9s %9s  %s" class nets buffers loads_mid loads_max hpwl_mid hpwl_max at_block limits]
 set total 0
 foreach class [lsort [dict keys $rows]] {
@@ -277,6 +362,6 @@ foreach class [lsort [dict keys $rows]] {
     puts $handle [format "%-18s %6d %8d %9d %9d %9.1f %9.1f %9d  %s" $class [llength $items] $count \
         [median $loads] [tcl::mathfunc::max {*}$loads] [median $lengths] [tcl::mathfunc::max {*}$lengths] $at_block $limits]
 }
-puts $handle "total $total repair buffers on [dict size $roots] root nets; at_block counts the nets whose tree reaches into or across a partition"
+puts $handle "total $total $kind buffers on [dict size $roots] root nets; at_block counts the nets whose tree reaches into or across a partition"
 close $handle
-puts "repair buffers: $total on [dict size $roots] root nets, written to $report"
+puts "$kind buffers: $total on [dict size $roots] root nets, written to $report"
