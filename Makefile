@@ -1,6 +1,6 @@
 # ATS translation cache build
 
-.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins hold-buffers repair-buffers power-split bump-sources clean
+.PHONY: all ci ci-signoff ci-flow ci-early signoff check-lock handoff doc-picture exceptions cell-origins hold-buffers repair-buffers top-nets power-split bump-sources clean
 
 all: handoff
 
@@ -104,22 +104,39 @@ cell-origins:
 	        placed["slice"], placed["tracker"], placed["top"], 4 * placed["slice"] + placed["tracker"] + placed["top"] }' \
 	    build/slice/cell_origins.txt build/tracker/cell_origins.txt build/top/cell_origins.txt
 
-# Sort the top's hold buffers by the paths they sit on, at the fast and the slow corner, after make cell-origins
+# Sort every level's hold buffers by the paths they sit on, at the fast and the slow corner, after make cell-origins
 hold-buffers:
-	@test -f build/top/origins/10_route.txt || { echo "hold-buffers: run make cell-origins first"; exit 1; }
-	@for corner in FF SS; do \
-	    CORNER=$$corner LEVEL=atc_top BUILD=build/top \
-	        $(call layout_script,build/top/hold_buffers.$$corner.log,flow/hold_buffers.tcl) \
-	            || { tail -3 build/top/hold_buffers.$$corner.log; exit 1; }; \
-	    grep -h "hold buffers:" build/top/hold_buffers.$$corner.log | tail -1; \
+	@for level in slice tracker top; do \
+	    test -f build/$$level/origins/10_route.txt || { echo "hold-buffers: no build/$$level/origins, run make cell-origins first"; exit 1; }; \
+	    for corner in FF SS; do \
+	        CORNER=$$corner LEVEL=atc_$$level BUILD=build/$$level \
+	            $(call layout_script,build/$$level/hold_buffers.$$corner.log,flow/hold_buffers.tcl) \
+	                || { tail -3 build/$$level/hold_buffers.$$corner.log; exit 1; }; \
+	        echo "$$level $$corner: `grep -h "hold buffers:" build/$$level/hold_buffers.$$corner.log | tail -1`"; \
+	    done; \
 	done
 
-# Sort the top's slew, capacitance and length repair buffers by the nets they were added on
+# Sort the top's slew, capacitance and length repair buffers, and every level's placement buffers and the tie
+# cells that repair split, by the nets they were added on, after make cell-origins
 repair-buffers:
 	@test -f build/top/11_finish.odb || { echo "repair-buffers: no build/top/11_finish.odb"; exit 1; }
 	@LEVEL=atc_top BUILD=build/top $(call layout_script,build/top/repair_buffers.log,flow/repair_buffers.tcl) \
 	    || { tail -3 build/top/repair_buffers.log; exit 1; }
 	@cat build/top/repair_buffers.txt
+	@for level in slice tracker top; do \
+	    test -f build/$$level/origins/6_global_place.txt || { echo "repair-buffers: no build/$$level/origins, run make cell-origins first"; exit 1; }; \
+	    KIND=placement LEVEL=atc_$$level BUILD=build/$$level \
+	        $(call layout_script,build/$$level/placement_buffers.log,flow/repair_buffers.tcl) \
+	            || { tail -3 build/$$level/placement_buffers.log; exit 1; }; \
+	    cat build/$$level/placement_buffers.txt; \
+	done
+
+# List the top's signal nets that run over or beside the partitions, with their length and slew margin
+top-nets:
+	@test -f build/top/11_finish.odb || { echo "top-nets: no build/top/11_finish.odb"; exit 1; }
+	@LEVEL=atc_top BUILD=build/top $(call layout_script,build/top/top_nets.log,flow/top_nets.tcl) \
+	    || { tail -3 build/top/top_nets.log; exit 1; }
+	@cat build/top/top_nets.txt
 
 # Split each level's sign-off power on the workload by the kind of cell, from the sign-off runs in build/signoff
 power-split:
