@@ -289,7 +289,7 @@ proc registers_behind {net} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* $master]} {
                 lappend nets [[$inst findITerm GCLK] getNet]
-            } elseif {[[$inst getMaster] isSequential]} {
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
                 lappend found $inst
             }
         }
@@ -304,7 +304,7 @@ if {[info exists port_clock_inputs]} {
     set port_registers {}
     foreach endpoint [get_fanout -from [get_ports $port_clock_inputs] -endpoints_only -flat] {
         set inst [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
-        if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
             dict set port_registers [$inst getName] $inst
         }
     }
@@ -337,7 +337,8 @@ if {[info exists port_clock_inputs]} {
                 continue
             }
             set inst [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
-            if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && ![dict exists $port_registers [$inst getName]]} {
+            if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"
+                && ![dict exists $port_registers [$inst getName]]} {
                 dict set followers [$inst getName] $inst
             }
         }
@@ -678,7 +679,7 @@ report_worst_slack -min -digits 1 >> $report
 
 # Repair setup, then hold with a margin for the top's flat timing, and legalize
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_setup
 if {![info exists hold_after_routing]} {
     repair_timing -hold -hold_margin $hold_margin
 }

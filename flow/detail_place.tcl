@@ -7,6 +7,65 @@ source flow/open.tcl
 set_routing_layers -signal $bottom_layer-$top_layer
 estimate_parasitics -placement
 
+# Give each memory tie cells of its own, and keep their nets whole, where the level asks for it. Synthesis ties the
+# memories' unused pins from one cell for all of them, and repair then split it into a cell for each pin (177 in
+# the slice), though a constant pin has neither a slew nor a load to meet.
+if {[info exists memory_ties]} {
+    set block [ord::get_db_block]
+    set tie_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [lindex [$inst getITerms] [lsearch -exact [lmap term [$inst getITerms] {$term isOutputSignal}] 1]]
+        set net [$output getNet]
+        set groups {}
+        set memories_only 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            if {![[[$term getInst] getMaster] isBlock]} {
+                set memories_only 0
+            }
+            dict lappend groups [[$term getInst] getName] $term
+        }
+        if {!$memories_only || ![dict size $groups]} {
+            continue
+        }
+
+        # Keep the first memory on the original cell, and move each other memory's pins to a new one
+        set index 0
+        dict for {memory terms} $groups {
+            if {$index == 0} {
+                set tie $inst
+                set tie_net $net
+            } else {
+                set tie [odb::dbInst_create $block [$inst getMaster] [$inst getName]_memory_$index]
+                set tie_net [odb::dbNet_create $block [$net getName]_memory_$index]
+                [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+                foreach term $terms {
+                    $term disconnect
+                    $term connect $tie_net
+                }
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach term $terms {
+                lassign [$term getAvgXY] found x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $tie setLocation [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
+            $tie setPlacementStatus PLACED
+            lappend tie_nets [get_nets [$tie_net getName]]
+            incr index
+        }
+    }
+    set_dont_touch $tie_nets
+    puts "memory ties: [llength $tie_nets] tie nets kept whole"
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
 repair_design

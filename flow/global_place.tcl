@@ -6,8 +6,13 @@ source flow/open.tcl
 # Route signals between the level's own layers
 set_routing_layers -signal $bottom_layer-$top_layer
 
-# Place timing-driven, with the spare clusters held where they were put
-global_placement -timing_driven -routability_driven -density $place_density
+# Place timing-driven, with the spare clusters held where they were put. A level that sets
+# placement_repair_overflow keeps the placer's own buffering and sizing only from that density overflow down.
+set placement_options {}
+if {[info exists placement_repair_overflow]} {
+    lappend placement_options -keep_resize_below_overflow $placement_repair_overflow
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$placement_options
 
 # Free the spares so that legalization can settle them among their neighbours
 foreach inst [[ord::get_db_block] getInsts] {

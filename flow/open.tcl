@@ -3,7 +3,7 @@
 set level $::env(LEVEL)
 set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
-source flow/$level.tcl
+source flow/settings.tcl
 set_thread_count 4
 
 # Memories and partitions of each level
@@ -71,4 +71,31 @@ if {[info exists checkpoint]} {
         read_sdc $constraints
     }
     source $platform/setRC.tcl
+}
+
+# Repair setup with the level's margin. Setup repair is kept off the trees of ports that both modes hold
+# constant, where the level names them: no path through them is timed, yet repair rebuilt the slice's scan
+# enable tree with 218 inverters and buffers.
+proc repair_setup {} {
+    set nets {}
+    if {[info exists ::constant_ports]} {
+        foreach port $::constant_ports {
+            set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                lappend nets [get_nets [$net getName]]
+                foreach term [$net getITerms] {
+                    set inst [$term getInst]
+                    if {[$term isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                        lappend pending [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+        }
+        set_dont_touch $nets
+    }
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+    if {[llength $nets]} {
+        unset_dont_touch $nets
+    }
 }

@@ -9,7 +9,7 @@ set checkpoint 9_clock_tree
 # routes are estimated (at the top, 270 ps at the slow corner, where the registers that capture the ports
 # arrive at about 365 ps), and hold repair padded every input port's paths by the difference. A level that asks
 # for it reads them after the global routes instead.
-source flow/$::env(LEVEL).tcl
+source flow/settings.tcl
 if {[info exists ports_after_global_route]} {
     set constraints_after_extraction 1
 }
@@ -49,7 +49,7 @@ if {[info exists case_port_repair]} {
 } else {
     repair_design
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_setup
 # A level that asks for it leaves hold to the extracted wires after detailed routing, because the global routes
 # overstate its clock wires: at the top a leaf net read 97.8 ps at the fast corner against 48.3 ps extracted,
 # and repair padded each path into such a leaf by the difference
@@ -73,7 +73,9 @@ if {[sta::worst_slack -max] < $slack_floor} {
 # Route in detail and keep the router's list of what is left
 detailed_route -output_drc $build/10_route.drc.rpt
 
-# Repair hold on the extracted wires where the level asks for it, and route the changed nets again
+# Repair hold on the extracted wires where the level asks for it, and route the changed nets again. A level
+# that names hold_cells lets this repair use those delay cells, which the platform's list of cells left unused
+# bars, in place of strings of the smallest buffers.
 if {[info exists hold_after_detail_route]} {
     if {![info exists hold_repair_args]} {
         set hold_repair_args {}
@@ -81,7 +83,13 @@ if {[info exists hold_after_detail_route]} {
     global_route -start_incremental
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     puts "detailed route: worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
+    if {[info exists hold_cells]} {
+        unset_dont_use $hold_cells
+    }
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+    if {[info exists hold_cells]} {
+        set_dont_use $hold_cells
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/10_route.drc.rpt
