@@ -26,7 +26,7 @@ define checksum
 endef
 
 FLOW_RTL := $(sort $(wildcard rtl/*.v))
-FLOW_COMMON := flow/open.tcl
+FLOW_COMMON := flow/open.tcl flow/settings.tcl
 
 # Stages of one level; $(1) is the folder name and $(2) the module
 define flow_level
@@ -242,3 +242,43 @@ $(eval $(call flow_finish,top,atc_top,$(FLOW_ROUTED_VIEWS),$(FLOW_ROUTED_LAYOUTS
 
 # Hand-off views of every level
 handoff: $(foreach level,$(FLOW_LEVELS),views-$(level))
+
+# A trial of one level from a stage on, outside the make flow: make trial LEVEL=slice FROM=6_global_place
+# NAME=name SETTINGS=file runs that stage and every later one to 11_finish in build/trial/NAME, from the
+# checkpoint before it in build/LEVEL (or BASE), with the settings in the file over the level's own, then counts
+# the placed cells by origin. The top's trials read the partitions' views from VIEWS (default build).
+TRIAL_STAGES := 6_global_place:global_place 7_scan_stitch:scan_stitch 8_detail_place:detail_place \
+    9_clock_tree:clock_tree 10_route:route 11_finish:finish
+TRIAL_BEFORE := 6_global_place:5_spares 7_scan_stitch:6_global_place 8_detail_place:7_scan_stitch \
+    9_clock_tree:8_detail_place 10_route:9_clock_tree 11_finish:10_route
+
+.PHONY: trial
+trial:
+	@test -n "$(LEVEL)" -a -n "$(FROM)" -a -n "$(NAME)" || { echo "trial: give LEVEL, FROM and NAME"; exit 1; }
+	@test -z "$(SETTINGS)" -o -f "$(SETTINGS)" || { echo "trial: no settings file $(SETTINGS)"; exit 1; }
+	@before=$(patsubst $(FROM):%,%,$(filter $(FROM):%,$(TRIAL_BEFORE))); \
+	test -n "$$before" || { echo "trial: no stage $(FROM)"; exit 1; }; \
+	rm -rf build/trial/$(NAME); mkdir -p build/trial/$(NAME)/origins; \
+	base=$(or $(BASE),build/$(LEVEL)); \
+	cp $$base/origins/*.txt build/trial/$(NAME)/origins/ 2>/dev/null; \
+	cp $$base/$$before.odb build/trial/$(NAME)/ || exit 1; \
+	test ! -f $$base/scan_chains.txt || cp $$base/scan_chains.txt build/trial/$(NAME)/; \
+	started=0; \
+	for item in $(TRIAL_STAGES); do \
+	    stage=$${item%%:*}; script=$${item##*:}; \
+	    test "$$stage" = "$(FROM)" && started=1; \
+	    test $$started = 1 || continue; \
+	    echo "trial $(NAME): $$stage"; \
+	    VIEWS=$(or $(VIEWS),build) TRIAL_SETTINGS=$(abspath $(SETTINGS)) LEVEL=atc_$(LEVEL) BUILD=build/trial/$(NAME) \
+	        $(LAYPNR) -log build/trial/$(NAME)/$$stage.log flow/$$script.tcl > /dev/null \
+	        || { tail -5 build/trial/$(NAME)/$$stage.log; exit 1; }; \
+	    grep -hE "^(global route|detailed route|final|clock tree:|decision)" build/trial/$(NAME)/$$stage.log || true; \
+	done; \
+	for stage in 6_global_place 7_scan_stitch 8_detail_place 9_clock_tree 10_route; do \
+	    test -f build/trial/$(NAME)/$$stage.odb || continue; \
+	    STAGE=$$stage LEVEL=atc_$(LEVEL) BUILD=build/trial/$(NAME) \
+	        $(call layout_script,build/trial/$(NAME)/origins/$$stage.log,flow/cell_origins.tcl) || exit 1; \
+	done; \
+	LEVEL=atc_$(LEVEL) BUILD=build/trial/$(NAME) \
+	    $(call layout_script,build/trial/$(NAME)/cell_origins.log,flow/cell_origins.tcl) || exit 1; \
+	cat build/trial/$(NAME)/cell_origins.txt
