@@ -140,7 +140,7 @@ proc source_of {net} {
         if {[string match SDF* [[$driver getMaster] getName]]} {
             return [list flop $driver]
         }
-        if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
             return {}
         }
         set net [[$driver findITerm A] getNet]
@@ -178,7 +178,7 @@ foreach bterm [$after getBTerms] {
                     dict set chain_of [$inst getName] [$bterm getName]
                     lappend frontier [list [[$inst findITerm QN] getNet] [$inst getName]]
                 }
-            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend frontier [list [$output getNet] $owner]

@@ -348,7 +348,7 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI" || $master in {atc_slice atc_tracker}} {
             lappend loads $iterm
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend loads {*}[scan_loads [$out getNet]]

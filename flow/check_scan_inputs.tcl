@@ -22,7 +22,7 @@ proc loads_of {net} {
         }
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|INV|HB)} $master]} {
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} {
                 lappend found {*}[loads_of $output]
@@ -49,7 +49,7 @@ proc driven_from_port {net port} {
                 set driver [$term getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
             return 0
         }
         if {[string match INV* [[$driver getMaster] getName]]} {
