@@ -34,6 +34,10 @@ set m6_pitch 5.4
 set m6_width 0.288
 set strap_width 0.544
 
+# Timing-driven placement buffered nets for its own rough placement and kept them, while the repairs after it
+# rebuild what the final placement needs (plan, placed cells by origin)
+set placement_repair_overflow 0
+
 # Spares and scan
 set spare_share 0.03
 set spare_reach 25.0
@@ -63,8 +67,9 @@ set port_clock_stages 2
 # at 45 ps the flat skew came to 120.4 ps, at 30 ps (with the latest gates made stronger) to 92.6 ps.
 set port_clock_lead 30
 # Clock gates and leaf buffers of registers more than this many ps after the mean at the slow corner, on placement
-# wires, are made stronger too, so that the earlier port registers leave the flat skew under 100 ps
-set late_gate_lag 25
+# wires, are made stronger too, so that the earlier port registers leave the flat skew under 100 ps. At 25 ps
+# the context table's gates and the crossbar's output registers for slice 1 stayed about 31 ps after the mean.
+set late_gate_lag 15
 set port_leaf_buffer BUFx8_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
@@ -73,8 +78,12 @@ set hold_margin 10
 set hold_after_routing 1
 # Read the constraints once the global routes are estimated (flow/route.tcl)
 set ports_after_global_route 1
-# Repair hold on extracted wires after detailed routing, not on the global routes (flow/route.tcl)
+# Repair hold on extracted wires after detailed routing, not on the global routes (flow/route.tcl), with the
+# kit's delay cells
 set hold_after_detail_route 1
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Both modes hold scan_en constant, so setup repair leaves its tree alone
+set constant_ports {scan_en}
 # Repair the scan enable tree at global routing with scan_en free. Both modes hold scan_en constant, and repair
 # leaves a constant net alone, yet the sign-off holds its pins to the slew limit and read up to 81 of them 3% to
 # 16% over it once hold buffers had crowded the tree. The slew margin in percent covers the step from global
