@@ -19,9 +19,9 @@ layers = ["M1"]
 # The spare cells in use keep their places, so only nets are listed: those whose M1 shapes or V1 cuts differ
 # between the A and B layouts, which eco/frozen_except.py copies here (make frozen-except)
 except = [
-    "eco_net_*", "_06700_", "_11138_", "_11140_", "_11145_", "_22667_", "_22668_", "_23040_", "net2596",
-    "net2763", "net2821", "net2899", "net2964", "net2970", "spare_24_low", "spare_36_low", "spare_51_low",
-    "spare_58_low", "spare_9_low"
+    "eco_net_*", "_01528_", "_04787_", "_04788_", "_06700_", "_11140_", "_11145_", "_11146_", "_11436_",
+    "_12770_", "_22667_", "_22668_", "_23040_", "net13656", "spare_14_low", "spare_24_low", "spare_33_low",
+    "spare_36_low", "spare_58_low", "spare_62_low", "spare_9_low"
 ]
 reason = "the B stepping connects spare cells with new wires from V1 up; the VIA12 cuts of these nets, the rewired ones and any neighbour that the router moved, land on M1 pins that stay as they are"
 
