@@ -15,14 +15,8 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 puts "routed: worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
-if {[info exists hold_cells]} {
-    unset_dont_use $hold_cells
-}
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact]
-if {[info exists hold_cells]} {
-    set_dont_use $hold_cells
-}
 
 # Fill every gap in the rows with plain fillers of its own threshold flavor, since decap cells after routing
 # can touch the wires

@@ -99,3 +99,37 @@ proc repair_setup {} {
         unset_dont_touch $nets
     }
 }
+
+# Swap the delay cells on scan links for buffers, since the scan shift check traces chains through buffers and
+# inverters by name. Holding the links' nets during the repair left some delay cells on them, put in at the
+# driver's side.
+proc buffer_scan_links {} {
+    set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set scan_input [$inst findITerm SI]
+        if {$scan_input eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+
+        # Walk up from the scan input through buffers to the flop or port that drives the link
+        set net [$scan_input getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+                break
+            }
+            if {[string match HB* [[$driver getMaster] getName]]} {
+                $driver swapMaster $buffer
+                incr swapped
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    puts "scan links: $swapped delay cells swapped for buffers"
+}

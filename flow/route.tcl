@@ -75,7 +75,8 @@ detailed_route -output_drc $build/10_route.drc.rpt
 
 # Repair hold on the extracted wires where the level asks for it, and route the changed nets again. A level
 # that names hold_cells lets this repair use those delay cells, which the platform's list of cells left unused
-# bars, in place of strings of the smallest buffers.
+# bars, in place of strings of the smallest buffers. Those on scan links are swapped for buffers, and a second
+# round with buffers alone mends what that leaves.
 if {[info exists hold_after_detail_route]} {
     if {![info exists hold_repair_args]} {
         set hold_repair_args {}
@@ -85,11 +86,11 @@ if {[info exists hold_after_detail_route]} {
     puts "detailed route: worst setup slack [format %.1f [sta::worst_slack -max]] ps, worst hold slack [format %.1f [sta::worst_slack -min]] ps"
     if {[info exists hold_cells]} {
         unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+        set_dont_use $hold_cells
+        buffer_scan_links
     }
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
-    if {[info exists hold_cells]} {
-        set_dont_use $hold_cells
-    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/10_route.drc.rpt
