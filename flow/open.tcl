@@ -106,14 +106,26 @@ proc repair_setup {} {
 proc buffer_scan_links {} {
     set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set swapped 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set scan_input [$inst findITerm SI]
-        if {$scan_input eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
-            continue
-        }
 
-        # Walk up from the scan input through buffers to the flop or port that drives the link
-        set net [$scan_input getNet]
+    # Collect the nets into scan inputs of flops and partitions, and into scan outputs
+    set ends {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            set pin [[$term getMTerm] getName]
+            if {($pin eq "SI" && [string match SDF* [[$inst getMaster] getName]])
+                || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+                lappend ends [$term getNet]
+            }
+        }
+    }
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            lappend ends [$port getNet]
+        }
+    }
+
+    # Walk up from each through buffers to the flop or port that drives the link
+    foreach net $ends {
         while {$net ne "NULL"} {
             set driver ""
             foreach term [$net getITerms] {
