@@ -29,18 +29,18 @@ atc_slice,bench_window_end_ns,7455
 atc_slice,bench_window_start_ns,3455
 atc_slice,bench_workload_hit_pct,97
 atc_slice,bench_workload_latency_max,55
-atc_slice,cell_area_um2,4446.93
+atc_slice,cell_area_um2,4342.62
 atc_slice,core_area_um2,14484.8
 atc_slice,die_area_um2,15027
 atc_slice,excepted_endpoints,0
 atc_slice,exceptions,2
-atc_slice,hold_slack_ns,0.00953
+atc_slice,hold_slack_ns,0.008149
 atc_slice,period_ns,1
-atc_slice,power_mw,48.3724
-atc_slice,setup_slack_ns,0.018173
+atc_slice,power_mw,48.5949
+atc_slice,setup_slack_ns,0.02213
 atc_slice,synth_cells,22651
 atc_slice,timed_endpoints,25898
-atc_slice,wire_length_um,226332
+atc_slice,wire_length_um,233010
 atc_slice_b,bench_cycles,7623
 atc_slice_b,bench_hits_per_kcycle_misses_0,1000
 atc_slice_b,bench_hits_per_kcycle_misses_11,1000
@@ -199,15 +199,15 @@ atc_tracker,bench_window_end_ns,7455
 atc_tracker,bench_window_start_ns,3455
 atc_tracker,bench_workload_hit_pct,97
 atc_tracker,bench_workload_latency_max,55
-atc_tracker,cell_area_um2,3312.36
+atc_tracker,cell_area_um2,3214.18
 atc_tracker,core_area_um2,7095.21
 atc_tracker,die_area_um2,7473.94
 atc_tracker,excepted_endpoints,0
 atc_tracker,exceptions,2
-atc_tracker,hold_slack_ns,0.00902
+atc_tracker,hold_slack_ns,0.01122
 atc_tracker,period_ns,1
-atc_tracker,power_mw,13.9977
-atc_tracker,setup_slack_ns,0.040724
+atc_tracker,power_mw,13.886
+atc_tracker,setup_slack_ns,0.045389
 atc_tracker,synth_cells,16771
 atc_tracker,timed_endpoints,18008
-atc_tracker,wire_length_um,118119
+atc_tracker,wire_length_um,109803
