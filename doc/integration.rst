@@ -73,6 +73,68 @@ Every port is driven or sampled by a flip-flop next to its pin. The timing
 views assume a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each
 output.
 
+Crosstalk
+---------
+
+Timing sign-off includes no crosstalk analysis. Each corner is timed on
+extracted wires with their coupling capacitance taken as capacitance to
+ground, and no coupling delay or noise glitch is computed. The router's own
+crosstalk repair, which sharpens the edges of nets that run over or beside
+hardened blocks, is off at the top, because no limit asks for it and it took
+9,154 buffers in release 1.0. The partitions leave it at its default, and
+their routing logs report no such repair.
+
+If your chip flow runs a noise analysis, start with the top's long nets over
+and beside the partitions. ``make top-nets`` lists them from the routed top,
+with each net's routed length, its part within 5 um of a partition and over
+one, and its worst transition at the slow corner against the library limit.
+The longest in the 1.2 top (layout of commit 71cb0d8) are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Wire (um)
+     - Beside or over a partition (um)
+     - Over a partition (um)
+     - Worst transition at SS (ps)
+     - Limit (ps)
+   * - ``net17133`` (``rebuffer17141``)
+     - 217.8
+     - 115.5
+     - 95.0
+     - 127.2
+     - 320
+   * - ``_08172_`` (``_28538_``)
+     - 211.2
+     - 113.0
+     - 0.1
+     - 123.6
+     - 320
+   * - ``net17964`` (``load_slew17998``)
+     - 210.0
+     - 113.7
+     - 95.0
+     - 204.5
+     - 320
+   * - ``net17651`` (``load_slew17684``)
+     - 201.8
+     - 114.5
+     - 95.0
+     - 164.1
+     - 320
+   * - ``net17669`` (``load_slew17702``)
+     - 201.8
+     - 121.1
+     - 95.0
+     - 107.6
+     - 320
+
+In all, 8,064 top nets with 122,274 um of wire run over or within 5 um of a
+partition. The least transition margin among them is 51.2 ps, 16.0% of the
+limit, at a lookup port register. The 190 nets that end only at output ports
+have no library limit there.
+
 What the transaction layer must do
 ----------------------------------
 

@@ -186,6 +186,16 @@ with four slices. The causes and the table by origin are in the run record
 *Repair buffers of the top: release 1.0 against 1.1*. The estimate of about
 109,000 stays missed: the four slices alone place 114,460.
 
+Release 1.2 rebuilds every level. The partitions read their constraints
+after global routing, repair hold on extracted wires with the kit's delay
+cells, keep the placer's own buffers off, restitch their chains by leaf and
+tie each memory from its own cells; the top keeps the placer's buffers off
+and repairs hold with delay cells too. A slice places 26,775 cells with 201
+hold buffers, the tracker 19,953 with 733 and the top 35,321 with 1,525,
+162,374 in all with four slices (run record *Buffers of the partitions and
+the top: release 1.1 against 1.2*). The estimate stays missed: the four
+slices alone place 107,100.
+
 Clocks, modes and resets
 ------------------------
 

@@ -463,3 +463,146 @@ own unless the run is a sign-off run.
      - 0
      - record check passed at every level; DEFs equal to the recorded layouts
      - release-1.1
+   * - Partitions: constraints read after global routing, hold repaired after detailed routing (trial c1)
+     - a376536 (trial)
+     - slice, tracker
+     - finishing
+     - +6.2, +16.6
+     - 0
+     - +10.1, +10.5
+     - 
+     - 0
+     - 27,903 and 21,172 placed; 669 and 1,684 hold buffers
+     - partition-buffer-recovery
+   * - c1 with no hold repair at the clock tree and chains restitched by leaf (c2)
+     - a376536 (trial)
+     - slice, tracker
+     - finishing
+     - +5.7, +10.7
+     - 0
+     - +10.1, +11.4
+     - 
+     - 0
+     - 27,578 and 21,235 placed; 173 and 1,435 hold buffers
+     - partition-buffer-recovery
+   * - c2 with the placer's own buffers off (c3)
+     - a376536 (trial)
+     - slice, tracker
+     - finishing
+     - +5.6, +12.3
+     - 0
+     - +10.0, +10.7
+     - 
+     - 0
+     - 27,141 and 20,787 placed; 236 and 1,586 hold buffers
+     - partition-buffer-recovery
+   * - c3 with hold repaired by the kit's delay cells (c4hb)
+     - a376536 (trial)
+     - slice, tracker
+     - finishing
+     - +6.2, +13.7
+     - 0
+     - +10.0, +10.1
+     - 
+     - 0
+     - 27,113 and 19,686 placed; 208 and 485 hold buffers
+     - partition-buffer-recovery
+   * - c4hb with the port registers and those behind them clocked earlier (c4)
+     - a376536 (trial)
+     - slice, tracker
+     - slice stopped after detailed routing; tracker finishing
+     - -26.9, -29.0
+     - 
+     - +10.1, +1.9
+     - 
+     - 0
+     - tracker 19,961 placed, 793 hold buffers; not taken
+     - partition-buffer-recovery
+   * - c4hb with the port registers alone clocked earlier (c5)
+     - a376536 (trial)
+     - slice, tracker
+     - finishing
+     - -3.4, +24.5
+     - 
+     - +10.1, +11.1
+     - 
+     - 0
+     - 27,605 and 19,883 placed; 636 and 664 hold buffers; not taken
+     - partition-buffer-recovery
+   * - c2 with the placer's buffers kept below overflow 0.2 and delay cells (c6)
+     - a376536 (trial)
+     - slice, tracker
+     - finishing
+     - +17.0, +18.7
+     - 0
+     - +10.1, +10.1
+     - 
+     - 0
+     - 27,474 and 19,904 placed; not taken
+     - partition-buffer-recovery
+   * - c4hb with the queue memories clocked one level earlier (c7)
+     - trial switch, not kept
+     - tracker
+     - finishing
+     - +20.6
+     - 0
+     - +13.9
+     - 
+     - 0
+     - 19,825 placed, 619 hold buffers; not taken
+     - partition-buffer-recovery
+   * - c4hb with setup repair kept off scan_en (c8), then one tie cell for each memory (c9)
+     - a376536 (trial)
+     - slice, tracker
+     - finishing
+     - +5.9, +16.0; c9 +7.0
+     - 0
+     - +10.2, +14.4; c9 +10.1
+     - 
+     - 0
+     - c8 26,991 and 19,895 placed; c9 slice 26,775, 4 tie cells
+     - partition-buffer-recovery
+   * - Top on the 1.2 partitions: delay cells, scan_en out of setup repair (t1); placer's buffers off (t2); lead 40 ps and lag 15 ps (t3); t2 with lag 15 ps (t6)
+     - a376536 (trial)
+     - top
+     - finishing
+     - +60.8, +88.1, +74.8, +83.2
+     - 0
+     - +10.3, +10.1, +10.1, +10.1
+     - 
+     - 0
+     - 36,597, 35,118, 36,602, 34,927 placed; 1,420, 1,512, 1,528, 1,343 hold buffers
+     - partition-buffer-recovery
+   * - Top, gates of the port registers two levels up, lead 40 ps (v4) and 45 ps (v5)
+     - ad044d5 (trial)
+     - top
+     - finishing
+     - +88.3, +14.9
+     - 0
+     - +10.2, +10.1
+     - 
+     - 0
+     - 35,405 and 37,768 placed; 1,637 and 2,947 hold buffers; not taken
+     - partition-buffer-recovery
+   * - Delay cells kept off scan links: nets held (d2), then swapped for buffers (d3)
+     - 7b3dd33 (trial)
+     - slice, tracker, top
+     - finishing
+     - +7.0, +15.5, +70.4
+     - 0
+     - +10.1, +11.6, +10.1
+     - 
+     - 0
+     - d2 left 9, 19 and 0 delay cells on links; d3 none; tracker 733 hold buffers
+     - partition-buffer-recovery
+   * - Sign-off of the 1.2 slice and tracker, ``--record``
+     - 7b3dd33
+     - slice, tracker
+     - full sign-off, SIGNOFF PASS
+     - +22.1, +45.4 (sign-off)
+     - 0
+     - +8.1, +11.2 (sign-off)
+     - 
+     - 0
+     - 48.595 and 13.886 mW; 26,775 and 19,953 placed
+     - partition-buffer-recovery
