@@ -113,19 +113,19 @@ atc_top,bench_window_end_ns,7455
 atc_top,bench_window_start_ns,3455
 atc_top,bench_workload_hit_pct,97
 atc_top,bench_workload_latency_max,55
-atc_top,cell_area_um2,5717.68
+atc_top,cell_area_um2,5589.99
 atc_top,core_area_um2,84473.5
 atc_top,die_area_um2,87187
 atc_top,excepted_endpoints,5645
 atc_top,exceptions,15
-atc_top,hold_slack_ns,0.006749
+atc_top,hold_slack_ns,0.008525
 atc_top,max_delays_ns,1
 atc_top,period_ns,1
-atc_top,power_mw,221.696
-atc_top,setup_slack_ns,0.058885
+atc_top,power_mw,222.155
+atc_top,setup_slack_ns,0.086527
 atc_top,synth_cells,27543
 atc_top,timed_endpoints,33079
-atc_top,wire_length_um,457220
+atc_top,wire_length_um,443896
 atc_top_b,bench_cycles,7623
 atc_top_b,bench_hits_per_kcycle_misses_0,1000
 atc_top_b,bench_hits_per_kcycle_misses_11,1000
