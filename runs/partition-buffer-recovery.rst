@@ -325,7 +325,9 @@ Trials t1 to t6 ran on the slice before its tie change, t4 and t5 on the 1.2
 slice. The latest registers are no longer the context table's: on the 1.2
 layout the flat timing names the crossbar's output registers for slice 2 as
 the latest and a ``flush_request`` register of the register file as the
-earliest, 96.2 ps apart at SS, 3.8 ps inside the 100 ps bound. Strengthening
+earliest, 91.0 ps apart at SS on the final layout, 9.0 ps inside the 100 ps
+bound (96.2 ps before the scan links were kept on buffers), with 461.1 ps of
+insertion delay (``make checks``, flat timing). Strengthening
 the gates and leaves 15 ps late (lag 15, 57 of them in t6 where 17 were 25 ps
 late) took the hold buffers down by 169 against t2. Moving the port
 registers' gates a second level up put the port registers 40 to 45 ps ahead
@@ -471,11 +473,11 @@ release run:
      - +8.1
      - +9.0
      - +11.2
-   * - Static drop, VDD
+   * - Static drop, worst supply
      - 0.45%
      - 0.51%
      - 0.41%
-     - 0.29%
+     - 0.41%
    * - Cell area (um2)
      - 4,446.9
      - 4,342.6
@@ -508,6 +510,15 @@ The buffers of both partitions draw less (slice 0.986 to 0.874 mW, tracker
 leaf buffers that the memory ties and the changed placement moved were not
 analysed further.
 
+The top's sign-off on the 1.2 partitions (``--record``, layout of commit
+71cb0d8): SIGNOFF PASS, setup +86.5 ps at SS (1.1: +58.9), hold +8.5 ps
+(1.1: +6.7), static drop 0.65% (1.1: 0.59%), 222.155 mW on the workload
+(1.1: 221.7), of which its own cells draw 13.89 mW (1.1: 14.2): clock tree
+3.882, registers 6.203, hold buffers 0.115, slew repair 0.708, port buffers
+0.336, placement and setup buffers 0.299, logic 2.347. The drop in all,
+worst partition plus top, is 1.15% against the 2% budget (``make targets``;
+1.1: 1.03%).
+
 Aims met: the slice's hold buffers (201 against 600) and the top's placed
 cells (35,321 against 36,000). Missed, each in ``signoff/pending`` with this
 figure and cause:
@@ -531,5 +542,25 @@ figure and cause:
   on the slice before its tie change, 1,505 on the 1.2 slice before the scan
   links were kept on buffers, 1,525 after).
 
+B stepping on 1.2
+-----------------
+
+``make handoff-b`` rebuilt both B layouts on the 1.2 A layouts by the same
+ECO scripts and patches: the slice's change takes 18 spare gates and the
+top's 28 gates and 2 flops (30 cells, the limit), both flops moved to the
+nearest leaf of their clock and stitched into the nearest chain. ``make
+eco-check`` passed (XOR clean below V1 at every level), and ``make
+checks-b`` passed: scan shift of the B slice and B top, flat timing of the B
+top (setup +39.9 ps at SS, hold +10.1 ps at FF, 461.2 ps insertion, 91.0 ps
+skew) and both B equivalence proofs, which ended EQUIVALENT, as did the A
+top's (``make equiv-top``). The slice's change meets setup on every path
+that it changes; on the S3 decision endpoints it leaves 39.9 ps at SS,
+against 73.6 ps on the 1.1 slice, while the A slice keeps 371.7 ps there.
+The ECO check first failed on the rebuilt top: its chain walk stopped at
+delay cells, so both new flops read as on no chain; it now walks through
+them as through buffers. The B levels' sign-offs with ``--record`` were not
+run on 1.2.
+
 What was not checked: the trials' figures are the flow's own, not sign-off's;
-the flat skew was measured only on the 1.2 layouts, not on the trials.
+the flat skew was measured only on the 1.2 layouts, not on the trials. Flat
+timing of the 1.2 A layouts: setup +43.0 ps at SS, hold +9.3 ps at FF.

@@ -12,10 +12,11 @@ invalidation tracker (`atc_tracker`), 22 SRAMs in all.
 ![Routed top level](doc/atc_top.png)
 
 The picture is the routed top, with the four slices around the spine and the
-tracker in its middle (`make doc-picture`, from the layouts of commit
-29423d0). `doc/atc_top_grid.png` shows the same top's power grid from M5 up:
+tracker in its middle (`make doc-picture`, from the 1.2 layouts of commit
+71cb0d8). `doc/atc_top_grid.png` shows the same top's power grid from M5 up:
 the M8 and M9 straps every 2.7 um and the bump pads of seven M9 fingers.
-`doc/atc_slice.png` and `doc/atc_tracker.png` show the routed partitions.
+`doc/atc_slice.png` and `doc/atc_tracker.png` show the routed 1.2 partitions
+(each level's `routed.png` from `make handoff`, shrunk).
 
 ## Status
 
@@ -38,10 +39,27 @@ top places 37,823 cells instead of 52,983, with 2,402 hold buffers instead of
 2,500 and 4,000. The B top is rebuilt on it by its own ECO and scripts (30
 spare cells, XOR clean below V1 at every level).
 
-**Open, both releases.** The design places 173,617 cells with four slices
-(188,777 in 1.0) against the requirements' "about 109,000"
+**Release 1.2 is not released yet.** The working tree at commit 71cb0d8
+rebuilds every level to recover the partitions' buffers at their causes and
+to finish the top's (`runs/partition-buffer-recovery.rst`). Sign-off runs
+with `--record` in the working tree gave SIGNOFF PASS at the 1.2 slice and
+tracker (layouts of commit 7b3dd33, which 71cb0d8 is expected to rebuild
+unchanged) and at the 1.2 top (layout of commit 71cb0d8); `make checks`,
+`make eco-check` and `make checks-b` passed on those layouts and the B
+layouts rebuilt on them, and the three routed-netlist equivalence proofs
+ended EQUIVALENT. Not yet run for 1.2: the sign-offs
+of the B slice and the B top with `--record` (`runs/signoff.csv` still holds
+their 1.1 figures, so `make signoff` fails their record checks until then),
+and the uninterrupted `make signoff` in a clean clone that makes the release.
+
+**Open.** The design places 162,374 cells with four slices in 1.2 (173,617
+in 1.1, 188,777 in 1.0) against the requirements' "about 109,000"
 (`signoff/pending`, `placed_cells_total`); the four slices alone place
-114,460, and nothing was cut or padded.
+107,100, and nothing was cut or padded. Three of the 1.2 aims are missed
+after three attempts each, and stand in `signoff/pending` with their best
+figure and cause: the slice's placed cells (26,775 against 26,500), the
+tracker's placed cells and hold buffers (19,953 against 19,500, 733 against
+700) and the top's hold buffers (1,525 against 1,500).
 
 **Closed in 1.1: the top's own equivalence proofs.** The B top's proof (`make
 equiv-eco-top`), which had ended without an answer in 1.0 and on the 1.1
@@ -58,7 +76,9 @@ stepping ECO record, last section).
 
 **B stepping.** The slice's change (a write that hits a read-only entry
 becomes a miss) takes 18 spare gates and leaves 73.6 ps on the S3 decision
-endpoints (ECO run of commit fae8405; the slice is unchanged in 1.1). The
+endpoints (ECO run of commit fae8405; the slice is unchanged in 1.1), and
+39.9 ps on the 1.2 slice (`make handoff-b` of commit 71cb0d8; the A slice
+keeps 371.7 ps there against the 150 ps that the change needs). The
 top's change (the no-context invalidation status and mask bits) takes 28 spare
 gates and 2 spare flops on the 1.1 top, 30 cells, the limit; one flop moves to
 the nearest leaf of its clock. Both routes are clean, no layer below V1
@@ -66,40 +86,50 @@ changes at any level (GDS XOR, `make eco-check`), and the B bench passes on
 the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 `runs/b-stepping-tests.rst`).
 
-| Target (specification) | 1.0 (release run of commit 0478122) | 1.1 (release run of commit ad40f53; the partitions' layouts are 1.0's) |
+| Target (specification) | 1.1 (release run of commit ad40f53; the partitions' layouts are 1.0's) | 1.2 (working-tree sign-off runs with `--record`; partitions of commit 7b3dd33, top and B of commit 71cb0d8; not yet released) |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +39.8 ps; flat +22.3 ps. B: slice +19.1 ps, top +16.6 ps; flat +8.0 ps | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps |
-| Hold at every corner | A: +9.5, +9.0, +9.6 ps; flat +10.2 ps. B: slice +10.1 ps, top +9.6 ps; flat +10.2 ps | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps |
-| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 444.7 ps, 81.7 ps at SS; B: 444.8 ps, 81.7 ps | A: 449.7 ps, 92.6 ps at SS; B: 449.8 ps, 92.6 ps |
-| Top's placed cells, at most 42,000 (1.1 aim) | 52,983 | 37,823 (`make cell-origins`) |
-| Top's hold buffers, at most 2,500 (1.1 aim) | 7,822 | 2,402 (`make hold-buffers`) |
-| Top's slew repair buffers, at most 4,000 (1.1 aim) | 9,320 | 290 (`make repair-buffers`) |
-| Power on the workload | top 223.2 mW, its own cells 15.7 mW; slice 48.4 mW, tracker 14.0 mW | top 221.7 mW, its own cells 14.2 mW (`make power-split` on the same layouts, commit 29423d0); slice 48.4 mW, tracker 14.0 mW; B top 221.7 mW |
-| Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random traffic 2,981) | 3,614 (random 2,981), the top's sign-off |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps | A: slice +22.1 ps, tracker +45.4 ps, top +86.5 ps; flat +43.0 ps (`make checks`). B: not signed off yet; flat +39.9 ps (`make checks-b`) |
+| Hold at every corner | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps | A: +8.1, +11.2, +8.5 ps; flat +9.3 ps. B: not signed off yet; flat +10.1 ps |
+| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 449.7 ps, 92.6 ps at SS; B: 449.8 ps, 92.6 ps | A: 461.1 ps, 91.0 ps at SS (`make checks`); B: 461.2 ps, 91.0 ps (`make checks-b`) |
+| Placed cells: slice at most 26,500, tracker 19,500, top 36,000 (1.2 aims) | 28,615, 21,334, 37,823 | **26,775**, **19,953**, 35,321 (`make cell-origins`) |
+| Hold buffers: slice at most 600, tracker 700, top 1,500 (1.2 aims) | 1,407, 1,837, 2,402 | 201, **733**, **1,525** (`make hold-buffers`) |
+| Buffers of timing-driven placement | 2,081, 1,017, 2,913 | 0 at every level (`make repair-buffers`) |
+| Power on the workload | top 221.7 mW, its own cells 14.2 mW; slice 48.4 mW, tracker 14.0 mW; B top 221.7 mW | top 222.2 mW, its own cells 13.9 mW; slice 48.6 mW, tracker 13.9 mW (`make power-split`) |
+| Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random 2,981), the top's sign-off | 3,614 (random 2,981), the top's sign-off |
 | Hit latency, at most 9 cycles | 9 | 9 |
-| Outline about 2:1, channels at most 10 um | 2.11, 8.64 um | the same (`make targets`) |
-| Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 (the same in B) | the same |
-| SLVT at most 35% of cells | 5.1%, 1.1%, 3.4% (slice, tracker, top) | top 4.5% (`make targets`) |
-| Spare cells 3% of cell area per level, within 25 um | 3.30%, 3.22%, 3.26%; at most 11.6 um | top 4.01%, at most 11.6 um (`make targets`) |
-| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.70%, 1.15% in all. B: slice 0.45%, top 0.70% | A: slice 0.45%, tracker 0.41%, top 0.59%, 1.03% in all. B: slice 0.45%, top 0.59% |
-| Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 |
-| Coverage, 90% of lines and branches | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% | top 98.5% and 98.0% (the same RTL) |
-| About 109,000 placed cells | **188,777** placed with four slices, from 134,918 synthesized | **173,617** (`make cell-origins`) |
-| B stepping: at most 30 cells a change, new flops on the nearest leaf and chain, XOR clean below V1 | slice 18 gates; top 28 gates and 2 flops; XOR clean at every level | top 28 gates and 2 flops; XOR clean at every level (`make eco-check`) |
+| Outline about 2:1, channels at most 10 um | 2.11, 8.64 um (`make targets`) | the same (`make targets`) |
+| Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 | the same |
+| SLVT at most 35% of cells | top 4.5% | slice 5.4%, tracker 4.5%, top 3.8% (`make targets`) |
+| Spare cells 3% of cell area per level, within 25 um | top 4.01%, at most 11.6 um | 3.38%, 3.32%, 4.10%; at most 11.6 um (`make targets`) |
+| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.59%, 1.03% in all. B: slice 0.45%, top 0.59% | A: slice 0.51%, tracker 0.41%, top 0.65%, 1.15% in all (`make targets`) |
+| Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18 |
+| Coverage, 90% of lines and branches | top 98.5% and 98.0% (the same RTL) | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% |
+| About 109,000 placed cells | **173,617** (`make cell-origins`) | **162,374** (`make cell-origins`) |
+| B stepping: at most 30 cells a change, new flops on the nearest leaf and chain, XOR clean below V1 | top 28 gates and 2 flops; XOR clean at every level (`make eco-check`) | slice 18 gates, top 28 gates and 2 flops; XOR clean at every level (`make eco-check`); the slice's change leaves 39.9 ps on the S3 decision endpoints |
 
 Figures in bold miss their target. The 1.0 release run's figures are in
-`runs/release-1.0.rst`. `runs/signoff.csv` holds every level's recorded
-figures: the slice's and tracker's from the 1.0 release run, the B slice's
-and the A and B top's from their 1.1 runs on the same layouts; the 1.1
-release run reproduced every one of them. The 1.1 column's figures come from
-that run (`runs/release-1.1.rst`) unless a make target is named; the placed
-cells and buffer counts come from the make targets named on the layouts of
-commit 29423d0, which the release run rebuilt byte for byte (DEF). The design
-is 24% above its cell estimate at synthesis, with nothing cut or padded, and
-59% above it once placed, routed and repaired. `runs/` keeps the table of runs and a record of
+`runs/release-1.0.rst`, and those of 1.1 in `runs/release-1.1.rst`: the 1.1
+column comes from that run unless a make target is named. `runs/signoff.csv`
+holds every level's recorded figures: the A levels' from their 1.2 sign-off
+runs with `--record`, the B levels' from their 1.1 runs. The 1.2 column's
+sign-off figures come from those runs, and its other figures from the make
+targets named, run on the same layouts. The design is 24% above its cell
+estimate at synthesis, with nothing cut or padded, and 49% above it once
+placed, routed and repaired. `runs/` keeps the table of runs and a record of
 each run that decided something.
 
 ## Release notes
+
+**1.2**, not yet released. Every level is rebuilt: the partitions read
+their constraints after global routing and repair hold on extracted wires,
+with the kit's delay cells except on scan links; chains are restitched by
+leaf; the placer's own buffers are off at every level; setup repair leaves
+`scan_en` alone; each slice memory has its own tie cells; the top strengthens
+its clock branches 15 ps late. 162,374 placed cells with four slices instead
+of 173,617. The RTL, the testbench and every limit are unchanged, and GDS
+streaming now gives the same bytes from the same database. The B stepping is
+rebuilt on the 1.2 layouts by its own ECOs; its sign-offs and the release run
+are still to run.
 
 **1.1**, built from commit ad40f53. The top is rebuilt with 37,823 placed
 cells instead of 52,983: the router's own crosstalk repair, which no limit
@@ -152,8 +182,10 @@ everything that names those tools.
 | `make doc-picture` | The README's pictures of the routed top and of its power grid |
 | `make cell-origins` | Each level's placed cells by origin, from the stage checkpoints, into `build/LEVEL/cell_origins.txt` |
 | `make exceptions` | The endpoints under each of the top's timing exceptions, and the structural check behind its scan false path |
-| `make hold-buffers` | The top's hold buffers by path, after `make cell-origins` |
-| `make repair-buffers` | The top's slew, capacitance and length repair buffers by the net they were added on |
+| `make hold-buffers` | Every level's hold buffers by path, after `make cell-origins` |
+| `make repair-buffers` | The top's slew, capacitance and length repair buffers, and every level's placement buffers and split tie cells, by the net they were added on |
+| `make top-nets` | The top's nets over or beside the partitions, with length and worst slew at SS |
+| `make trial LEVEL=... FROM=STAGE NAME=... SETTINGS=FILE` | One level's stages from `FROM` on, in `build/trial/NAME`, with trial settings over the level's own |
 | `make power-split` | Each level's sign-off power split by kind of cell, from the runs in `build/signoff` |
 | `signoff run signoff/LEVEL.toml` | Full sign-off of a level, after `make handoff` |
 | `make signoff` | Both steppings from a clean checkout: `make handoff` and `make handoff-b`, the sign-off of every A level, `make checks`, then `make signoff-b`; it fails when any step fails |
