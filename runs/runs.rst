@@ -606,3 +606,25 @@ own unless the run is a sign-off run.
      - 0
      - 48.595 and 13.886 mW; 26,775 and 19,953 placed
      - partition-buffer-recovery
+   * - Sign-off of the 1.2 top, ``--record``
+     - 71cb0d8
+     - top
+     - full sign-off, SIGNOFF PASS
+     - +86.5 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 
+     - 0
+     - 222.155 mW, 35,321 placed, 1,525 hold buffers; flat skew 91.0 ps, ``make checks`` passed
+     - partition-buffer-recovery
+   * - B stepping rebuilt on the 1.2 layouts
+     - 71cb0d8
+     - slice (B), top (B)
+     - ECO routed; ``make eco-check`` and ``make checks-b`` passed
+     - flat +39.9
+     - 0
+     - flat +10.1
+     - 
+     - 0
+     - 18 and 30 spare cells; both B proofs EQUIVALENT; no B sign-off yet
+     - partition-buffer-recovery

@@ -253,3 +253,130 @@ frozen list that names the moved mask flop:
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       43 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS atc_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+
+Release 1.2 work (working tree, ``--record``)
+---------------------------------------------
+
+The A slice and tracker on the layouts of commit 7b3dd33 and the A top on
+the layout of commit 71cb0d8, ``signoff run signoff/LEVEL.toml --record -j 8``.
+
+The slice:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 45 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  equiv        6 of 6 items passed, 116 s
+   PASS  electrical   13 of 13 items passed, 135 s
+   PASS  parasitics   3 of 3 items passed, 137 s
+   PASS  slack        36 of 36 items passed, 138 s
+   PASS  corners      11 of 11 items passed, 138 s
+   PASS  crossings    2 of 2 items passed, 140 s
+   PASS  lvs          7 of 7 items passed, 144 s
+   PASS  macros       11 of 11 items passed, 886 s
+   PASS  exceptions   3 of 3 items passed, 1131 s
+   PASS  constrained  19 of 19 items passed, 1131 s
+   PASS  clocks       10 of 10 items passed, 1131 s
+   PASS  sdc          20 of 20 items passed, 1132 s
+   PASS  power        3 of 3 items passed, 1789 s
+   PASS  routing      5 of 5 items passed, 1808 s
+   PASS  ir           2 of 2 items passed, 2274 s
+   PASS  rtl          6 of 6 items passed, 2323 s
+   PASS  bench        15 of 15 items passed, 2353 s
+   PASS  coverage     3 of 3 items passed, 2359 s
+   PASS  drc          3 of 3 items passed, 2380 s
+   PASS  gatesim      24 of 24 items passed, 2397 s
+   PASS  mutants      2 of 2 items passed, 2727 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       42 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The tracker:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 35 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  parasitics   3 of 3 items passed, 61 s
+   PASS  electrical   13 of 13 items passed, 61 s
+   PASS  slack        36 of 36 items passed, 63 s
+   PASS  corners      11 of 11 items passed, 68 s
+   PASS  crossings    2 of 2 items passed, 74 s
+   PASS  macros       7 of 7 items passed, 77 s
+   PASS  placement    4 of 4 items passed, 89 s
+   PASS  lvs          7 of 7 items passed, 102 s
+   PASS  exceptions   3 of 3 items passed, 204 s
+   PASS  constrained  19 of 19 items passed, 204 s
+   PASS  clocks       10 of 10 items passed, 204 s
+   PASS  sdc          20 of 20 items passed, 204 s
+   PASS  routing      5 of 5 items passed, 769 s
+   PASS  rtl          6 of 6 items passed, 1468 s
+   PASS  coverage     3 of 3 items passed, 1469 s
+   PASS  power        3 of 3 items passed, 1505 s
+   PASS  bench        15 of 15 items passed, 2098 s
+   PASS  ir           2 of 2 items passed, 2173 s
+   PASS  gatesim      24 of 24 items passed, 2222 s
+   PASS  drc          3 of 3 items passed, 2228 s
+   PASS  mutants      2 of 2 items passed, 2325 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       42 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  placement    4 of 4 items passed, 49 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  parasitics   3 of 3 items passed, 203 s
+   PASS  electrical   13 of 13 items passed, 210 s
+   PASS  slack        36 of 36 items passed, 213 s
+   PASS  corners      11 of 11 items passed, 219 s
+   PASS  crossings    8 of 8 items passed, 220 s
+   PASS  lvs          7 of 7 items passed, 467 s
+   PASS  rtl          6 of 6 items passed, 1140 s
+   PASS  equiv        6 of 6 items passed, 1420 s
+   PASS  bench        16 of 16 items passed, 1458 s
+   PASS  coverage     3 of 3 items passed, 1513 s
+   PASS  clocks       16 of 16 items passed, 1969 s
+   PASS  constrained  19 of 19 items passed, 1969 s
+   PASS  exceptions   3 of 3 items passed, 1969 s
+   PASS  sdc          21 of 21 items passed, 1970 s
+   PASS  routing      5 of 5 items passed, 2042 s
+   PASS  grid         7 of 7 items passed, 2075 s
+   PASS  power        4 of 4 items passed, 2140 s
+   PASS  macros       11 of 11 items passed, 2434 s
+   PASS  ir           2 of 2 items passed, 2485 s
+   PASS  gatesim      24 of 24 items passed, 2677 s
+   PASS  drc          3 of 3 items passed, 3054 s
+   PASS  mutants      2 of 2 items passed, 3305 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       43 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
