@@ -239,6 +239,17 @@ power-split`` (``flow/power_split.py``) splits each level's sign-off power by
 kind of cell from the run's per-instance table, and with ``--check`` fails
 unless the kinds add up to the run's total within 1%: it failed on a copy of
 the top's table cut to its first two instances (207.5 mW against 223.2 mW).
+For release 1.2 the same script, with ``KIND`` set to ``placement`` or
+``setup``, sorts each level's buffers of timing-driven placement, the tie cells
+that repair split, and setup repair buffers, and ``make hold-buffers`` sorts
+every level's hold buffers. ``make top-nets`` (``flow/top_nets.tcl``) lists
+the top's nets over or within 5 um of a partition with their worst slew at
+the slow corner, and fails when it finds no partition or no such net, or
+cannot read a slew: it failed on a missing database and on the slice's
+database read as a top. The ECO check's and the scan input check's chain
+walks now pass through the kit's delay cells as through buffers; the ECO
+check failed on the 1.2 top before that change, finding the B top's two new
+flops on no chain.
 The scan shift and four-state checks now take every clock gate model in
 ``sim/cells``; the scan preparation stopped on the top's ``ICGx3`` gates,
 which had none, before the model was added.
