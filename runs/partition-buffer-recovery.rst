@@ -13,8 +13,9 @@ that ``make handoff`` built: the partitions from commit 7b3dd33, the top and
 both B layouts from commit 71cb0d8. The two commits differ only in the scan
 link swap of the routing stage, which in 71cb0d8 also walks from partitions'
 scan inputs and from scan outputs; it finds no delay cell on those paths of a
-partition (both partitions' scan shift checks pass), so 71cb0d8 is expected
-to rebuild the same partitions, which was not run. Every count is of
+partition. ``make views-slice views-tracker`` in a clean clone of commit
+3d94f37, whose flow is that of 71cb0d8, rebuilt both partitions with final
+DEF and GDS equal byte for byte to the signed-off ones. Every count is of
 placed cells; taps, fill, memories and partitions are not counted.
 
 Baseline: the partitions in 1.1

@@ -43,8 +43,9 @@ spare cells, XOR clean below V1 at every level).
 rebuilds every level to recover the partitions' buffers at their causes and
 to finish the top's (`runs/partition-buffer-recovery.rst`). Sign-off runs
 with `--record` in the working tree gave SIGNOFF PASS at the 1.2 slice and
-tracker (layouts of commit 7b3dd33, which 71cb0d8 is expected to rebuild
-unchanged) and at the 1.2 top (layout of commit 71cb0d8); `make checks`,
+tracker (layouts of commit 7b3dd33; `make views-slice views-tracker` in a
+clean clone of commit 3d94f37, whose flow is 71cb0d8's, rebuilt both with
+DEF and GDS equal byte for byte) and at the 1.2 top (layout of commit 71cb0d8); `make checks`,
 `make eco-check` and `make checks-b` passed on those layouts and the B
 layouts rebuilt on them, and the three routed-netlist equivalence proofs
 ended EQUIVALENT. Not yet run for 1.2: the sign-offs
