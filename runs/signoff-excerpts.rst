@@ -380,3 +380,43 @@ The top:
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       43 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS atc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The B slice on the 1.2 slice, ``signoff run signoff/atc_slice_b.toml --record -j 8``:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  grid         7 of 7 items passed, 33 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  electrical   13 of 13 items passed, 86 s
+   PASS  parasitics   3 of 3 items passed, 87 s
+   PASS  corners      11 of 11 items passed, 90 s
+   PASS  slack        36 of 36 items passed, 90 s
+   PASS  frozen       7 of 7 items passed, 93 s
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  macros       11 of 11 items passed, 114 s
+   PASS  lvs          7 of 7 items passed, 126 s
+   PASS  exceptions   3 of 3 items passed, 242 s
+   PASS  constrained  19 of 19 items passed, 242 s
+   PASS  clocks       10 of 10 items passed, 243 s
+   PASS  sdc          20 of 20 items passed, 243 s
+   PASS  crossings    2 of 2 items passed, 1278 s
+   PASS  equiv        6 of 6 items passed, 1290 s
+   PASS  rtl          6 of 6 items passed, 1300 s
+   PASS  routing      5 of 5 items passed, 2464 s
+   PASS  coverage     3 of 3 items passed, 2523 s
+   PASS  bench        15 of 15 items passed, 3550 s
+   PASS  drc          3 of 3 items passed, 3564 s
+   PASS  gatesim      24 of 24 items passed, 3616 s
+   PASS  power        3 of 3 items passed, 3678 s
+   PASS  ir           2 of 2 items passed, 3720 s
+   PASS  mutants      2 of 2 items passed, 3751 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       42 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

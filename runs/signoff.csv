@@ -71,18 +71,18 @@ atc_slice_b,bench_window_end_ns,7455
 atc_slice_b,bench_window_start_ns,3455
 atc_slice_b,bench_workload_hit_pct,97
 atc_slice_b,bench_workload_latency_max,55
-atc_slice_b,cell_area_um2,4446.93
+atc_slice_b,cell_area_um2,4342.62
 atc_slice_b,core_area_um2,14484.8
 atc_slice_b,die_area_um2,15027
 atc_slice_b,excepted_endpoints,0
 atc_slice_b,exceptions,2
-atc_slice_b,hold_slack_ns,0.0101
+atc_slice_b,hold_slack_ns,0.008149
 atc_slice_b,period_ns,1
-atc_slice_b,power_mw,48.3767
-atc_slice_b,setup_slack_ns,0.019148
+atc_slice_b,power_mw,48.5999
+atc_slice_b,setup_slack_ns,0.022104
 atc_slice_b,synth_cells,22695
 atc_slice_b,timed_endpoints,25898
-atc_slice_b,wire_length_um,226731
+atc_slice_b,wire_length_um,233377
 atc_top,bench_cycles,7623
 atc_top,bench_hits_per_kcycle_misses_0,1000
 atc_top,bench_hits_per_kcycle_misses_11,1000

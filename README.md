@@ -48,10 +48,11 @@ clean clone of commit 3d94f37, whose flow is 71cb0d8's, rebuilt both with
 DEF and GDS equal byte for byte) and at the 1.2 top (layout of commit 71cb0d8); `make checks`,
 `make eco-check` and `make checks-b` passed on those layouts and the B
 layouts rebuilt on them, and the three routed-netlist equivalence proofs
-ended EQUIVALENT. Not yet run for 1.2: the sign-offs
-of the B slice and the B top with `--record` (`runs/signoff.csv` still holds
-their 1.1 figures, so `make signoff` fails their record checks until then),
-and the uninterrupted `make signoff` in a clean clone that makes the release.
+ended EQUIVALENT. The B slice, rebuilt on the 1.2
+slice, gave SIGNOFF PASS with `--record` too. Not yet run for 1.2: the B
+top's sign-off with `--record` (`runs/signoff.csv` still holds its 1.1
+figures, so `make signoff` fails its record check until then), and the
+uninterrupted `make signoff` in a clean clone that makes the release.
 
 **Open.** The design places 162,374 cells with four slices in 1.2 (173,617
 in 1.1, 188,777 in 1.0) against the requirements' "about 109,000"
@@ -89,8 +90,8 @@ the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 
 | Target (specification) | 1.1 (release run of commit ad40f53; the partitions' layouts are 1.0's) | 1.2 (working-tree sign-off runs with `--record`; partitions of commit 7b3dd33, top and B of commit 71cb0d8; not yet released) |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps | A: slice +22.1 ps, tracker +45.4 ps, top +86.5 ps; flat +43.0 ps (`make checks`). B: not signed off yet; flat +39.9 ps (`make checks-b`) |
-| Hold at every corner | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps | A: +8.1, +11.2, +8.5 ps; flat +9.3 ps. B: not signed off yet; flat +10.1 ps |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps | A: slice +22.1 ps, tracker +45.4 ps, top +86.5 ps; flat +43.0 ps (`make checks`). B: slice +22.1 ps, top not signed off yet; flat +39.9 ps (`make checks-b`) |
+| Hold at every corner | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps | A: +8.1, +11.2, +8.5 ps; flat +9.3 ps. B: slice +8.1 ps, top not signed off yet; flat +10.1 ps |
 | Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 449.7 ps, 92.6 ps at SS; B: 449.8 ps, 92.6 ps | A: 461.1 ps, 91.0 ps at SS (`make checks`); B: 461.2 ps, 91.0 ps (`make checks-b`) |
 | Placed cells: slice at most 26,500, tracker 19,500, top 36,000 (1.2 aims) | 28,615, 21,334, 37,823 | **26,775**, **19,953**, 35,321 (`make cell-origins`) |
 | Hold buffers: slice at most 600, tracker 700, top 1,500 (1.2 aims) | 1,407, 1,837, 2,402 | 201, **733**, **1,525** (`make hold-buffers`) |
@@ -111,8 +112,8 @@ the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 Figures in bold miss their target. The 1.0 release run's figures are in
 `runs/release-1.0.rst`, and those of 1.1 in `runs/release-1.1.rst`: the 1.1
 column comes from that run unless a make target is named. `runs/signoff.csv`
-holds every level's recorded figures: the A levels' from their 1.2 sign-off
-runs with `--record`, the B levels' from their 1.1 runs. The 1.2 column's
+holds every level's recorded figures: the A levels' and the B slice's from their
+1.2 sign-off runs with `--record`, the B top's from its 1.1 run. The 1.2 column's
 sign-off figures come from those runs, and its other figures from the make
 targets named, run on the same layouts. The design is 24% above its cell
 estimate at synthesis, with nothing cut or padded, and 49% above it once
