@@ -57,7 +57,7 @@ uninterrupted `make signoff` in a clean clone that makes the release.
 **Open.** The design places 162,374 cells with four slices in 1.2 (173,617
 in 1.1, 188,777 in 1.0) against the requirements' "about 109,000"
 (`signoff/pending`, `placed_cells_total`); the four slices alone place
-107,100, and nothing was cut or padded. Three of the 1.2 aims are missed
+107,100, and nothing was cut or padded. Four of the 1.2 aims are missed
 after three attempts each, and stand in `signoff/pending` with their best
 figure and cause: the slice's placed cells (26,775 against 26,500), the
 tracker's placed cells and hold buffers (19,953 against 19,500, 733 against
