@@ -120,6 +120,25 @@ Limits: clock gates are not counted as sinks, and the skew is global per
 clock rather than between launching and capturing pairs, so it is the
 stricter of the two.
 
+Floorplan check at placement
+----------------------------
+
+``make check-slice`` (run by ``make ci``) and ``make check-tracker`` run the
+floorplan check (``flow/check_floorplan.tcl``) on the detailed placement:
+utilization, threshold mix, keep-outs, pin sides and layers, macro facing,
+routing layers, scan chains and spares. A placed partition lacks the clock
+tree, the hold buffers and the finishing rounds' cells, which only add to its
+area. On the layouts of release 1.2 they added 2.1 points of utilization in a
+slice (49.2% placed, 51.3% finished) and 2.3 in the tracker (44.4% and
+46.7%), from this check at placement and from ``make checks`` on the layouts
+of commit 2a4fe77. At placement the check adds these points and judges the
+figure that the target speaks of, the finished layout's, within 3 points; the
+finished layout's own figure is judged within 2 points by ``make checks``.
+
+Limits: the added points are measured on one build and are not recomputed.
+A change that moves the later stages' cell counts by a point or more needs
+new figures here.
+
 Targets
 -------
 
@@ -186,6 +205,15 @@ How each script was seen to fail
    * - Targets
      - No sign-off report with ``ir_drop_pct`` yet
      - ``fail ir_drop_total_pct missing``
+   * - Floorplan check at placement
+     - Copy of the flow with the slice's utilization target set to 58%, on
+       the placed slice of release 1.2
+     - ``fail utilization: 49.2% placed, 51.3% with the 2.1 points that the
+       later stages add, against 58% within 3 points`` and exit 1
+   * - Floorplan check at placement
+     - The placed slice of release 1.2, before the later stages' points were
+       added
+     - ``fail utilization: 49.2% against 53% within 3 points`` (``make ci``)
 
 The B stepping's scripts
 ------------------------

@@ -63,9 +63,23 @@ foreach inst $macros {
 }
 set free_area [expr {[microns [$core getDX]] * [microns [$core getDY]] - $macro_area}]
 set measured [expr {$cell_area / $free_area}]
+# A placed partition lacks the clock tree, the hold buffers and the finishing rounds' cells, which only add to
+# its area: on the layouts of release 1.2 they added 2.1 points in a slice (49.2% placed, 51.3% finished) and
+# 2.3 in the tracker (44.4% and 46.7%). At placement the check adds them, and judges the figure that the
+# target speaks of, the finished layout's; on a finished layout it judges the measured figure.
+set growth 0.0
+if {$checkpoint eq "8_detail_place"} {
+    set growth [dict get {atc_slice 0.021 atc_tracker 0.023 atc_top 0.0} $level]
+}
 if {$level ne "atc_top"} {
-    judge utilization [expr {abs($measured - $utilization) <= 0.03}] \
-        "[format %.1f [expr {100 * $measured}]]% against [format %.0f [expr {100 * $utilization}]]% within 3 points"
+    set expected [expr {$measured + $growth}]
+    set text "[format %.1f [expr {100 * $measured}]]%"
+    if {$growth > 0} {
+        append text " placed, [format %.1f [expr {100 * $expected}]]% with the\
+            [format %.1f [expr {100 * $growth}]] points that the later stages add,"
+    }
+    judge utilization [expr {abs($expected - $utilization) <= 0.03}] \
+        "$text against [format %.0f [expr {100 * $utilization}]]% within 3 points"
 } else {
     judge utilization 1 "[format %.1f [expr {100 * $measured}]]% of the spine and channels, no target"
 }
