@@ -156,19 +156,19 @@ atc_top_b,bench_window_end_ns,7455
 atc_top_b,bench_window_start_ns,3455
 atc_top_b,bench_workload_hit_pct,97
 atc_top_b,bench_workload_latency_max,55
-atc_top_b,cell_area_um2,5717.68
+atc_top_b,cell_area_um2,5589.99
 atc_top_b,core_area_um2,84473.5
 atc_top_b,die_area_um2,87187
 atc_top_b,excepted_endpoints,5653
 atc_top_b,exceptions,15
-atc_top_b,hold_slack_ns,0.00677
+atc_top_b,hold_slack_ns,0.008525
 atc_top_b,max_delays_ns,1
 atc_top_b,period_ns,1
-atc_top_b,power_mw,221.714
-atc_top_b,setup_slack_ns,0.058869
+atc_top_b,power_mw,222.176
+atc_top_b,setup_slack_ns,0.071316
 atc_top_b,synth_cells,27643
 atc_top_b,timed_endpoints,33083
-atc_top_b,wire_length_um,457903
+atc_top_b,wire_length_um,444671
 atc_tracker,bench_cycles,7623
 atc_tracker,bench_hits_per_kcycle_misses_0,1000
 atc_tracker,bench_hits_per_kcycle_misses_11,1000
