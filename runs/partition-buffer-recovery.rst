@@ -559,8 +559,15 @@ that it changes; on the S3 decision endpoints it leaves 39.9 ps at SS,
 against 73.6 ps on the 1.1 slice, while the A slice keeps 371.7 ps there.
 The ECO check first failed on the rebuilt top: its chain walk stopped at
 delay cells, so both new flops read as on no chain; it now walks through
-them as through buffers. The B levels' sign-offs with ``--record`` were not
-run on 1.2.
+them as through buffers.
+
+Both B levels were then signed off with ``--record`` on these layouts: the B
+slice gave SIGNOFF PASS with setup +22.1 ps, hold +8.1 ps and 48.6 mW
+(commit fb81af7), and the B top SIGNOFF PASS with setup +71.3 ps, hold
++8.5 ps, 222.2 mW and 0.65% drop (commit f4e1919; verdict lines in *Sign-off
+report excerpts*). The B top's worst setup path at SS is the ECO's own: the
+register read through two spare gates (``spare_0_7``, ``spare_99_9``) into
+``u_bridge.held_rdata[0]``, 15.2 ps below the A top's worst (+86.5 ps).
 
 What was not checked: the trials' figures are the flow's own, not sign-off's;
 the flat skew was measured only on the 1.2 layouts, not on the trials. Flat

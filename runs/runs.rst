@@ -626,5 +626,27 @@ own unless the run is a sign-off run.
      - flat +10.1
      - 
      - 0
-     - 18 and 30 spare cells; both B proofs EQUIVALENT; no B sign-off yet
+     - 18 and 30 spare cells; both B proofs EQUIVALENT
+     - partition-buffer-recovery
+   * - Sign-off of the 1.2 B slice, ``--record``
+     - fb81af7
+     - slice (B)
+     - full sign-off, SIGNOFF PASS
+     - +22.1 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 48.6 mW
+     - partition-buffer-recovery
+   * - Sign-off of the 1.2 B top, ``--record``
+     - f4e1919
+     - top (B)
+     - full sign-off, SIGNOFF PASS
+     - +71.3 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 
+     - 0
+     - 222.176 mW, drop 0.65%; worst setup path the ECO's register read
      - partition-buffer-recovery

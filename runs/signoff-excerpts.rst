@@ -420,3 +420,44 @@ The B slice on the 1.2 slice, ``signoff run signoff/atc_slice_b.toml --record -j
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       42 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS atc_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The B top on the 1.2 top, ``signoff run signoff/atc_top_b.toml --record -j 8`` (layout of commit
+71cb0d8's flow, recorded at commit f4e1919):
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  grid         7 of 7 items passed, 111 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  placement    4 of 4 items passed, 126 s
+   PASS  parasitics   3 of 3 items passed, 142 s
+   PASS  electrical   13 of 13 items passed, 147 s
+   PASS  slack        36 of 36 items passed, 151 s
+   PASS  corners      11 of 11 items passed, 158 s
+   PASS  equiv        6 of 6 items passed, 159 s
+   PASS  frozen       7 of 7 items passed, 165 s
+   PASS  crossings    8 of 8 items passed, 173 s
+   PASS  lvs          7 of 7 items passed, 528 s
+   PASS  macros       11 of 11 items passed, 2605 s
+   PASS  bench        16 of 16 items passed, 2614 s
+   PASS  power        4 of 4 items passed, 2705 s
+   PASS  coverage     3 of 3 items passed, 2834 s
+   PASS  constrained  19 of 19 items passed, 3009 s
+   PASS  clocks       16 of 16 items passed, 3009 s
+   PASS  exceptions   3 of 3 items passed, 3009 s
+   PASS  sdc          21 of 21 items passed, 3010 s
+   PASS  ir           2 of 2 items passed, 3707 s
+   PASS  routing      5 of 5 items passed, 3841 s
+   PASS  rtl          6 of 6 items passed, 3914 s
+   PASS  gatesim      24 of 24 items passed, 4036 s
+   PASS  drc          3 of 3 items passed, 4569 s
+   PASS  mutants      2 of 2 items passed, 4713 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       43 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record

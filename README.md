@@ -49,9 +49,8 @@ DEF and GDS equal byte for byte) and at the 1.2 top (layout of commit 71cb0d8); 
 `make eco-check` and `make checks-b` passed on those layouts and the B
 layouts rebuilt on them, and the three routed-netlist equivalence proofs
 ended EQUIVALENT. The B slice, rebuilt on the 1.2
-slice, gave SIGNOFF PASS with `--record` too. Not yet run for 1.2: the B
-top's sign-off with `--record` (`runs/signoff.csv` still holds its 1.1
-figures, so `make signoff` fails its record check until then), and the
+slice, and the B top, rebuilt on the 1.2 top, gave SIGNOFF PASS with
+`--record` too (commits fb81af7 and f4e1919). Not yet run for 1.2: the
 uninterrupted `make signoff` in a clean clone that makes the release.
 
 **Open.** The design places 162,374 cells with four slices in 1.2 (173,617
@@ -90,21 +89,21 @@ the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 
 | Target (specification) | 1.1 (release run of commit ad40f53; the partitions' layouts are 1.0's) | 1.2 (working-tree sign-off runs with `--record`; partitions of commit 7b3dd33, top and B of commit 71cb0d8; not yet released) |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps | A: slice +22.1 ps, tracker +45.4 ps, top +86.5 ps; flat +43.0 ps (`make checks`). B: slice +22.1 ps, top not signed off yet; flat +39.9 ps (`make checks-b`) |
-| Hold at every corner | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps | A: +8.1, +11.2, +8.5 ps; flat +9.3 ps. B: slice +8.1 ps, top not signed off yet; flat +10.1 ps |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps | A: slice +22.1 ps, tracker +45.4 ps, top +86.5 ps; flat +43.0 ps (`make checks`). B: slice +22.1 ps, top +71.3 ps; flat +39.9 ps (`make checks-b`) |
+| Hold at every corner | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps | A: +8.1, +11.2, +8.5 ps; flat +9.3 ps. B: slice +8.1 ps, top +8.5 ps; flat +10.1 ps |
 | Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 449.7 ps, 92.6 ps at SS; B: 449.8 ps, 92.6 ps | A: 461.1 ps, 91.0 ps at SS (`make checks`); B: 461.2 ps, 91.0 ps (`make checks-b`) |
 | Placed cells: slice at most 26,500, tracker 19,500, top 36,000 (1.2 aims) | 28,615, 21,334, 37,823 | **26,775**, **19,953**, 35,321 (`make cell-origins`) |
 | Hold buffers: slice at most 600, tracker 700, top 1,500 (1.2 aims) | 1,407, 1,837, 2,402 | 201, **733**, **1,525** (`make hold-buffers`) |
 | Buffers of timing-driven placement | 2,081, 1,017, 2,913 | 0 at every level (`make repair-buffers`) |
-| Power on the workload | top 221.7 mW, its own cells 14.2 mW; slice 48.4 mW, tracker 14.0 mW; B top 221.7 mW | top 222.2 mW, its own cells 13.9 mW; slice 48.6 mW, tracker 13.9 mW (`make power-split`) |
+| Power on the workload | top 221.7 mW, its own cells 14.2 mW; slice 48.4 mW, tracker 14.0 mW; B top 221.7 mW | top 222.2 mW, its own cells 13.9 mW; slice 48.6 mW, tracker 13.9 mW (`make power-split`); B top 222.2 mW |
 | Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random 2,981), the top's sign-off | 3,614 (random 2,981), the top's sign-off |
 | Hit latency, at most 9 cycles | 9 | 9 |
 | Outline about 2:1, channels at most 10 um | 2.11, 8.64 um (`make targets`) | the same (`make targets`) |
 | Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 | the same |
 | SLVT at most 35% of cells | top 4.5% | slice 5.4%, tracker 4.5%, top 3.8% (`make targets`) |
 | Spare cells 3% of cell area per level, within 25 um | top 4.01%, at most 11.6 um | 3.38%, 3.32%, 4.10%; at most 11.6 um (`make targets`) |
-| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.59%, 1.03% in all. B: slice 0.45%, top 0.59% | A: slice 0.51%, tracker 0.41%, top 0.65%, 1.15% in all (`make targets`) |
-| Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18 |
+| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.59%, 1.03% in all. B: slice 0.45%, top 0.59% | A: slice 0.51%, tracker 0.41%, top 0.65%, 1.15% in all (`make targets`). B: slice 0.51%, top 0.65% |
+| Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 |
 | Coverage, 90% of lines and branches | top 98.5% and 98.0% (the same RTL) | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% |
 | About 109,000 placed cells | **173,617** (`make cell-origins`) | **162,374** (`make cell-origins`) |
 | B stepping: at most 30 cells a change, new flops on the nearest leaf and chain, XOR clean below V1 | top 28 gates and 2 flops; XOR clean at every level (`make eco-check`) | slice 18 gates, top 28 gates and 2 flops; XOR clean at every level (`make eco-check`); the slice's change leaves 39.9 ps on the S3 decision endpoints |
@@ -112,8 +111,8 @@ the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 Figures in bold miss their target. The 1.0 release run's figures are in
 `runs/release-1.0.rst`, and those of 1.1 in `runs/release-1.1.rst`: the 1.1
 column comes from that run unless a make target is named. `runs/signoff.csv`
-holds every level's recorded figures: the A levels' and the B slice's from their
-1.2 sign-off runs with `--record`, the B top's from its 1.1 run. The 1.2 column's
+holds every level's recorded figures, each from its 1.2 sign-off run with
+`--record`. The 1.2 column's
 sign-off figures come from those runs, and its other figures from the make
 targets named, run on the same layouts. The design is 24% above its cell
 estimate at synthesis, with nothing cut or padded, and 49% above it once
@@ -130,8 +129,8 @@ leaf; the placer's own buffers are off at every level; setup repair leaves
 its clock branches 15 ps late. 162,374 placed cells with four slices instead
 of 173,617. The RTL, the testbench and every limit are unchanged, and GDS
 streaming now gives the same bytes from the same database. The B stepping is
-rebuilt on the 1.2 layouts by its own ECOs; its sign-offs and the release run
-are still to run.
+rebuilt on the 1.2 layouts by its own ECOs and signed off; the release run is
+still to run.
 
 **1.1**, built from commit ad40f53. The top is rebuilt with 37,823 placed
 cells instead of 52,983: the router's own crosstalk repair, which no limit
