@@ -650,3 +650,14 @@ own unless the run is a sign-off run.
      - 0
      - 222.176 mW, drop 0.65%; worst setup path the ECO's register read
      - partition-buffer-recovery
+   * - Release 1.2: ``make -j3 signoff`` in a clean clone
+     - f4e1919
+     - every level, both steppings
+     - SIGNOFF PASS at all five; ``make checks``, ``make eco-check``, ``make checks-b`` passed
+     - +22.1, +45.4, +86.5; B +22.1, +71.3 (sign-off)
+     - 0
+     - +8.1, +11.2, +8.5; B +8.1, +8.5 (sign-off)
+     - 
+     - 0
+     - 3 h 17 min; five final layouts equal to the recorded ones
+     - release-1.2

@@ -39,19 +39,17 @@ top places 37,823 cells instead of 52,983, with 2,402 hold buffers instead of
 2,500 and 4,000. The B top is rebuilt on it by its own ECO and scripts (30
 spare cells, XOR clean below V1 at every level).
 
-**Release 1.2 is not released yet.** The working tree at commit 71cb0d8
+**Release 1.2** is built from commit f4e1919. Its release run was one
+uninterrupted `make signoff` in a clean clone of that commit, with the locked
+limits beside it (`runs/release-1.2.rst`, 3 h 17 min): every level of both
+steppings gave SIGNOFF PASS, each comparing its figures with
+`runs/signoff.csv` and passing the lock check, and `make checks`,
+`make eco-check` and `make checks-b` passed; the clone's five final layouts
+equal byte for byte those from which `runs/signoff.csv` was recorded. 1.2
 rebuilds every level to recover the partitions' buffers at their causes and
-to finish the top's (`runs/partition-buffer-recovery.rst`). Sign-off runs
-with `--record` in the working tree gave SIGNOFF PASS at the 1.2 slice and
-tracker (layouts of commit 7b3dd33; `make views-slice views-tracker` in a
-clean clone of commit 3d94f37, whose flow is 71cb0d8's, rebuilt both with
-DEF and GDS equal byte for byte) and at the 1.2 top (layout of commit 71cb0d8); `make checks`,
-`make eco-check` and `make checks-b` passed on those layouts and the B
-layouts rebuilt on them, and the three routed-netlist equivalence proofs
-ended EQUIVALENT. The B slice, rebuilt on the 1.2
-slice, and the B top, rebuilt on the 1.2 top, gave SIGNOFF PASS with
-`--record` too (commits fb81af7 and f4e1919). Not yet run for 1.2: the
-uninterrupted `make signoff` in a clean clone that makes the release.
+to finish the top's (`runs/partition-buffer-recovery.rst`), and rebuilds the
+B stepping on it by its own ECOs (18 and 30 spare cells, XOR clean below V1
+at every level).
 
 **Open.** The design places 162,374 cells with four slices in 1.2 (173,617
 in 1.1, 188,777 in 1.0) against the requirements' "about 109,000"
@@ -87,7 +85,7 @@ changes at any level (GDS XOR, `make eco-check`), and the B bench passes on
 the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 `runs/b-stepping-tests.rst`).
 
-| Target (specification) | 1.1 (release run of commit ad40f53; the partitions' layouts are 1.0's) | 1.2 (working-tree sign-off runs with `--record`; partitions of commit 7b3dd33, top and B of commit 71cb0d8; not yet released) |
+| Target (specification) | 1.1 (release run of commit ad40f53; the partitions' layouts are 1.0's) | 1.2 (release run of commit f4e1919) |
 |---|---|---|
 | Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps | A: slice +22.1 ps, tracker +45.4 ps, top +86.5 ps; flat +43.0 ps (`make checks`). B: slice +22.1 ps, top +71.3 ps; flat +39.9 ps (`make checks-b`) |
 | Hold at every corner | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps | A: +8.1, +11.2, +8.5 ps; flat +9.3 ps. B: slice +8.1 ps, top +8.5 ps; flat +10.1 ps |
@@ -112,16 +110,18 @@ Figures in bold miss their target. The 1.0 release run's figures are in
 `runs/release-1.0.rst`, and those of 1.1 in `runs/release-1.1.rst`: the 1.1
 column comes from that run unless a make target is named. `runs/signoff.csv`
 holds every level's recorded figures, each from its 1.2 sign-off run with
-`--record`. The 1.2 column's
-sign-off figures come from those runs, and its other figures from the make
-targets named, run on the same layouts. The design is 24% above its cell
+`--record`. The 1.2 column's sign-off and `make checks` figures come from the
+1.2 release run, whose setup, hold, drop, power and mutant figures equal
+those runs', and its other
+figures from the make targets named, run on the working build whose layouts
+the release run rebuilt byte for byte. The design is 24% above its cell
 estimate at synthesis, with nothing cut or padded, and 49% above it once
 placed, routed and repaired. `runs/` keeps the table of runs and a record of
 each run that decided something.
 
 ## Release notes
 
-**1.2**, not yet released. Every level is rebuilt: the partitions read
+**1.2**, built from commit f4e1919. Every level is rebuilt: the partitions read
 their constraints after global routing and repair hold on extracted wires,
 with the kit's delay cells except on scan links; chains are restitched by
 leaf; the placer's own buffers are off at every level; setup repair leaves
@@ -129,8 +129,9 @@ leaf; the placer's own buffers are off at every level; setup repair leaves
 its clock branches 15 ps late. 162,374 placed cells with four slices instead
 of 173,617. The RTL, the testbench and every limit are unchanged, and GDS
 streaming now gives the same bytes from the same database. The B stepping is
-rebuilt on the 1.2 layouts by its own ECOs and signed off; the release run is
-still to run.
+rebuilt on the 1.2 layouts by its own ECOs. Power on the workload: 222.2 mW
+at the top against 221.7 mW. Known limits: the placed-cell count against the
+estimate, and four of the 1.2 aims (`signoff/pending`).
 
 **1.1**, built from commit ad40f53. The top is rebuilt with 37,823 placed
 cells instead of 52,983: the router's own crosstalk repair, which no limit
