@@ -3,18 +3,18 @@ Release 1.2 run
 
 Run: ``make -j3 signoff`` in a clean clone of commit f4e1919, with an empty
 ``build/`` and the locked limits beside the clone, on 2026-12-23 from
-01:26:33 to 04:44:02 UTC: one uninterrupted run, exit 0, wall time 3 h 17 min 29 s (11,849 s).
-Nothing was run by hand on its build. The commits after f4e1919 change
+01:26:33 to 04:44:02 UTC: one uninterrupted run, exit 0, wall time
+3 h 17 min 29 s (11,849 s). Nothing was run by hand on its build. The commits after f4e1919 change
 records and documents only.
 
 Release 1.2 rebuilds every level to recover the partitions' buffers at
-their causes and to finish the top's (record *Buffers of the partitions and the top: release 1.1
-against 1.2*), and rebuilds both B layouts on the 1.2 A layouts by their own
-ECOs. The RTL, the testbench and every limit are those of 1.1.
+their causes and to finish the top's (record *Buffers of the partitions and
+the top: release 1.1 against 1.2*), and rebuilds both B layouts on the 1.2 A
+layouts by their own ECOs. The RTL, the testbench and every limit are those of 1.1.
 
 The clone's five layouts are the signed-off ones: the final DEFs of the
 slice, the tracker and the top, and those of the B slice and the B top, and
-the GDS of every A level, equal byte for byte those in the working build from
+the GDS of every level of both steppings, equal byte for byte those in the working build from
 which ``runs/signoff.csv`` was recorded.
 
 What ran, in order
@@ -236,8 +236,8 @@ What this run does not show
   count stays open as well: 162,374 with four slices against the
   requirements' "about 109,000" (``placed_cells_total``).
 - The cell counts by origin, hold and placement buffers and power split by
-  kind come from the make targets named in *Buffers of the partitions and the top: release 1.1
-  against 1.2*, run on the working build, whose layouts this run rebuilt
+  kind come from the make targets named in *Buffers of the partitions and
+  the top: release 1.1 against 1.2*, run on the working build, whose layouts this run rebuilt
   byte for byte; they are not part of ``make signoff``.
 - Continuous integration ran beside it, not as part of this run: ``.ci/run``
   in a clean clone of commit 48d1ac9 (the flow of f4e1919; f4e1919 adds only
