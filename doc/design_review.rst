@@ -294,10 +294,10 @@ change, and the A stepping's RTL stays frozen.
        completion, a host round trip later
      - moderate
      - None in the RTL. The interface specification gives the rate as
-       56 / (*d* + 7) lookups per cycle for a retirement delay *d*, 3,733 per
-       1,000 cycles at 8 and 55.6 at 1,000
-     - run ``long_retire``: the rate at a 1,000-cycle retirement delay,
-       checked against the formula
+       56 / (*d* + 6) lookups per cycle for a retirement delay *d*, 4,000 per
+       1,000 cycles at 8, which is also the slices' limit, and 55.7 at 1,000
+     - run ``long_retire``: the rate with ``rt_valid`` 1,001 cycles after
+       ``lk_rsp_valid``, checked against the formula
    * - L4
      - A slice has 11 or more miss entries waiting on completions. The
        admission rule keeps the lookups between acceptance and S4 plus the

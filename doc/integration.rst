@@ -39,8 +39,11 @@ Clocks and resets
 
 ``clk`` runs at 1.0 GHz and is also the transaction layer's clock. ``hclk``
 runs at up to 500 MHz and is asynchronous to ``clk``. In scan shift both run
-at 100 MHz with ``scan_en`` high. Both clocks must run while their reset is
-asserted, for at least four cycles of each.
+at 100 MHz with ``scan_en`` high. Hold ``rst_n`` low for at least four
+cycles of ``clk`` and four of ``hclk``, and ``hresetn`` low for at least four
+cycles of ``hclk``, with both clocks running. ``hclk`` may stop between
+register transfers, outside a reset, because the core domain and ``irq`` do
+not need it.
 
 The insertion delay from ``clk`` to every flop and memory, partitions
 included, is at most 600 ps, and the port budgets count from the mean clock

@@ -158,7 +158,9 @@ until its response has arrived.
      - 1: no translation is given, and the access must not use one
    * - 59:52
      - ``handle``
-     - Access handle, to be retired once; 0 with a fault
+     - Access handle, 0 to 55, to be retired once. It is 0 with a fault,
+       and because handle 0 is also a real handle, only ``fault`` marks a
+       fault
    * - 51:0
      - ``ppn``
      - Translated page number, address bits 63:12; 0 with a fault
@@ -170,6 +172,8 @@ A lookup is answered with a fault when any of the following holds:
 * Its context's flush has begun and the lookup has not yet entered its
   slice's pipeline when the flush reaches that slice. A lookup that has left
   the crossbar when the flush begins may still be translated.
+* It waits on a miss entry that a flush of its context has reached (see
+  Translation completions).
 * The translation obtained for it has R = 0 for a read, W = 0 for a write,
   or U = 1.
 * The translation request for it completed without success.
@@ -196,8 +200,12 @@ pseudo-LRU bits *b0*, *b1* and *b2*, all 0 after reset. A hit or a fill of way
 of way 2 or 3 sets *b0* to 0 and *b2* to 1 for way 2 and 0 for way 3. The
 victim is way 3 when *b0* and *b2* are 1, way 2 when *b0* is 1 and *b2* is 0,
 way 1 when *b0* is 0 and *b1* is 1, and way 0 otherwise. An invalidation
-clears ways and leaves the bits alone. A fill that is found stale writes its
-way but leaves it invalid.
+clears ways and leaves the bits alone. When an invalidation reaches a miss
+entry while its request is outstanding, the completion writes no way, so the
+set keeps all four of its pages, and the entry sends its request again. When
+it reaches the entry after the completion has arrived and before the fill's
+write pass, the fill writes its way but leaves it invalid, and a page that the
+way held is lost.
 
 Lookup rate
 -----------
@@ -250,18 +258,23 @@ A handle that is retired without being allocated, or retired twice, is
 ignored and sets ``STATUS.UNKNOWN_RETIREMENT``. Retirements are ignored during
 a core reset.
 
+A response without a fault waits in its slice's output lane while that lane
+has no free handle, and the responses behind it in the lane wait too, faults
+included. A fault at the head of a lane needs no handle, and neither does a
+fault decided before the crossbar (``CTRL.ENABLE``, no context, or a flush
+that began while the lookup waited there).
+
 Sustained rate
 ~~~~~~~~~~~~~~
 
 The block has 56 handles (``TRACKER_ENTRIES``), and a translated access holds
 one from its response until its retirement has reached the tracker. When an
 engine retires each access *d* cycles after its response (``rt_valid`` high
-*d* cycles after ``lk_rsp_valid``), a handle is out for *d* + 7 cycles. The
-7 cycles are the registers from the retirement pins through the free pool
-and a lane's handle queue to the response register. The block
-therefore sustains at most 56 / (*d* + 7) translated lookups per cycle,
-whatever the cache hit rate, and never more than the slices' one lookup a
-cycle each.
+*d* cycles after ``lk_rsp_valid``), a handle is out for *d* + 6 cycles. The
+six cycles are the registers from the retirement pins through the free pool
+and a lane's handle queue to the response register. The block therefore
+sustains at most 56 / (*d* + 6) translated lookups per cycle, whatever the
+cache hit rate, and never more than the slices' one lookup a cycle each.
 
 .. list-table:: Sustained rate against retirement delay
    :header-rows: 1
@@ -270,12 +283,12 @@ cycle each.
      - Bound (lookups per 1,000 cycles)
      - Measured
    * - 8 cycles (writes, accepted by the transaction layer)
-     - 3,733 (the slices allow 4,000)
-     - 3,620, run ``workload``
+     - 4,000, which is also the slices' limit
+     - 3,738, run ``workload`` with ``+retire_delay=7``
    * - 1,000 cycles (reads, retired on their last completion after a host
        round trip)
-     - 55.6
-     - 56, run ``long_retire``
+     - 55.7
+     - 56, run ``long_retire`` with ``+retire_delay=999``
 
 Read traffic is therefore limited by the host's round trip and not by the
 cache, and its rate rises only with ``TRACKER_ENTRIES``.
@@ -351,13 +364,13 @@ Transaction layer, link to block
 --------------------------------
 
 A descriptor transfers at an edge where ``tl_rx_valid`` and ``tl_rx_ready``
-are both high. ``tl_rx_ready`` is low during a core reset. Out of reset it
-never stays low for more than one cycle: an invalidation request stays two
-cycles at the head of the block's two-entry input buffer while its PASID is
-matched, so requests that arrive back to back can lower it for a cycle at a
-time. It does not fall because the invalidation queue is full, and
-translation completions are always accepted, including while 32 invalidation
-requests wait behind a context flush.
+are both high. ``tl_rx_ready`` is low during a core reset. Out of reset it is
+high, except that each invalidation request lowers it for one cycle within
+six cycles after the request transfers, while the request's PASID is
+matched at the head of the block's two-entry input buffer. It does not fall
+because the invalidation queue is full, and translation completions are
+always accepted, including while 32 invalidation requests wait behind a
+context flush.
 
 The block holds an invalidation request at the head of its input buffer only
 when the queue has no room for it, and ``tl_rx_ready`` then stays low until
@@ -443,11 +456,19 @@ dropped and sets ``STATUS.UNKNOWN_COMPLETION``. A completion without success
 answers every lookup waiting on the entry with a fault, caches nothing and
 sets ``STATUS.FAILED_TRANSLATION``. A lookup that merges into the entry
 after such a completion, while the entry is still answering, gets a fault
-too. A successful completion is cached, unless
-an invalidation or flush reached the entry's context and page after its
-request was sent; the entry then sends its request again, with the lookups
-still waiting. Lookups waiting on a successful completion are answered from
-it, each against its own access type.
+too. A successful completion is cached, unless an invalidation of its page
+reached the entry while the request was outstanding. The entry then sends
+its request again, with the lookups still waiting. While ``tl_tx_np_ready``
+holds a translation request back, whether an invalidation of its page causes
+one request or two is free. Lookups waiting on a successful completion are
+answered from it, each against its own access type.
+
+Once a flush has reached a miss entry of the flushed context, the entry
+caches nothing and sends no request again. It answers the lookups waiting on it
+with a fault and frees itself after its completion arrives, or at once if the
+slice has not yet offered the request to the request formatter, which then
+never sends it. Whether a request that has not reached ``tl_tx`` when the
+flush reaches its entry is still sent is free.
 
 Invalidation requests
 ~~~~~~~~~~~~~~~~~~~~~
@@ -667,6 +688,10 @@ map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
      - ``BAD_DESCRIPTOR``
      - A ``tl_rx`` descriptor of an unknown kind arrives
 
+An event of bit 0, 1, 2 or 5 sets its ``STATUS`` bit within eight ``clk``
+cycles of the edge at which the pins sample the descriptor or retirement. A
+refused ``CONTEXT`` write sets bit 3 before its transfer ends.
+
 ``irq`` is high while any ``STATUS`` bit and its ``IRQ_MASK`` bit are both
 set. It follows a change of either register within two ``clk`` cycles. When
 an event sets a ``STATUS`` bit in the same cycle as a write clears it, the bit
@@ -720,10 +745,13 @@ Outcomes where requests meet
    * - Case
      - Outcome
    * - Two ports look up one page of one context
-     - The order between them is free. Each gets its own response. If the
-       page is not cached, a read merges into an outstanding request for the
-       page, and a write merges only into one that asked for write permission;
-       otherwise a second request is sent.
+     - The order between them is free, and two lookups accepted at the same
+       edge reach the slice in either order. Each gets its own response. If
+       the page is not cached, the second lookup merges into the first one's
+       miss entry from the cycle after the first takes it, whether or not its
+       request has left the slice. A read merges into any such entry, and a
+       write only into one that asked for write permission. Otherwise a
+       second request is sent.
    * - Two completions for one page (a read request and a write request)
      - Both fill the same way, in either order. The entry keeps the OR of
        their R bits and the OR of their W bits, and takes ``ppn`` and U from
@@ -752,22 +780,28 @@ Resets
 
 The core reset (``rst_n``) and the fabric reset (``hresetn``) are asserted
 asynchronously and released synchronously inside the block, each after a
-two-flop synchronizer in its own domain. Both clocks must run while their
-reset is asserted, for at least four cycles.
+two-flop synchronizer in its own domain. Hold ``rst_n`` low for at least
+four cycles of ``clk`` and four of ``hclk``, and ``hresetn`` low for at least
+four cycles of ``hclk``, with both clocks running. A shorter core reset can
+pass unseen by the AHB-Lite slave, and a register transfer in flight then
+never ends.
 
 A core reset alone clears the cache, the miss entries, the park buffer, the
 tracker, the invalidation queue, the context table, the registers and the
 counters. Lookups and retirements in flight are dropped without responses.
-``lk_req_ready`` and ``tl_rx_ready`` are low and ``tl_tx_valid`` and
-``lk_rsp_valid`` are 0 from at most three ``clk`` edges after ``rst_n`` falls
-until the synchronized reset is released. The DMA engines and the transaction layer
-are reset with ``rst_n``: they forget their handles and discard completions of
-requests issued before the reset.
+``lk_req_ready`` and ``tl_rx_ready`` are low and ``tl_tx_valid``,
+``lk_rsp_valid`` and ``irq`` are 0 from at most three ``clk`` edges after
+``rst_n`` falls until the synchronized reset is released. The DMA engines
+and the transaction layer are reset with ``rst_n``: they forget their
+handles and discard completions of requests issued before the reset.
 
 A fabric reset alone resets the AHB-Lite slave only. A register access that
 has already crossed to the core domain completes there, and its reply is
 discarded. While the core domain is in reset, the slave answers every
-transfer with a two-cycle ERROR response and no register changes.
+transfer with a two-cycle ERROR response and no register changes. A transfer
+whose address phase came before a core reset is answered with ERROR or OKAY.
+It is answered with OKAY only if the core domain served it before the reset,
+and a read then returns the value from before the reset.
 
 The first lookup, retirement or descriptor in the cycle after the core
 domain leaves reset (the first cycle with ``lk_req_ready`` high) is handled
@@ -936,11 +970,12 @@ Outcomes of the B stepping where requests meet
        slice and before its fill is written, the fill is stale, nothing is
        cached and the request is sent again. If the probe comes while the
        request still waits in the slice, the fill is cached and one request
-       is sent. If the probe comes after the fill, it clears the filled
-       entry, and the replay either comes first and is answered from the
-       fill, or comes after and sends its request again. The invalidation
-       waits for the write only if the write was answered before its
-       compare.
+       is sent. While ``tl_tx_np_ready`` holds the request back, whether one
+       request or two are sent is free. If the probe comes after the fill,
+       it clears the filled entry, and the replay either comes first and is
+       answered from the fill, or comes after and sends its request again.
+       The invalidation waits for the write only if the write was answered
+       before its compare.
    * - A parked write whose fill is removed, and whose page is then filled
        read-only by a read request, before the write replays
      - The replay finds the read-only entry and the write is answered with a

@@ -52,8 +52,8 @@ and the top's nine 32-context PASID matches are most of the excess. Nothing
 was cut or padded to move the total.
 
 ``TRACKER_ENTRIES`` also bounds the accesses in flight, so it must let the
-sustained workload (each slice one lookup a cycle, accesses retired 8 cycles
-after their responses) reach 3,600 lookups per 1,000 cycles. The smallest
+sustained workload (each slice one lookup a cycle, ``rt_valid`` 9 cycles
+after ``lk_rsp_valid``) reach 3,600 lookups per 1,000 cycles. The smallest
 size that does is the one nearest the estimate.
 
 .. list-table:: Tracker size against the sustained rate

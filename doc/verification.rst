@@ -58,8 +58,10 @@ binary directly, for example
    * - ``+trace``
      - Prints every lookup, response and descriptor with its cycle
    * - ``+retire_delay=N``
-     - Cycles from a response to its retirement in ``workload`` (8 when
-       absent) and ``long_retire`` (1,000 when absent)
+     - Cycles from the edge at which the engine model samples a response to
+       the one at which it raises ``rt_valid``, in ``workload`` (8 when
+       absent) and ``long_retire`` (1,000 when absent). The retirement delay
+       *d* of the interface specification is N + 1
    * - ``+range_pct=N``
      - Share of the workload's background invalidations that cover a range,
        0 when absent
@@ -251,8 +253,8 @@ Runs
    * - ``workload``
      - Ports 2s and 2s+1 send only pages that hash to slice s, from 256 pages
        a slice, so that every slice has a lookup waiting in nearly every
-       cycle. Accesses
-       retire 8 cycles after their response. 2% of lookups go to new pages,
+       cycle. Each access is retired with ``rt_valid`` high 9 cycles after
+       its ``lk_rsp_valid``. 2% of lookups go to new pages,
        whose completions come 4 to 12 cycles after the request, and a single
        page is changed and invalidated about every 400 cycles. After a
        warm-up, a 4,000-cycle window is measured.
@@ -402,10 +404,10 @@ Runs
      - ``invalidation_bound_cycles``, ``invalidation_behind_flush_cycles``,
        ``invalidation_behind_walk_cycles``
    * - ``long_retire``
-     - The workload's traffic from 64 pages a slice, with every access
-       retired 1,000 cycles after its response. After 2,500 cycles a
+     - The workload's traffic from 64 pages a slice, with ``rt_valid``
+       high 1,001 cycles after each ``lk_rsp_valid``. After 2,500 cycles a
        4,000-cycle window is measured, and the rate must be within 5% of
-       1,000 x 56 / (1,000 + 7) lookups per 1,000 cycles.
+       1,000 x 56 / (1,001 + 6) lookups per 1,000 cycles.
      - L3
      - ``long_retire_lookups_per_kcycle``,
        ``long_retire_expected_per_kcycle``
