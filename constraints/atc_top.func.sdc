@@ -37,8 +37,8 @@ set_output_delay {*}$core -min 0 [get_ports {tl_tx_valid tl_tx_data[*] tl_rx_rea
 set_output_delay {*}$core -max 400 [get_ports irq]
 set_output_delay {*}$core -min 0 [get_ports irq]
 
-# AHB-Lite slave
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
+# AHB-Lite slave, whose reset hresetn rises synchronously to hclk and is timed like the other inputs
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
 set_input_delay {*}$fabric -max 1000 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 [get_ports {hrdata[*] hreadyout hresp}]
@@ -64,12 +64,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[36]}]
 # so the wires to them from the top's chains carry no data in this mode. The shift mode times them, hold too.
 set_false_path -setup -through [get_pins {u_slice*/scan_in[*] u_tracker/scan_in[*]}]
 
-# Both resets are asynchronous and enter two-flop synchronizers, so bound them to one core period and skip hold.
-# The zero input delays only give the bounded paths a start in their own domains.
+# The core reset is asynchronous and enters a two-flop synchronizer, so bound it to one core period and skip
+# hold. The zero input delay only gives the bounded path a start in its own domain.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # The register handshake crosses between unrelated clocks through synchronizers, with address and data held
 # until the far side acknowledges. Bound each direction to one core period so the held words settle before

@@ -20,7 +20,7 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Fabric ports and the fabric clock's chain (scan_in[36] to scan_out[36]) at 40% of the shift period
-set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] scan_in[36]}]
+set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] scan_in[36]}]
 set fabric_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[36]}]
 set_input_delay {*}$fabric -max 4000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
@@ -30,7 +30,7 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # Every other port at 40% of the shift period
 set core_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {rst_n hresetn} && [lsearch -exact $fabric_inputs $port] < 0} {
+    if {[get_full_name $port] ne "rst_n" && [lsearch -exact $fabric_inputs $port] < 0} {
         lappend core_inputs $port
     }
 }
@@ -45,12 +45,11 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# Both resets are asynchronous and enter two-flop synchronizers, so bound them to one core period and skip hold.
-# The zero input delays only give the bounded paths a start in their own domains.
+# The core reset is asynchronous and enters a two-flop synchronizer, so bound it to one core period and skip
+# hold. The zero input delay only gives the bounded path a start in its own domain.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # The register handshake crosses between unrelated clocks through synchronizers, with address and data held
 # until the far side acknowledges. Bound each direction to one core period and skip hold across the boundary.

@@ -62,7 +62,7 @@
   {
    "port": "hresetn",
    "active": "low",
-   "sync": false
+   "sync": true
   }
  ],
  "bench": {

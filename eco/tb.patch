@@ -702,7 +702,7 @@ diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
              program_contexts(4);
              cycles(600);
          end
-@@ -678,7 +678,7 @@
+@@ -713,7 +713,7 @@
          for (n = 0; n < 200 && m.rx_inject.size() != 0; n++)
              @(posedge clk);
          cycles(40);
@@ -711,7 +711,7 @@ diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
          m.tl_hold = 1'b0;
          for (int k = 0; k < 16; k++)
              void'(direct(k % 8, pages[k], 1'b0, -1, 1'b0));
-@@ -759,7 +759,7 @@
+@@ -794,7 +794,7 @@
          cycles(200);
          if (m.outstanding_invalidations() == 0)
              m.fail("R5: the invalidation completed while three covered accesses were unretired");
@@ -720,7 +720,7 @@ diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
          m.hold_retire = 1'b0;
          m.release_held(cycle, 10);
          wait_invalidations(500, "R5");
-@@ -1038,19 +1038,19 @@
+@@ -1073,19 +1073,19 @@
          m.rx_inject.push_back(stray_completion({2'd2, 4'd9}, 1'b1, 52'hF_0000_0000_0001));
          m.status_must[ST_UNKNOWN_COMPLETION] = 1'b1;
          cycles(40);
@@ -743,7 +743,7 @@ diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
  
          d = stray_completion(6'h0, 1'b1, 52'h0);
          d[255:254] = 2'b00;
-@@ -1059,7 +1059,13 @@
+@@ -1094,7 +1094,13 @@
          m.rx_inject.push_back(d);
          m.status_must[ST_BAD_DESCRIPTOR] = 1'b1;
          cycles(40);
@@ -758,7 +758,7 @@ diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
  
          // Hold an access of context 2 so that its flush stays busy for a refused write
          m.hold_retire = 1'b1;
-@@ -1071,7 +1077,7 @@
+@@ -1106,7 +1112,7 @@
          reg_expect(REG_FLUSH_BUSY, 32'h4, "FLUSH_BUSY while context 2 flushes");
          reg_write(REG_CONTEXT + 32'h8, {1'b1, 11'h0, pasid_of(2)});
          reg_expect(REG_CONTEXT + 32'h8, {12'h000, pasid_of(2)}, "CONTEXT[2] after a refused write");
@@ -767,7 +767,7 @@ diff -ruN a/tb/atc_tb_tests.svh b/tb/atc_tb_tests.svh
          m.release_held(cycle, 2);
          wait_flush(2, flush_start, pasid_of(2));
          reg_write(REG_CONTEXT + 32'h8, {1'b1, 11'h0, pasid_of(2)});
-@@ -1089,13 +1095,13 @@
+@@ -1124,13 +1130,13 @@
          progress("STATUS write-one-to-clear");
          reg_write(REG_IRQ_MASK, STATUS_BITS);
          reg_write(REG_STATUS, 32'h0);

@@ -62,7 +62,7 @@ diff -ruN a/rtl/atc_regs.v b/rtl/atc_regs.v
 diff -ruN a/rtl/atc_top.v b/rtl/atc_top.v
 --- a/rtl/atc_top.v
 +++ b/rtl/atc_top.v
-@@ -626,6 +626,7 @@
+@@ -618,6 +618,7 @@
          .unknown_retirement (rt_unknown),
          .failed_translation (failed_translation),
          .bad_descriptor     (bad_descriptor),

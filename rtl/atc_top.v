@@ -44,7 +44,7 @@ module atc_top (
     output wire [36:0]   scan_out
 );
 
-    // Reset synchronizers
+    // Core reset synchronizer
     wire core_rst_n;
 
     atc_sync u_core_reset_sync (
@@ -60,14 +60,6 @@ module atc_top (
     always @(posedge clk) begin
         partition_rst_n <= {5{core_rst_n}};
     end
-
-    wire fabric_rst_n;
-
-    atc_sync u_fabric_reset_sync (
-        .clk (hclk),
-        .d   (hresetn),
-        .q   (fabric_rst_n)
-    );
 
     // Register file outputs
     wire         enable;
@@ -663,9 +655,11 @@ module atc_top (
         .access_rdata (access_rdata)
     );
 
+    // Reset the slave from the pin itself, since AHB-Lite releases hresetn synchronously to hclk and a
+    // manager may start a transfer at the first edge after it rises
     atc_ahb_slave u_ahb (
         .hclk        (hclk),
-        .hresetn     (fabric_rst_n),
+        .hresetn     (hresetn),
         .core_rst_n  (core_rst_n),
         .hsel        (hsel),
         .haddr       (haddr),
