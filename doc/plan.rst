@@ -665,6 +665,12 @@ top seven on ``clk`` and one on ``hclk``, 37 in all, so no chain holds more
 than about 1,100 flops. Spare gates and scan flops are placed in clusters at
 3% of the cell area of each level, so that every cell lies within 25 um of
 one, and the spare flops sit on chains and clock leaves from the start.
+Once the clock tree is built, each chain is restitched so that the flops of
+one clock leaf follow each other. Only scan links move: where the path from a
+chain's last flop to its scan output shares a buffer with functional loads,
+only the part of the path that carries nothing else is moved, and the stage
+stops if any functional pin or output port would be driven from another
+source than before.
 
 B stepping
 ----------

@@ -584,7 +584,118 @@ proc drop_floating {net} {
     odb::dbNet_destroy $net
     drop_floating $input
 }
+
+# The source of a net's signal: the first driver that is not a buffer, or the input port
+proc signal_source {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# The source of every input pin but a scan input and a buffer's, and of every output port but a scan output
+proc functional_sources {block} {
+    set sources [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [[$term getMTerm] getName] eq "SI" || [$term getNet] eq "NULL"} {
+                continue
+            }
+            dict set sources "[$inst getName]/[[$term getMTerm] getName]" [signal_source [$term getNet]]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match {scan_out*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        dict set sources [$bterm getName] [signal_source [$bterm getNet]]
+    }
+    return $sources
+}
+
+# Hand scan_out[bit] from a chain's old last flop to its new one. The path from the old last flop's output to
+# the port may share buffers with functional loads, since repair buffered the nets before the tree: only the
+# part of the path that carries nothing else moves, so that every functional load keeps its source.
+proc move_scan_out {tail_net link bit} {
+    set port "scan_out\[$bit\]"
+    set nets [list $tail_net]
+    set buffers {}
+    set net $tail_net
+    while {1} {
+        set found 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                set found 1
+            }
+        }
+        if {$found} {
+            break
+        }
+        set next ""
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && [lindex [scan_successor [[$inst findITerm Y] getNet]] 0] eq "port"} {
+                set next $inst
+                break
+            }
+        }
+        if {$next eq "" || [llength $buffers] > 20} {
+            error "scan chain $bit: the path toward $port was not found"
+        }
+        lappend buffers $next
+        set net [[$next findITerm Y] getNet]
+        lappend nets $net
+    }
+
+    # The first buffer after which every net of the path has one sink
+    set first [llength $buffers]
+    for {set index [llength $buffers]} {$index >= 1} {incr index -1} {
+        set net [lindex $nets $index]
+        set sinks [llength [$net getBTerms]]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {$sinks != 1} {
+            break
+        }
+        set first [expr {$index - 1}]
+    }
+    if {$first < [llength $buffers]} {
+        set term [[lindex $buffers $first] findITerm A]
+        $term disconnect
+        $term connect $link
+    } else {
+        set bterm [[ord::get_db_block] findBTerm $port]
+        $bterm disconnect
+        $bterm connect $link
+    }
+}
+
 if {[info exists restitch_by_leaf]} {
+    set sources_before [functional_sources $block]
     set handle [open $build/scan_chains.txt]
     set chains [split [string trim [read $handle]] \n]
     close $handle
@@ -635,26 +746,7 @@ if {[info exists restitch_by_leaf]} {
             set link [[$flop findITerm QN] getNet]
         }
         if {$link ne $tail_net} {
-            set moved 0
-            foreach bterm [$tail_net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$bit\]"} {
-                    $bterm disconnect
-                    $bterm connect $link
-                    incr moved
-                }
-            }
-            foreach term [$tail_net getITerms] {
-                set inst [$term getInst]
-                if {$moved == 0 && [$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-                    && [lindex [scan_successor [[$inst findITerm Y] getNet]] 0] eq "port"} {
-                    $term disconnect
-                    $term connect $link
-                    incr moved
-                }
-            }
-            if {$moved != 1} {
-                error "scan chain $bit: the end toward scan_out\[$bit\] was not found"
-            }
+            move_scan_out $tail_net $link $bit
         }
 
         # Trace the chain again and check the new order
@@ -664,6 +756,19 @@ if {[info exists restitch_by_leaf]} {
         }
         puts "scan chain $bit: [llength $ordered] flops, $before leaf changes before, [dict size $groups] after"
     }
+
+    # Restitching moves scan links only: every functional pin and port keeps the source that it had
+    set sources_after [functional_sources $block]
+    set changed {}
+    dict for {pin source} $sources_before {
+        if {![dict exists $sources_after $pin] || [dict get $sources_after $pin] ne $source} {
+            lappend changed $pin
+        }
+    }
+    if {[llength $changed] || [dict size $sources_after] != [dict size $sources_before]} {
+        error "restitching changed the source of [llength $changed] functional pins, among them [lrange $changed 0 4]"
+    }
+    puts "scan chains restitched: [dict size $sources_after] functional pins and ports keep their sources"
 }
 
 # Time with the tree: port budgets move to the mean clock arrival
