@@ -126,13 +126,13 @@ The partitions' constraints hold no path exception. Each of them only sets
 exceptions below, and every one of them has its reason written above it in the
 constraints. The endpoint counts come from ``make exceptions``
 (``flow/count_exceptions.tcl``), which reads the routed top of the layouts
-built from commit 8df5567 (``build/top/11_finish.odb``) with each mode's
+built from commit 0e16f0c (``build/top/11_finish.odb``) with each mode's
 constraints and counts the endpoints of the paths that each exception covers.
 A false path on one side is counted on the other side, which stays timed. The
-counts add up to 2,837 in ``func`` and 2,808 in ``shift``, 5,645 in all, which
+counts add up to 2,835 in ``func`` and 2,806 in ``shift``, 5,641 in all, which
 is the sign-off's ``excepted_endpoints`` figure for the same layout. Case
 analysis is counted apart and is not part of that sum. In ``func`` the
-exceptions cover 1,433 distinct endpoints.
+exceptions cover 1,432 distinct endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +144,9 @@ exceptions cover 1,433 distinct endpoints.
      - Proof or assertion
    * - ``set_case_analysis`` on ``scan_en``, 0 in ``func`` and 1 in
        ``shift``
-     - 7,560, 7,560
+     - 7,558, 7,558
      - Selects the mode. The endpoints are the scan enable pins of the top's
-       7,431 scan flops (246 of them spares) and 129 clock gates, which hold
+       7,429 scan flops (246 of them spares) and 129 clock gates, which hold
        one value in each mode.
      - A mode setting, not a path exception. The transition of ``scan_en``
        itself is timed in neither mode.
@@ -163,19 +163,19 @@ exceptions cover 1,433 distinct endpoints.
        tracker (5) reaches one scan flop's SI pin through buffers, with SE on
        ``scan_en``, and the top drives all five partitions' ``scan_en`` from
        the port through buffers.
-   * - ``set_max_delay 1000 -ignore_clock_latency -from`` ``rst_n`` and
-       ``hresetn``
-     - 2, 2
-     - Both resets are asynchronous and end at the first flop of their
-       two-flop synchronizers (``u_core_reset_sync``,
-       ``u_fabric_reset_sync``). The bound keeps the wire from the pin within
-       one core period.
+   * - ``set_max_delay 1000 -ignore_clock_latency -from`` ``rst_n``
+     - 1, 1
+     - The core reset is asynchronous and ends at the first flop of its
+       two-flop synchronizer (``u_core_reset_sync``). The bound keeps the
+       wire from the pin within one core period. ``hresetn`` has no
+       exception, because AHB-Lite releases it synchronously to ``hclk`` and
+       it is timed like the other AHB-Lite inputs.
      - Between a port and a clock, so no proof is required. The sign-off's
        crossing check finds the synchronizer structure, and the testbench's
-       ``core_reset`` and ``fabric_reset`` runs apply each reset alone.
-   * - ``set_false_path -hold -from`` ``rst_n`` and ``hresetn``
-     - 2, 2
-     - The same two flops. An asynchronous input has no hold relation to the
+       ``core_reset`` run applies the core reset alone.
+   * - ``set_false_path -hold -from`` ``rst_n``
+     - 1, 1
+     - The same flop. An asynchronous input has no hold relation to the
        clock, and the second flop of the synchronizer resolves a metastable
        first flop.
      - As above.

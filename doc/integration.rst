@@ -53,7 +53,10 @@ transaction layer are built to match that arrival.
 ``rst_n`` is the function's reset. The transaction layer and the DMA engines
 must be reset with it: after a core reset the engines forget their handles
 and the transaction layer discards completions of requests issued before it.
-``hresetn`` resets only the AHB-Lite slave.
+``hresetn`` resets only the AHB-Lite slave, which takes it from the pin
+without a synchronizer. Release it synchronously to ``hclk`` with the input
+timing of the other AHB-Lite inputs, so that the slave can serve a transfer
+at the first edge after it rises.
 
 Port timing
 -----------
@@ -67,7 +70,7 @@ Port timing
      - 400 ps
    * - ``tl_*``
      - 550 ps
-   * - AHB-Lite (``hclk``)
+   * - AHB-Lite and ``hresetn`` (``hclk``)
      - 1.0 ns
    * - ``irq``, ``scan_*``
      - 40% of the period

@@ -37,7 +37,7 @@ Ports
    * - ``hresetn``
      - in
      - 1
-     - Fabric reset, asynchronous, active low; synchronized inside
+     - Fabric reset, active low, released synchronously to ``hclk``
    * - ``lk_req_valid``
      - in
      - 8
@@ -600,7 +600,7 @@ decodes ``haddr[11:2]``, so the 4 KiB map repeats through the slave's address
 space. Every
 transfer is held with ``hreadyout`` low while it crosses to the core domain
 and back, which takes a few ``hclk`` and ``clk`` cycles. ``hreadyout`` is high
-while the slave is idle, and from the fourth ``hclk`` edge of a fabric reset. Addresses outside the
+while the slave is idle, and from the first ``hclk`` edge of a fabric reset. Addresses outside the
 map read 0 and ignore writes. Bits marked reserved read 0 and ignore writes.
 
 .. list-table:: Register map
@@ -778,9 +778,13 @@ Outcomes where requests meet
 Resets
 ------
 
-The core reset (``rst_n``) and the fabric reset (``hresetn``) are asserted
-asynchronously and released synchronously inside the block, each after a
-two-flop synchronizer in its own domain. Hold ``rst_n`` low for at least
+The core reset (``rst_n``) is asserted asynchronously and released
+synchronously inside the block, after a two-flop synchronizer on ``clk``. The
+fabric reset (``hresetn``) may be asserted asynchronously and must be released
+synchronously to ``hclk``, as AHB-Lite requires, with the input timing of the
+other AHB-Lite inputs. It resets the slave directly, so the slave serves a
+transfer whose address phase is sampled at the first ``hclk`` edge after
+``hresetn`` rises. Hold ``rst_n`` low for at least
 four cycles of ``clk`` and four of ``hclk``, and ``hresetn`` low for at least
 four cycles of ``hclk``, with both clocks running. A shorter core reset can
 pass unseen by the AHB-Lite slave, and a register transfer in flight then
@@ -805,7 +809,8 @@ and a read then returns the value from before the reset.
 
 The first lookup, retirement or descriptor in the cycle after the core
 domain leaves reset (the first cycle with ``lk_req_ready`` high) is handled
-normally, and so is the first register access after the slave leaves reset.
+normally, and so is a register access whose address phase is sampled at the
+first ``hclk`` edge after ``hresetn`` rises.
 The slave sees the core domain leave reset two ``clk`` and two or three
 ``hclk`` cycles after the core does, and answers ERROR until then.
 

@@ -219,8 +219,10 @@ Clocks, modes and resets
      - 60 ps, 8 ps
 
 Capture cycles run at the functional period and are timed in ``func``, with
-``scan_en`` at 0. ``rst_n`` and ``hresetn`` each pass through a two-flop
-synchronizer (``atc_sync``) in their own domain. No register has an
+``scan_en`` at 0. ``rst_n`` passes through a two-flop synchronizer
+(``atc_sync``) on ``clk``. ``hresetn``, which AHB-Lite releases synchronously
+to ``hclk``, resets the AHB-Lite slave directly and is timed like the other
+AHB-Lite inputs. No register has an
 asynchronous reset, because no ASAP7 scan flop has one. The synchronized core
 reset is registered in the top beside each partition's pins, and once more
 at the input of the partition, which then resets synchronously.

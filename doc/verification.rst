@@ -229,8 +229,8 @@ The other checks cover the descriptors, registers and resets.
        ``lk_req_ready``, ``tl_rx_ready``, ``lk_rsp_valid`` and ``tl_tx_valid``
        are 0 and a register transfer gets an ERROR response.
    * - AHB-Lite idle
-     - ``hreadyout`` is high whenever no transfer is in progress, and from the
-       fourth ``hclk`` edge of a fabric reset, as the AHB-Lite protocol
+     - ``hreadyout`` is high whenever no transfer is in progress, and after the
+       first ``hclk`` edge of a fabric reset, as the AHB-Lite protocol
        requires of a slave.
    * - Registers
      - Read values follow the register map. ``STATUS`` holds exactly the
@@ -289,7 +289,11 @@ Runs
      -
    * - ``fabric_reset``
      - Fabric resets cut a register read and a register write short, and one
-       comes while idle. The first access after each is checked. Core traffic
+       comes while idle. The first access after each is checked. Then, after
+       each of four more fabric resets, a write or a read of ``IRQ_MASK`` has
+       its address phase sampled at the first or the second ``hclk`` edge
+       after ``hresetn`` rises. Each must be held with ``hreadyout`` low,
+       end OKAY and take effect, and each write is read back. Core traffic
        runs throughout.
      - R6
      -
@@ -484,8 +488,8 @@ thread each. ``TRACKER_ENTRIES`` is 56.
      - 1.19
      - pass
    * - ``fabric_reset``
-     - 1,573
-     - 0.18
+     - 1,741
+     - 0.20
      - pass
    * - ``registers``
      - 5,285
@@ -516,7 +520,7 @@ thread each. ``TRACKER_ENTRIES`` is 56.
      - 0.16
      - pass
    * - ``directed_input_flush``
-     - 10,557
+     - 10,567
      - 0.80
      - pass
    * - ``directed_hits``
@@ -901,9 +905,7 @@ beyond its effect on requests, or the order of responses, because the
 specification leaves them free. The fault rule allows a fault for 4 cycles
 before a lookup's acceptance around any register write that touches its PASID, so a
 fault that comes a little early there is not caught. The first cycle after a
-core reset is taken as the first cycle with ``lk_req_ready`` high. The first
-register access after a fabric reset starts on the third ``hclk`` edge after
-``hresetn`` rises, when the two-flop synchronizer has released the slave.
+core reset is taken as the first cycle with ``lk_req_ready`` high.
 
 The completion-time rule is only as tight as the time alone that the model
 gives a request. It allows 16 cycles for each request's slice acknowledges
