@@ -94,7 +94,7 @@ If your chip flow runs a noise analysis, start with the top's long nets over
 and beside the partitions. ``make top-nets`` lists them from the routed top,
 with each net's routed length, its part within 5 um of a partition and over
 one, and its worst transition at the slow corner against the library limit.
-The longest in the 1.2 top (layout of commit 71cb0d8) are these:
+The longest in the 1.3 top (layout of commit 0e16f0c) are these:
 
 .. list-table::
    :header-rows: 1
@@ -105,41 +105,41 @@ The longest in the 1.2 top (layout of commit 71cb0d8) are these:
      - Over a partition (um)
      - Worst transition at SS (ps)
      - Limit (ps)
-   * - ``net17133`` (``rebuffer17141``)
-     - 217.8
-     - 115.5
+   * - ``net16360`` (``load_slew16368``)
+     - 206.8
+     - 111.4
      - 95.0
-     - 127.2
+     - 113.4
      - 320
-   * - ``_08172_`` (``_28538_``)
-     - 211.2
-     - 113.0
-     - 0.1
-     - 123.6
+   * - ``net16201`` (``load_slew16209``)
+     - 191.3
+     - 71.4
+     - 0.0
+     - 198.0
      - 320
-   * - ``net17964`` (``load_slew17998``)
-     - 210.0
-     - 113.7
-     - 95.0
-     - 204.5
+   * - ``_07932_`` (``u_tracker/rt_unknown``)
+     - 185.5
+     - 142.0
+     - 108.8
+     - 159.4
      - 320
-   * - ``net17651`` (``load_slew17684``)
-     - 201.8
-     - 114.5
-     - 95.0
-     - 164.1
+   * - ``net16337`` (``load_slew16345``)
+     - 181.4
+     - 132.4
+     - 108.0
+     - 168.3
      - 320
-   * - ``net17669`` (``load_slew17702``)
-     - 201.8
-     - 121.1
-     - 95.0
-     - 107.6
+   * - ``net15737`` (``load_slew15745``)
+     - 181.0
+     - 77.6
+     - 0.0
+     - 154.7
      - 320
 
-In all, 8,064 top nets with 122,274 um of wire run over or within 5 um of a
-partition. The least transition margin among them is 51.2 ps, 16.0% of the
-limit, at a lookup port register. The 190 nets that end only at output ports
-have no library limit there.
+In all, 7,508 top nets with 118,599 um of wire run over or within 5 um of a
+partition. The least transition margin among them is 46.3 ps, 14.5% of the
+limit, at a retirement port register. The 182 nets that end only at output
+ports have no library limit there.
 
 What the transaction layer must do
 ----------------------------------

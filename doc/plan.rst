@@ -196,6 +196,12 @@ hold buffers, the tracker 19,953 with 733 and the top 35,321 with 1,525,
 the top: release 1.1 against 1.2*). The estimate stays missed: the four
 slices alone place 107,100.
 
+Release 1.3 rebuilds only the top, whose AHB-Lite slave takes the fabric
+reset without a synchronizer. The top places 35,542 cells with 1,836
+hold buffers, 162,595 in all with four slices (``make cell-origins`` and
+``make hold-buffers`` on the layouts of commit 0e16f0c, run record *Fabric
+reset and scan restitching: release 1.3*).
+
 Clocks, modes and resets
 ------------------------
 
