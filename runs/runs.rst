@@ -661,3 +661,117 @@ own unless the run is a sign-off run.
      - 0
      - 3 h 17 min; five final layouts equal to the recorded ones
      - release-1.2
+   * - ``fabric_reset`` on the RTL before the direct fabric reset, bench of
+       ea22d9c
+     - ad08b86
+     - top (A and B)
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 errors in each of A at 2.0, 3.7, 5.3 and 8.3 ns and B at 2.0 ns
+     - fabric-reset
+   * - Both benches on the direct fabric reset
+     - ea22d9c
+     - top (A and B)
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19 A and 22 B runs pass
+     - fabric-reset
+   * - Top rebuilt with the direct fabric reset, sign-off with ``--record``
+       stopped after the failures
+     - 44abc03
+     - top
+     - full sign-off, three checks failed
+     - +50.7 (flow)
+     - 0
+     - +11.7 (flow)
+     - 
+     - 0
+     - equiv, rtl and gatesim fail at ``u_regs.status_low[0]``
+     - fabric-reset
+   * - Clock tree stage with the old scan-out move and the new source check
+     - 44abc03
+     - top
+     - clock tree, stopped by the check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - one functional pin changed its source (``_42599_/B3``)
+     - fabric-reset
+   * - Top rebuilt with the restitch that keeps functional loads
+     - 0e16f0c
+     - top
+     - routed, views
+     - +34.0 (flow)
+     - 0
+     - +10.1 (flow)
+     - 
+     - 0
+     - 35,542 placed cells, 1,836 hold buffers
+     - fabric-reset
+   * - Sign-off of the rebuilt top before the partitions' runs,
+       ``--record``
+     - 0e16f0c
+     - top
+     - full sign-off, ``levels`` failed
+     - +56.0 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 
+     - 0
+     - no partition run on the same GDS yet; 13.9 mW without the partitions
+     - fabric-reset
+   * - Sign-off of the slice and the tracker on the 1.3 build, record check
+       against 1.2
+     - 0e16f0c
+     - slice, tracker
+     - full sign-off, SIGNOFF PASS at both
+     - +22.1, +45.4 (sign-off)
+     - 0
+     - +8.1, +11.2 (sign-off)
+     - 
+     - 0
+     - 48.6 and 13.9 mW; record 44 of 44 at both
+     - fabric-reset
+   * - Sign-off of the 1.3 top, ``--record``
+     - 0e16f0c
+     - top
+     - full sign-off, SIGNOFF PASS
+     - +56.0 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 
+     - 0
+     - 222.117 mW, drop 0.68%
+     - fabric-reset
+   * - Sign-off of the B slice on the 1.3 build, record check against 1.2
+     - 46f9070
+     - slice (B)
+     - full sign-off, SIGNOFF PASS
+     - +22.1 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 
+     - 0
+     - 48.6 mW; record 44 of 44
+     - fabric-reset
+   * - Sign-off of the 1.3 B top, ``--record``
+     - 46f9070
+     - top (B)
+     - full sign-off, SIGNOFF PASS
+     - +56.0 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 
+     - 0
+     - 222.138 mW, drop 0.68%
+     - fabric-reset

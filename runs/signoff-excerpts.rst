@@ -1,10 +1,11 @@
 Sign-off report excerpts
 ========================
 
-The verdict lines of the last full sign-off of each level (``signoff run
-signoff/LEVEL.toml --record``), made in the working build of commits 7cbcebb
-to 73acd21 on the slices and the tracker as built from commit 8df5567 and
-the top as built from commit 5f9909b.
+The verdict lines of full sign-offs of each level (``signoff run
+signoff/LEVEL.toml --record``), oldest first. The first sections were made in
+the working build of commits 7cbcebb to 73acd21 on the slices and the tracker
+as built from commit 8df5567 and the top as built from commit 5f9909b; the
+last section is that of release 1.3.
 
 atc_slice
 ---------
@@ -456,6 +457,110 @@ The B top on the 1.2 top, ``signoff run signoff/atc_top_b.toml --record -j 8`` (
    PASS  gatesim      24 of 24 items passed, 4036 s
    PASS  drc          3 of 3 items passed, 4569 s
    PASS  mutants      2 of 2 items passed, 4713 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       43 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+
+Release 1.3 (working build of commit 0e16f0c)
+---------------------------------------------
+
+The slice and the tracker, whose inputs are those of 1.2, signed off again
+without ``--record`` (their record check compares with the 1.2 figures),
+then the rebuilt top with ``--record``. The last lines of the slice and the
+tracker:
+
+::
+
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS atc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS atc_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top, ``signoff run signoff/atc_top.toml --record``:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  crossings    7 of 7 items passed, 79 s
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  grid         7 of 7 items passed, 120 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  parasitics   3 of 3 items passed, 130 s
+   PASS  electrical   13 of 13 items passed, 130 s
+   PASS  slack        36 of 36 items passed, 133 s
+   PASS  corners      11 of 11 items passed, 135 s
+   PASS  rtl          6 of 6 items passed, 159 s
+   PASS  macros       11 of 11 items passed, 225 s
+   PASS  lvs          7 of 7 items passed, 509 s
+   PASS  exceptions   3 of 3 items passed, 784 s
+   PASS  clocks       16 of 16 items passed, 784 s
+   PASS  constrained  19 of 19 items passed, 784 s
+   PASS  sdc          21 of 21 items passed, 786 s
+   PASS  bench        16 of 16 items passed, 1325 s
+   PASS  routing      5 of 5 items passed, 1472 s
+   PASS  coverage     3 of 3 items passed, 1529 s
+   PASS  gatesim      24 of 24 items passed, 1644 s
+   PASS  power        4 of 4 items passed, 1719 s
+   PASS  drc          3 of 3 items passed, 1815 s
+   PASS  ir           2 of 2 items passed, 1858 s
+   PASS  mutants      2 of 2 items passed, 1967 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       43 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The B slice, ``signoff run signoff/atc_slice_b.toml -D a_build=build``, last
+lines:
+
+::
+
+   PASS  record       44 of 44 items passed, 0 s
+   SIGNOFF PASS atc_slice_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The B top, ``signoff run signoff/atc_top_b.toml -D a_build=build --record``:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  crossings    7 of 7 items passed, 119 s
+   PASS  parasitics   3 of 3 items passed, 136 s
+   PASS  electrical   13 of 13 items passed, 138 s
+   PASS  slack        36 of 36 items passed, 145 s
+   PASS  corners      11 of 11 items passed, 167 s
+   PASS  equiv        6 of 6 items passed, 187 s
+   PASS  frozen       7 of 7 items passed, 188 s
+   PASS  design       14 of 14 items passed, 198 s
+   PASS  lvs          7 of 7 items passed, 526 s
+   PASS  clocks       16 of 16 items passed, 692 s
+   PASS  exceptions   3 of 3 items passed, 692 s
+   PASS  constrained  19 of 19 items passed, 692 s
+   PASS  sdc          21 of 21 items passed, 699 s
+   PASS  macros       11 of 11 items passed, 730 s
+   PASS  rtl          6 of 6 items passed, 1276 s
+   PASS  routing      5 of 5 items passed, 1413 s
+   PASS  bench        16 of 16 items passed, 1415 s
+   PASS  coverage     3 of 3 items passed, 1482 s
+   PASS  power        4 of 4 items passed, 2063 s
+   PASS  drc          3 of 3 items passed, 2158 s
+   PASS  ir           2 of 2 items passed, 2206 s
+   PASS  gatesim      24 of 24 items passed, 2516 s
+   PASS  mutants      2 of 2 items passed, 2912 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run

@@ -113,19 +113,19 @@ atc_top,bench_window_end_ns,7455
 atc_top,bench_window_start_ns,3455
 atc_top,bench_workload_hit_pct,97
 atc_top,bench_workload_latency_max,55
-atc_top,cell_area_um2,5589.99
+atc_top,cell_area_um2,5605.72
 atc_top,core_area_um2,84473.5
 atc_top,die_area_um2,87187
-atc_top,excepted_endpoints,5645
+atc_top,excepted_endpoints,5641
 atc_top,exceptions,15
-atc_top,hold_slack_ns,0.008525
+atc_top,hold_slack_ns,0.005005
 atc_top,max_delays_ns,1
 atc_top,period_ns,1
-atc_top,power_mw,222.155
-atc_top,setup_slack_ns,0.086527
-atc_top,synth_cells,27543
-atc_top,timed_endpoints,33079
-atc_top,wire_length_um,443896
+atc_top,power_mw,222.117
+atc_top,setup_slack_ns,0.055972
+atc_top,synth_cells,27525
+atc_top,timed_endpoints,33071
+atc_top,wire_length_um,439386
 atc_top_b,bench_cycles,7623
 atc_top_b,bench_hits_per_kcycle_misses_0,1000
 atc_top_b,bench_hits_per_kcycle_misses_11,1000
@@ -156,19 +156,19 @@ atc_top_b,bench_window_end_ns,7455
 atc_top_b,bench_window_start_ns,3455
 atc_top_b,bench_workload_hit_pct,97
 atc_top_b,bench_workload_latency_max,55
-atc_top_b,cell_area_um2,5589.99
+atc_top_b,cell_area_um2,5605.72
 atc_top_b,core_area_um2,84473.5
 atc_top_b,die_area_um2,87187
-atc_top_b,excepted_endpoints,5653
+atc_top_b,excepted_endpoints,5649
 atc_top_b,exceptions,15
-atc_top_b,hold_slack_ns,0.008525
+atc_top_b,hold_slack_ns,0.005335
 atc_top_b,max_delays_ns,1
 atc_top_b,period_ns,1
-atc_top_b,power_mw,222.176
-atc_top_b,setup_slack_ns,0.071316
-atc_top_b,synth_cells,27643
-atc_top_b,timed_endpoints,33083
-atc_top_b,wire_length_um,444671
+atc_top_b,power_mw,222.138
+atc_top_b,setup_slack_ns,0.055964
+atc_top_b,synth_cells,27540
+atc_top_b,timed_endpoints,33075
+atc_top_b,wire_length_um,440094
 atc_tracker,bench_cycles,7623
 atc_tracker,bench_hits_per_kcycle_misses_0,1000
 atc_tracker,bench_hits_per_kcycle_misses_11,1000
