@@ -12,11 +12,11 @@ invalidation tracker (`atc_tracker`), 22 SRAMs in all.
 ![Routed top level](doc/atc_top.png)
 
 The picture is the routed top, with the four slices around the spine and the
-tracker in its middle (`make doc-picture`, from the 1.2 layouts of commit
-71cb0d8). `doc/atc_top_grid.png` shows the same top's power grid from M5 up:
+tracker in its middle (`make doc-picture`, from the 1.3 layouts of commit
+0e16f0c). `doc/atc_top_grid.png` shows the same top's power grid from M5 up:
 the M8 and M9 straps every 2.7 um and the bump pads of seven M9 fingers.
-`doc/atc_slice.png` and `doc/atc_tracker.png` show the routed 1.2 partitions
-(each level's `routed.png` from `make handoff`, shrunk).
+`doc/atc_slice.png` and `doc/atc_tracker.png` show the routed partitions,
+unchanged since 1.2 (each level's `routed.png` from `make handoff`, shrunk).
 
 ## Status
 
@@ -51,14 +51,31 @@ to finish the top's (`runs/partition-buffer-recovery.rst`), and rebuilds the
 B stepping on it by its own ECOs (18 and 30 spare cells, XOR clean below V1
 at every level).
 
-**Open.** The design places 162,374 cells with four slices in 1.2 (173,617
-in 1.1, 188,777 in 1.0) against the requirements' "about 109,000"
-(`signoff/pending`, `placed_cells_total`); the four slices alone place
-107,100, and nothing was cut or padded. Four of the 1.2 aims are missed
-after three attempts each, and stand in `signoff/pending` with their best
-figure and cause: the slice's placed cells (26,775 against 26,500), the
-tracker's placed cells and hold buffers (19,953 against 19,500, 733 against
-700) and the top's hold buffers (1,525 against 1,500).
+**Release 1.3** is built from commit 46f9070. A register transfer whose
+address phase is sampled at the first or the second `hclk` edge after a
+fabric reset is now performed; 1.2 ended it OKAY without performing it. The
+AHB-Lite slave takes `hresetn` from the pin, in both steppings, and a new
+test in the `fabric_reset` run fails on the 1.2 RTL of either stepping
+(`runs/fabric-reset.rst`). Only the top and the B top change: the top is
+rebuilt, the B top is rebuilt on it by its own ECO (28 spare cells), and the
+partitions' inputs are those of 1.2. The rebuilt top showed a fault of the
+layout flow, which the sign-off's equivalence checks found: restitching the
+scan chains after the clock tree had moved a functional load with a chain's
+end; the restitch now keeps every functional pin on its source, and checks
+it. Every level of both steppings gave SIGNOFF PASS on the working build of
+commit 46f9070, the top and the B top recording their figures with
+`--record`, and `make checks`, `make checks-b` and `make eco-check` passed
+there. No release run in a clean clone was made for 1.3. Later commits
+change documents, the pending list and records only.
+
+**Open.** The design places 162,595 cells with four slices in 1.3 (162,374
+in 1.2, 173,617 in 1.1, 188,777 in 1.0) against the requirements' "about
+109,000" (`signoff/pending`, `placed_cells_total`); the four slices alone
+place 107,100, and nothing was cut or padded. Four of the 1.2 aims are
+missed, and stand in `signoff/pending` with their best figure and cause: the
+slice's placed cells (26,775 against 26,500), the tracker's placed cells and
+hold buffers (19,953 against 19,500, 733 against 700) and the top's hold
+buffers (1,836 in 1.3 against 1,500; 1,525 in 1.2).
 
 **Closed in 1.1: the top's own equivalence proofs.** The B top's proof (`make
 equiv-eco-top`), which had ended without an answer in 1.0 and on the 1.1
@@ -85,41 +102,63 @@ changes at any level (GDS XOR, `make eco-check`), and the B bench passes on
 the B RTL and fails on the A RTL (`runs/b-stepping-eco.rst`,
 `runs/b-stepping-tests.rst`).
 
-| Target (specification) | 1.1 (release run of commit ad40f53; the partitions' layouts are 1.0's) | 1.2 (release run of commit f4e1919) |
+| Target (specification) | 1.2 (release run of commit f4e1919) | 1.3 (sign-off runs on the working build of commit 46f9070) |
 |---|---|---|
-| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +18.2 ps, tracker +40.7 ps, top +58.9 ps; flat +40.0 ps. B: slice +19.1 ps, top +58.9 ps; flat +40.6 ps | A: slice +22.1 ps, tracker +45.4 ps, top +86.5 ps; flat +43.0 ps (`make checks`). B: slice +22.1 ps, top +71.3 ps; flat +39.9 ps (`make checks-b`) |
-| Hold at every corner | A: +9.5, +9.0, +6.7 ps; flat +10.1 ps. B: slice +10.1 ps, top +6.8 ps; flat +10.1 ps | A: +8.1, +11.2, +8.5 ps; flat +9.3 ps. B: slice +8.1 ps, top +8.5 ps; flat +10.1 ps |
-| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 449.7 ps, 92.6 ps at SS; B: 449.8 ps, 92.6 ps | A: 461.1 ps, 91.0 ps at SS (`make checks`); B: 461.2 ps, 91.0 ps (`make checks-b`) |
-| Placed cells: slice at most 26,500, tracker 19,500, top 36,000 (1.2 aims) | 28,615, 21,334, 37,823 | **26,775**, **19,953**, 35,321 (`make cell-origins`) |
-| Hold buffers: slice at most 600, tracker 700, top 1,500 (1.2 aims) | 1,407, 1,837, 2,402 | 201, **733**, **1,525** (`make hold-buffers`) |
-| Buffers of timing-driven placement | 2,081, 1,017, 2,913 | 0 at every level (`make repair-buffers`) |
-| Power on the workload | top 221.7 mW, its own cells 14.2 mW; slice 48.4 mW, tracker 14.0 mW; B top 221.7 mW | top 222.2 mW, its own cells 13.9 mW; slice 48.6 mW, tracker 13.9 mW (`make power-split`); B top 222.2 mW |
+| Core clock 1.0 GHz, setup at SS with 5% OCV | A: slice +22.1 ps, tracker +45.4 ps, top +86.5 ps; flat +43.0 ps (`make checks`). B: slice +22.1 ps, top +71.3 ps; flat +39.9 ps (`make checks-b`) | A: slice +22.1 ps, tracker +45.4 ps, top +56.0 ps; flat +34.0 ps (`make checks`). B: slice +22.1 ps, top +56.0 ps; flat +34.0 ps (`make checks-b`) |
+| Hold at every corner | A: +8.1, +11.2, +8.5 ps; flat +9.3 ps. B: slice +8.1 ps, top +8.5 ps; flat +10.1 ps | A: +8.1, +11.2, +5.0 ps; flat +10.1 ps. B: slice +8.1 ps, top +5.3 ps; flat +10.1 ps |
+| Insertion delay at most 600 ps, skew at most 100 ps (flat, partitions included) | A: 461.1 ps, 91.0 ps at SS (`make checks`); B: 461.2 ps, 91.0 ps (`make checks-b`) | A: 484.4 ps, 91.9 ps at SS (`make checks`); B: 484.4 ps, 91.9 ps (`make checks-b`) |
+| Placed cells: slice at most 26,500, tracker 19,500, top 36,000 (1.2 aims) | **26,775**, **19,953**, 35,321 (`make cell-origins`) | **26,775**, **19,953**, 35,542 (`make cell-origins`) |
+| Hold buffers: slice at most 600, tracker 700, top 1,500 (1.2 aims) | 201, **733**, **1,525** (`make hold-buffers`) | 201, **733**, **1,836** (`make hold-buffers`) |
+| Buffers of timing-driven placement | 0 at every level (`make repair-buffers`) | 0 at every level (`make repair-buffers`) |
+| Power on the workload | top 222.2 mW, its own cells 13.9 mW; slice 48.6 mW, tracker 13.9 mW (`make power-split`); B top 222.2 mW | top 222.1 mW, its own cells 13.9 mW; slice 48.6 mW, tracker 13.9 mW (`make power-split`); B top 222.1 mW |
 | Sustained lookups, at least 3,600 per 1,000 cycles | 3,614 (random 2,981), the top's sign-off | 3,614 (random 2,981), the top's sign-off |
 | Hit latency, at most 9 cycles | 9 | 9 |
-| Outline about 2:1, channels at most 10 um | 2.11, 8.64 um (`make targets`) | the same (`make targets`) |
-| Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 | the same |
-| SLVT at most 35% of cells | top 4.5% | slice 5.4%, tracker 4.5%, top 3.8% (`make targets`) |
-| Spare cells 3% of cell area per level, within 25 um | top 4.01%, at most 11.6 um | 3.38%, 3.32%, 4.10%; at most 11.6 um (`make targets`) |
-| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.45%, tracker 0.41%, top 0.59%, 1.03% in all. B: slice 0.45%, top 0.59% | A: slice 0.51%, tracker 0.41%, top 0.65%, 1.15% in all (`make targets`). B: slice 0.51%, top 0.65% |
+| Outline about 2:1, channels at most 10 um | 2.11, 8.64 um (`make targets`) | 2.11, 8.64 um (`make targets`) |
+| Die area goals: slice 15,250, tracker 7,650, top 89,000 um2 | 15,027, 7,474, 87,187 um2 | 15,027, 7,474, 87,187 um2 |
+| SLVT at most 35% of cells | slice 5.4%, tracker 4.5%, top 3.8% (`make targets`) | slice 5.4%, tracker 4.5%, top 2.4% (`make targets`) |
+| Spare cells 3% of cell area per level, within 25 um | 3.38%, 3.32%, 4.10%; at most 11.6 um (`make targets`) | 3.38%, 3.32%, 4.09%; at most 11.7 um (`make targets`) |
+| Static drop 0.6% in each partition, 1.4% at the top, 2% in all | A: slice 0.51%, tracker 0.41%, top 0.65%, 1.15% in all (`make targets`). B: slice 0.51%, top 0.65% | A: slice 0.51%, tracker 0.41%, top 0.68%, 1.19% in all (`make targets`). B: slice 0.51%, top 0.68% |
 | Mutants caught, 85% overall and 70% in control | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 | A: slice 27 of 30 and 16 of 20, tracker 28 and 16, top 28 and 18. B: slice 27 and 16, top 28 and 18 |
-| Coverage, 90% of lines and branches | top 98.5% and 98.0% (the same RTL) | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% |
-| About 109,000 placed cells | **173,617** (`make cell-origins`) | **162,374** (`make cell-origins`) |
-| B stepping: at most 30 cells a change, new flops on the nearest leaf and chain, XOR clean below V1 | top 28 gates and 2 flops; XOR clean at every level (`make eco-check`) | slice 18 gates, top 28 gates and 2 flops; XOR clean at every level (`make eco-check`); the slice's change leaves 39.9 ps on the S3 decision endpoints |
+| Coverage, 90% of lines and branches | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% | slice 98.6% and 98.8%, tracker 100% and 100%, top 98.5% and 98.0% |
+| About 109,000 placed cells | **162,374** (`make cell-origins`) | **162,595** (`make cell-origins`) |
+| B stepping: at most 30 cells a change, new flops on the nearest leaf and chain, XOR clean below V1 | slice 18 gates, top 28 gates and 2 flops; XOR clean at every level (`make eco-check`); the slice's change leaves 39.9 ps on the S3 decision endpoints | slice 18 gates, top 26 gates and 2 flops; XOR clean at every level (`make eco-check`) |
 
-Figures in bold miss their target. The 1.0 release run's figures are in
-`runs/release-1.0.rst`, and those of 1.1 in `runs/release-1.1.rst`: the 1.1
-column comes from that run unless a make target is named. `runs/signoff.csv`
-holds every level's recorded figures, each from its 1.2 sign-off run with
-`--record`. The 1.2 column's sign-off and `make checks` figures come from the
-1.2 release run, whose setup, hold, drop, power and mutant figures equal
-those runs', and its other
-figures from the make targets named, run on the working build whose layouts
-the release run rebuilt byte for byte. The design is 24% above its cell
-estimate at synthesis, with nothing cut or padded, and 49% above it once
-placed, routed and repaired. `runs/` keeps the table of runs and a record of
-each run that decided something.
+Figures in bold miss their target. The release runs' figures are in
+`runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`.
+`runs/signoff.csv` holds every level's recorded figures: those of the slice,
+the tracker and the B slice from their 1.2 sign-off runs with `--record`,
+and those of the top and the B top from their 1.3 runs with `--record`. The
+1.2 column's sign-off and `make checks` figures come from the 1.2 release
+run, whose setup, hold, drop, power and mutant figures equal those of the
+recorded runs, and its other figures from the make targets named, run on the
+working build whose layouts the release run rebuilt byte for byte. The 1.3
+column's figures come from the sign-off runs and the make targets named, all
+on the working build of commit 46f9070 (layouts of commit 0e16f0c; 46f9070
+adds only the B top's frozen list), whose slice and tracker are rebuilt
+from the inputs of 1.2 (`runs/fabric-reset.rst`); the slice's and the
+tracker's sign-offs there passed their record check against the 1.2
+figures. The design is 24% above its cell estimate at synthesis, with
+nothing cut or padded, and 49% above it once placed, routed and repaired.
+`runs/` keeps the table of runs and a record of each run that decided
+something.
 
 ## Release notes
+
+**1.3**, built from commit 46f9070. The AHB-Lite slave takes `hresetn`
+from the pin instead of a two-flop synchronizer, so that it serves a
+register transfer whose address phase is sampled at the first `hclk` edge
+after a fabric reset; `hresetn` is timed as an AHB-Lite input. The
+`fabric_reset` run gains a write and a read at the first and at the second
+edge. The restitching of scan chains after the clock tree moves only scan
+links and stops the flow if a functional pin would change its source. The
+top is rebuilt (35,542 placed cells, 1,836 hold buffers), and the B top on
+it by the same ECO; the partitions and the B slice keep the 1.2 layouts.
+The interface specification and the integration notes are corrected and
+completed (handle reuse, stale and flushed completions, reset lengths,
+STATUS timing, handle values, merging, `tl_rx_ready`, stopping `hclk`).
+Power on the workload: 222.1 mW at the top against 222.2 mW. Known limits:
+the placed-cell count against the estimate, four of the 1.2 aims
+(`signoff/pending`), and no release run in a clean clone.
 
 **1.2**, built from commit f4e1919. Every level is rebuilt: the partitions read
 their constraints after global routing and repair hold on extracted wires,
