@@ -15,8 +15,9 @@ The picture is the routed top, with the four slices around the spine and the
 tracker in its middle (`make doc-picture`, from the 1.3 layouts of commit
 0e16f0c). `doc/atc_top_grid.png` shows the same top's power grid from M5 up:
 the M8 and M9 straps every 2.7 um and the bump pads of seven M9 fingers.
-`doc/atc_slice.png` and `doc/atc_tracker.png` show the routed partitions,
-unchanged since 1.2 (each level's `routed.png` from `make handoff`, shrunk).
+`doc/atc_slice.png` and `doc/atc_tracker.png` show the routed partitions of
+1.2, whose inputs 1.3 keeps (each level's `routed.png` from `make handoff`,
+shrunk).
 
 ## Status
 
@@ -135,9 +136,9 @@ working build whose layouts the release run rebuilt byte for byte. The 1.3
 column's figures come from the sign-off runs and the make targets named, all
 on the working build of commit 46f9070 (layouts of commit 0e16f0c; 46f9070
 adds only the B top's frozen list), whose slice and tracker are rebuilt
-from the inputs of 1.2 (`runs/fabric-reset.rst`); the slice's and the
-tracker's sign-offs there passed their record check against the 1.2
-figures. The design is 24% above its cell estimate at synthesis, with
+from the inputs of 1.2 (`runs/fabric-reset.rst`); the sign-offs of the
+slice, the tracker and the B slice there passed their record check against
+the 1.2 figures. The design is 24% above its cell estimate at synthesis, with
 nothing cut or padded, and 49% above it once placed, routed and repaired.
 `runs/` keeps the table of runs and a record of each run that decided
 something.
@@ -152,7 +153,8 @@ after a fabric reset; `hresetn` is timed as an AHB-Lite input. The
 edge. The restitching of scan chains after the clock tree moves only scan
 links and stops the flow if a functional pin would change its source. The
 top is rebuilt (35,542 placed cells, 1,836 hold buffers), and the B top on
-it by the same ECO; the partitions and the B slice keep the 1.2 layouts.
+it by the same ECO; the partitions and the B slice are rebuilt from the
+inputs of 1.2.
 The interface specification and the integration notes are corrected and
 completed (handle reuse, stale and flushed completions, reset lengths,
 STATUS timing, handle values, merging, `tl_rx_ready`, stopping `hclk`).
